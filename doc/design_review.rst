@@ -1,0 +1,139 @@
+.. =====================================================================
+.. design_review.rst
+.. Findings against the plan and their cover
+.. =====================================================================
+
+###########################
+Gavia-CCM design review
+###########################
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it, working concrete cases through it. A second reading of
+the plan added cases R-11 to R-14. The table below gives each fault with its
+failing case, its severity, the fix in the specification and the test or run
+that covers it. Bench runs are named by their ``+test=`` plusarg.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - R-1
+     - ``rec_ready`` held low from reset. The fourth and fifth records find the
+       queue full, because the queue was checked only at tile start.
+     - serious
+     - A tile reserves its queue entry when its warp starts, and a warp starts
+       only while queued plus reserved records are fewer than 4
+       (specification section 10).
+     - ``backpressure``: eight tile times of ``rec_ready`` low, with and
+       without lane waits.
+   * - R-2
+     - A core reset while a conflicting pair waits at issue. The gated stages
+       W0 to W8 never see the reset.
+     - serious
+     - Every clock gate's enable includes the synchronized reset (section 2.2).
+     - Four-state reset simulation; ``reset_core`` applies the reset during
+       lane waits.
+   * - R-3
+     - A core reset just after the core completed a read clears the read-data
+       hold, and ``reg_ack`` returns 0. A write lands or not at random.
+     - serious
+     - The read-data hold is loaded only by an access and is not reset. The two
+       allowed outcomes are specified, and the choice is free (section 12.3).
+     - ``reset_both``: a core reset in each core cycle of a read and a write.
+   * - R-4
+     - Nine coefficient writes straddle a tile start, and the tile uses a mix
+       of two sets. A multi-word result read straddles a tile end.
+     - serious
+     - Shadow coefficients with a commit register per overlap, and a snapshot
+       of the results loaded by reading LAST_RECORD (section 12.2).
+     - ``commit``: a commit at each step of the write sequence, and a readback
+       across a tile end.
+   * - R-5
+     - A reset pin falls under full traffic, and beats complete on the two
+       edges before the synchronized reset.
+     - serious
+     - Inherent with synchronous resets. Reset entry is defined at the
+       synchronizer's output edge, and every handshake output is cleared there
+       (section 2.2). An asynchronous clear was rejected, since it would change
+       the outputs at an arbitrary time against the neighbour's clock.
+     - ``reset_core`` and ``reset_cfg``: no handshake from entry to release, at
+       most two transfers between pin and entry.
+   * - R-6
+     - At 20 degrees of rotation a third of the pairs wait, and the tile
+       takes about 1,380 cycles.
+     - serious
+     - The interval is specified against the row step (section 6.6). The issue
+       rule of R-12 widens the range that meets it.
+     - ``waits``: tile cycles at 0, 15, 20 and 30 degrees.
+   * - R-7
+     - Three lanes issue pixels 6, 7 and 8 together across two blocks, and
+       pixels across a row end.
+     - serious if three lanes are chosen
+     - With three lanes each block segment is issued as 3, 3 and 2 pixels
+       (section 6.1).
+     - The reference-model comparison with ``WARP_LANES`` at 1, 2 and 3
+       (project regression ``make lanes``).
+   * - R-8
+     - Synthesis over the estimate leaves one lane, at about 2,060 cycles a
+       tile.
+     - minor
+     - The lane count is set from the first synthesis. The 1,300-cycle target
+       holds for two and three lanes.
+     - Cell count per unit at the first synthesis (run records).
+   * - R-9
+     - Pair k waits, and its lanes reach the correlator a cycle apart while
+       the correlator added both lanes in one cycle.
+     - serious
+     - Latency is fixed per pixel from its coordinate issue, and every slot
+       carries its own valid bit to the correlator (section 6.2).
+     - ``waits``: alternating three-row pairs; the latency check on the same
+       design.
+   * - R-10
+     - The first stage cut left a spread of over 400 ps between stages.
+     - serious
+     - Stages recut so that each multiply spans two stages and interpolation
+       two (section 6.2). The W0 sum loop stays a named balance risk.
+     - Stage-spread check on the synthesized and placed netlists.
+   * - R-11
+     - One camera stops sending. The loader waits for its window, drops every
+       other tile as the wrong camera, and no record is ever sent.
+     - serious
+     - The first beat's camera selects the next enabled job whose source it
+       is, and a tile with a protocol error abandons its job with a record
+       that carries the error (section 4.2).
+     - ``protocol``: a dead camera and an always-failing camera while the other
+       overlaps continue.
+   * - R-12
+     - Pairs advance by twice the row step, so their phases lock. At a row
+       step of 1/6 with an offset of 0.9, 11 pairs of every row wait and the
+       tile takes about 1,388 cycles.
+     - serious
+     - Stage W9 keeps a small queue and issues each cycle the longest run of
+       pixels that share one window, so a waiting pixel goes out with the next
+       pixel of its block. A block segment then takes at most 5 issues while
+       it spans at most three rows (section 6.3).
+     - ``workload`` includes the phase-locked homography, and its
+       ``tile_cycles`` is the locked figure.
+   * - R-13
+     - A check tile fails and only it is expected again. The next good check
+       tile belongs to the next frame and is paired with the older window.
+     - serious
+     - An abandoned job discards its source window and restarts only from a new
+       source window (section 4.2).
+     - ``protocol``: a bad check tile followed by the next frame's tiles.
+   * - R-14
+     - The loader, the warp and the normalizer each copied the configuration
+       at their own start, so one tile could mix two configurations.
+     - serious
+     - The whole configuration is copied at the tile's first accepted source
+       beat and travels with the tile in its descriptor (section 4.4).
+     - ``commit``: a change of cameras, coefficients and thresholds during a
+       tile's load.

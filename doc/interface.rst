@@ -1,0 +1,137 @@
+.. =====================================================================
+.. interface.rst
+.. Port and register behaviour of Gavia-CCM
+.. =====================================================================
+
+###########################
+Gavia-CCM interface
+###########################
+
+1. Ports
+========
+
+Gavia-CCM has three functional interfaces: the pixel stream from the pyramid
+engine, the tile records to the safety manager and the register port. Every
+output comes straight from a flop. The table below gives each group with its
+edge of the block and its external delay, counted from the mean clock arrival
+at the block's registers.
+
+================ =================================================== ======= ========== ==========
+Group            Ports                                               Edge    Clock      Delay
+================ =================================================== ======= ========== ==========
+pixel input      s_axis_tdata[63:0], s_axis_tvalid, s_axis_tready,   west    core_clk   380 ps
+                 s_axis_tlast, s_axis_tuser[1:0], s_axis_tid[1:0]
+tile records     rec_data[31:0], rec_valid, rec_ready                east    core_clk   470 ps
+register port    reg_req, reg_we, reg_addr[15:0], reg_wdata[31:0],   east    cfg_clk    2.25 ns
+                 reg_rdata[31:0], reg_ack
+scan             scan_en, scan_in[15:0], scan_out[15:0]              south   both       shift only
+core clock       core_clk, core_rst_n                                west
+config clock     cfg_clk, cfg_rst_n                                  east
+================ =================================================== ======= ========== ==========
+
+The pyramid engine and the safety manager exchange data with the block
+unretimed, so the block's clock insertion delay is held at 350 ps or less at
+every corner and is handed over with the layout.
+
+2. Pixel input
+==============
+
+The input is an AXI4-Stream slave. A beat is transferred at a rising edge of
+``core_clk`` with ``s_axis_tvalid`` and ``s_axis_tready`` both high. The
+tile shapes, the line marks, the job walk and the protocol errors are given in
+the specification (section 4). ``s_axis_tready`` does not depend on
+``s_axis_tvalid`` in the same cycle. It is low during a core reset, and
+otherwise low only while the loader waits at a tile boundary for a free tile
+buffer. The sender may hold ``s_axis_tvalid`` low between any two beats.
+
+3. Tile records
+===============
+
+``rec_valid`` and ``rec_data`` are held until the record is taken at an edge
+with ``rec_ready`` high. Records leave in the order in which their tiles
+started. The record format is given in the specification (section 10). Up to
+four records wait in the block. When the queue and the reservations of tiles in
+flight are full, the warp does not start another tile, the tile buffers fill and
+``s_axis_tready`` falls, so no record is ever lost.
+
+4. Register port
+================
+
+4.1 Protocol
+------------
+
+The requester drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` with
+``reg_req`` and holds them until ``reg_ack`` has been high for one cycle.
+``reg_rdata`` is valid in the cycle of ``reg_ack`` and holds until the next
+acknowledge. The requester may raise the next request in the cycle after
+``reg_ack``. An access takes about 3 ``cfg_clk`` cycles and 4 ``core_clk``
+cycles across the two synchronizers each way, between 5 and 7 ``cfg_clk``
+cycles in all. Bits 1:0 of ``reg_addr`` are ignored.
+
+4.2 Register map
+----------------
+
+The registers are listed in the specification (section 12.1) with their reset
+values and fields.
+
+5. Resets at the ports
+======================
+
+The table below gives what each port does in each domain's reset. Reset entry
+is the second rising edge of the domain's clock after the pin falls, and reset
+ends at the second rising edge after the pin rises.
+
+=================== ============================== ==================================
+Port                Core reset alone               Configuration reset alone
+=================== ============================== ==================================
+s_axis_tready       low from entry to end          unaffected
+rec_valid           low from entry to end, queue   unaffected
+                    emptied
+reg_ack             high only for an access that   low from entry to end
+                    the core completed before
+                    entry
+reg_rdata           holds, never unknown           0 from entry
+scan_out            0 in the RTL                   0 in the RTL
+=================== ============================== ==================================
+
+The minimum pin assertion is 16 ``core_clk`` cycles for ``core_rst_n`` and
+8 ``cfg_clk`` cycles for ``cfg_rst_n``. Either reset may be asserted alone or
+with the other, at any time, and the first access or beat after either reset's
+end is served normally.
+
+6. Requests that meet
+=====================
+
+Where two requests can meet on one register or resource, the outcome is given
+in the table below, or stated to be free.
+
+=============================================== ==========================================================
+Requests                                        Outcome
+=============================================== ==========================================================
+COMMIT(j) and the start of a tile of job j in   The tile uses the previous active set. The new set
+the same core cycle                             applies from the next tile of job j.
+Coefficient, threshold or JOB_CFG write during  The tile keeps the configuration copied at its first
+a tile's load, warp or normalization            accepted source beat. The write applies from the next
+                                                tile that starts.
+Read of LAST_RECORD and the completion of a     The read returns the older tile's record and loads the
+tile in the same core cycle                     older tile's results into the snapshot.
+Reads of LAST_WARP_SIG to LAST_GRAD_MASK        They return the snapshot, whatever tiles complete
+                                                meanwhile, until LAST_RECORD is read again.
+Register access and a core reset                Free: either performed before the reset and acknowledged
+                                                with its pre-reset read data, or performed again after
+                                                the reset. A write repeated after the reset lands in
+                                                the reset register file.
+Register access and a configuration reset       The access is not acknowledged. Whether the core
+                                                performed it is free. The requester issues it again
+                                                after the reset.
+A beat and a core reset                         Beats accepted before reset entry are lost with the
+                                                tile that holds them. No beat is accepted from entry
+                                                to end.
+A record and a core reset                       Records still queued at reset entry are lost. No record
+                                                is offered from entry to end.
+FROZEN_LIMIT write and a frame start            The frozen flag is evaluated against the limit that
+                                                stands after the write's edge. The flags copied into a
+                                                record are those at its check tile's last beat.
+Two counters' increments and a read             Counters are read-only. A read returns the value before
+                                                that cycle's increment.
+=============================================== ==========================================================

@@ -1,0 +1,619 @@
+.. =====================================================================
+.. spec.rst
+.. Gavia-CCM block specification
+.. =====================================================================
+
+###########################################
+Gavia-CCM cross-camera consistency monitor
+###########################################
+
+1. Function
+===========
+
+Gavia-CCM checks that the four cameras of a surround-view ISP still agree
+where their views overlap. For each overlap it loads a 128 x 64 source window
+of one camera's pyramid luma and a 64 x 32 check tile of the neighbouring
+camera, maps every check pixel into the source window through the overlap's
+homography, correlates luma and gradient magnitude of the two views over each
+8 x 8 block, and sends one 32-bit record per tile to the safety manager.
+Per-camera frame signatures flag frozen feeds.
+
+The block is one flat level, ``gavia_ccm``, with two clocks (``core_clk``
+at 941 ps and ``cfg_clk`` at 5 ns, asynchronous to each other), ten
+``fakeram_256x64`` SRAMs and ``WARP_LANES`` warp lanes (2 in the built
+design, 1 to 3 supported).
+
+Every result below is defined bit-exactly. The reference model in
+``model/`` implements this document and nothing else.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the table below.
+
+=========== =================== ================= ==========================================
+Clock       Period (func)       Period (shift)    Contents
+=========== =================== ================= ==========================================
+core_clk    941 ps              10 ns             loader, SRAMs, warp, correlator, normalizer,
+                                                  records, register file, bridge core side
+cfg_clk     5 ns, asynchronous  10 ns             register-port front end
+=========== =================== ================= ==========================================
+
+2.2 Resets
+----------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+Each passes a two-stage reset synchronizer (``ccm_reset_sync``) of its own
+domain. The synchronized reset then resets that domain's flops synchronously.
+A domain enters reset at the first rising edge of its clock at which the
+synchronizer output is asserted, which is the second rising edge after the pin
+falls. Every handshake output of the domain is low from that edge until the
+reset ends. Transfers that complete on the two edges between the pin falling
+and reset entry are lost with the rest of the domain's state. Every clock
+gate's enable includes the domain's synchronized reset, so gated flops take the
+reset too.
+
+A core reset clears the configuration registers, both tile buffers' states, the
+loader, the warp, the correlator, the normalizer, the record queue, the frame
+signatures and the bridge's core side. It does not clear the bridge's read-data
+hold (section 12.3). A configuration reset clears only the register-port front
+end. Neither reset disturbs the other domain.
+
+The minimum assertion is 16 ``core_clk`` cycles for ``core_rst_n`` and
+8 ``cfg_clk`` cycles for ``cfg_rst_n``. The logic needs three edges
+(two synchronizer stages and one edge of synchronized reset), since every
+stateful flop without a reset is qualified by a valid or state flop that has
+one. The rest is margin for a pin whose release is asynchronous.
+
+2.3 Modes
+---------
+
+In ``func`` both clocks run at their functional periods. In ``shift`` both run
+at 100 MHz from the tester with ``scan_en`` high, the SRAMs are disabled
+(``ce_in`` low) and every clock gate is open through its test enable.
+
+3. Ports
+========
+
+All port outputs come straight from flops.
+
+=================== ===== ======= ========== ===============================================
+Port                Dir   Width   Clock      Function
+=================== ===== ======= ========== ===============================================
+core_clk            in    1                  core clock
+core_rst_n          in    1                  core reset, active low, asynchronous
+cfg_clk             in    1                  configuration clock
+cfg_rst_n           in    1                  configuration reset, active low, asynchronous
+s_axis_tdata        in    64      core_clk   eight pixels, leftmost in bits 7:0
+s_axis_tvalid       in    1       core_clk   beat valid
+s_axis_tready       out   1       core_clk   beat accepted when high with tvalid
+s_axis_tlast        in    1       core_clk   last beat of a tile
+s_axis_tuser        in    2       core_clk   bit 0 first beat of a camera frame, bit 1 last beat of a line
+s_axis_tid          in    2       core_clk   camera
+rec_data            out   32      core_clk   tile record (section 10)
+rec_valid           out   1       core_clk   record valid
+rec_ready           in    1       core_clk   record taken when high with rec_valid
+reg_req             in    1       cfg_clk    access request, held until reg_ack
+reg_we              in    1       cfg_clk    write when high
+reg_addr            in    16      cfg_clk    byte address, bits 1:0 ignored
+reg_wdata           in    32      cfg_clk    write data
+reg_rdata           out   32      cfg_clk    read data, valid while reg_ack is high
+reg_ack             out   1       cfg_clk    access done, high for one cycle
+scan_en             in    1       both       scan shift enable
+scan_in             in    16      both       scan chain inputs
+scan_out            out   16      both       scan chain outputs
+=================== ===== ======= ========== ===============================================
+
+In the RTL the scan outputs are tied low. Scan flops, chains and their
+connections are inserted after synthesis (section 15).
+
+4. Pixel input and job walk
+===========================
+
+4.1 Tiles
+---------
+
+A transfer is a beat of eight 8-bit pixels. Pixel ``k`` of a beat is
+``s_axis_tdata[8k+7:8k]``. A tile is the sequence of beats up to and including
+a beat with ``s_axis_tlast`` high. Two tile shapes are expected.
+
+=============== ========= =================== ================== ===========
+Tile            Beats     Lines x beats       tuser[1] high on   tlast on
+=============== ========= =================== ================== ===========
+source window   1,024     64 x 16             beat i, i mod 16 = 15   beat 1,023
+check tile      256       32 x 8              beat i, i mod 8 = 7     beat 255
+=============== ========= =================== ================== ===========
+
+Source window pixel ``(x, y)``, ``x`` in 0..127 and ``y`` in 0..63, is pixel
+``x mod 8`` of beat ``16y + x/8``. Check tile pixel ``(u, v)``, ``u`` in 0..63
+and ``v`` in 0..31, is pixel ``u mod 8`` of beat ``8v + u/8``.
+
+4.2 Jobs
+--------
+
+There are four overlap jobs. Job ``j`` has an enable, a source camera and a
+check camera (register ``JOB_CFG``). A job's tile is one source window from
+its source camera followed by one check tile from its check camera.
+
+The loader keeps a job pointer, 0 after reset. When it expects a source
+window, the first beat of the next tile selects the job: the first enabled job,
+in order from the pointer (wrapping after 3), whose source camera equals
+``s_axis_tid``. The pointer then moves to the job after the selected one. The
+tile's start is the cycle in which that first beat is accepted, and the job's
+configuration is copied into the tile's descriptor in that cycle (section 4.4).
+
+A protocol error is any of these:
+
+* a beat of the tile whose ``s_axis_tid`` differs from the camera expected
+  (the job's source camera, then its check camera),
+* ``s_axis_tuser[1]`` different from the table above on any beat,
+* ``s_axis_tlast`` high before the last beat, or low on the last beat.
+
+A tile with a protocol error is dropped through its ``tlast`` beat. When that
+beat is accepted, the job is abandoned: its source window is discarded, its
+buffer is released, and the job sends a record with the protocol error bit set
+and every other field but overlap and sequence at zero. The loader then expects
+a source window again. A dropped check tile therefore never pairs an older
+source window with a newer check tile, since the job restarts only from a new
+source window.
+
+When the loader expects a source window and no enabled job has the tile's
+camera as its source, the tile is a protocol error without a job. It is dropped
+through its ``tlast`` and sets the unattributed-error flag, which goes into the
+next record (section 10). When no job is enabled, the loader accepts and
+discards every beat and counts nothing.
+
+The error counter ``PROTO_ERRORS`` counts every protocol error, one per tile.
+
+4.3 Flow control
+----------------
+
+``s_axis_tready`` is low during a core reset. Otherwise it is high, except
+while the loader expects a source window and has no free tile buffer or no free
+descriptor entry. A tile being dropped is accepted at full rate.
+
+4.4 Tile descriptor
+-------------------
+
+Each tile, started or abandoned, carries one descriptor from the loader to the
+record. Its fields are copied at the tile's start, except the frozen flags and
+the unattributed-error flag, which are copied when the check tile's last beat is
+accepted (or, for an abandoned tile, at its ``tlast``). The unattributed-error
+flag is cleared in the same cycle. A register write therefore takes effect from
+the next tile that starts.
+
+=================== ======= ==============================================
+Field               Bits    Source
+=================== ======= ==============================================
+overlap             2       selected job
+sequence            4       the job's record counter
+abandoned           1       protocol error in the job's tile
+h0 .. h8            see 5.1 the job's committed homography
+min_valid           7       MIN_VALID
+texture_thr         32      TEXTURE_THR
+corr_thr_luma       16      CORR_THR_LUMA
+corr_thr_grad       16      CORR_THR_GRAD
+shift_limit         6       FLAG_LIMITS
+corrupt_limit       6       FLAG_LIMITS
+src_frozen          1       frozen flag of the source camera
+chk_frozen          1       frozen flag of the check camera
+unattributed        1       unattributed-error flag
+buffer              1       tile buffer holding the tile
+=================== ======= ==============================================
+
+The job's record counter is a 4-bit count of the descriptors that the job has
+produced, completed or abandoned, wrapping and cleared by a core reset. A
+descriptor carries the count from before its own.
+
+5. Homography arithmetic
+========================
+
+5.1 Coefficients
+----------------
+
+The homography maps check pixel ``(u, v)`` to source coordinates
+
+    x = (h0 u + h1 v + h2) / (h6 u + h7 v + h8)
+    y = (h3 u + h4 v + h5) / (h6 u + h7 v + h8)
+
+Each coefficient is a two's-complement or unsigned field in the low bits of its
+register. Bits above the field are not stored and read as zero.
+
+=========== ============ ======== ===========================================
+Coefficient Field        Unit     Range
+=========== ============ ======== ===========================================
+h0 h1 h3 h4 signed 20    2^-16    -8 to 8
+h2 h5       signed 25    2^-16    -256 to 256
+h6 h7       signed 18    2^-24    -2^-7 to 2^-7 per pixel
+h8          unsigned 26  2^-24    0 to 4
+=========== ============ ======== ===========================================
+
+5.2 Sums
+--------
+
+For each check pixel the warp forms, exactly,
+
+    NX = h0 u + h1 v + h2       (signed 27 bits, unit 2^-16)
+    NY = h3 u + h4 v + h5       (signed 27 bits, unit 2^-16)
+    D  = h6 u + h7 v + h8       (signed 28 bits, unit 2^-24)
+
+The hardware forms them by increments (section 6.2). The ranges above keep
+every sum inside its width, so the increments give the exact products.
+
+5.3 Reciprocal
+--------------
+
+The denominator is in range when 2^23 <= D < 2^25 (0.5 to 2). Otherwise the
+pixel is invalid (denominator out of range) and steps 5.3 and 5.4 are skipped.
+
+Normalization: ``e = 1`` and ``m = 2D`` when D < 2^24, else ``e = 0`` and
+``m = D``. Then ``m16 = m >> 8`` lies in [2^16, 2^17).
+
+Seed: ``i = m16[15:10]`` (six bits) and
+
+    r0 = floor((2^24 + (129 + 2i)) / (2 (129 + 2i)))
+
+which is 2^23 / (129 + 2i) rounded half up, 16 bits. The table runs from
+r0(0) = 65,028 to r0(63) = 32,897.
+
+Newton step, all unsigned:
+
+    t  = m16 * r0               (33 bits)
+    c  = 2^17 - (t >> 16)       (17 bits)
+    r1 = (r0 * c) >> 16         (17 bits; always below 2^16)
+
+5.4 Coordinates and rounding
+----------------------------
+
+The coordinates are formed in 1/16 pixel and rounded half up:
+
+    PX  = NX * r1               (signed 44 bits)
+    X16 = ((PX << e) + 2^27) >> 28      (arithmetic shift)
+    PY  = NY * r1
+    Y16 = ((PY << e) + 2^27) >> 28
+
+5.5 Clamp and invalid mark
+--------------------------
+
+A pixel is invalid when its denominator is out of range, when X16 < 0 or
+X16 > 2,031, or when Y16 < 0 or Y16 > 1,007. The limits keep the 2 x 2
+footprint inside the window (x0 <= 126, y0 <= 62). The clamped coordinates are
+
+* X16c = Y16c = 0 when the denominator is out of range,
+* otherwise X16c = min(max(X16, 0), 2031) and Y16c = min(max(Y16, 0), 1007).
+
+The footprint origin is ``x0 = X16c >> 4``, ``y0 = Y16c >> 4`` and the
+fractions are ``fx = X16c & 15``, ``fy = Y16c & 15``. An invalid pixel is
+still fetched and interpolated at its clamped coordinates. It is left out of
+the block sums and enters the warp signature with its mark.
+
+6. Warp
+=======
+
+6.1 Issue order
+---------------
+
+The warp walks the check tile in raster order, ``v`` from 0 to 31 and ``u``
+from 0 to 63. Each cycle without a hold, the sequencer issues one group of
+lane pixels to stage W0.
+
+* With 1 lane a group is one pixel.
+* With 2 lanes a group is ``(2k, v)`` on lane 0 and ``(2k+1, v)`` on lane 1.
+* With 3 lanes each 8-pixel block segment ``8b .. 8b+7`` is issued as
+  ``(8b, 8b+1, 8b+2)``, ``(8b+3, 8b+4, 8b+5)`` and ``(8b+6, 8b+7)`` with lane 2
+  idle in the last group.
+
+So the pixels of one group always share a row and a block.
+
+6.2 Stages
+----------
+
+The stages and their registers are listed below. Stage W0 holds the
+incremental sums of each lane. The stage registers of W1 to W8 hold the pixel's
+``u``, ``v``, lane valid bit and the values named.
+
+====== ====================================================== ==========================
+Stage  Work                                                   Registers at its end
+====== ====================================================== ==========================
+W0     group issue, incremental NX, NY and D of each lane     ``w0_*``: nx, ny, den
+W1     denominator range check and normalization              ``w1_*``: m16, e, den_ok
+W2     seed table, first half of m16 * r0                      ``w2_*``
+W3     end of t = m16 * r0, c = 2^17 - (t >> 16)               ``w3_*``: r0, c
+W4     first half of r0 * c                                    ``w4_*``
+W5     r1 = (r0 * c) >> 16                                     ``w5_*``: r1
+W6     first half of NX * r1 and NY * r1                       ``w6_*``
+W7     PX, PY, shift by e                                      ``w7_*``
+W8     rounding, clamp, invalid mark, x0, y0, fx, fy           ``w8_*``
+W9     coordinate issue: queue, window rule, bank addressing   SRAM pins, ``w9_*``
+W10    SRAM read data, row swap, 16-pixel select               ``w10_*``: 2 x 2 footprint
+W11    horizontal interpolation                                ``w11_*``: h0, h1
+W12    vertical interpolation and rounding                     correlator input register
+====== ====================================================== ==========================
+
+A pixel issued in cycle ``c`` (its coordinate issue, entry to W9) is in the
+correlator's input register after the edge that ends cycle ``c + 3``, so the
+latency from coordinate issue is fixed at 4 cycles for every lane. W0 to the
+correlator is 13 cycles when no pixel waits. Stages may be added where timing
+needs them while W0 to the correlator stays at 17 cycles or fewer.
+
+6.3 Fetch window and issue rule
+-------------------------------
+
+One fetch reads the four banks of the active buffer at one window, rows
+``r`` and ``r+1`` and 8-pixel words ``w`` and ``w+1`` (16 x 2 pixels). Stage
+W9 keeps the pixels that arrive from W8 in a queue in raster order, with room
+for ``2 WARP_LANES - 1`` pixels. Each cycle it issues the longest prefix ``G``
+of the queue, of at most ``WARP_LANES`` pixels, whose pixels all
+
+* lie in one row ``v`` and one block (``u >> 3``) of the check tile,
+* have the same ``y0``, and
+* satisfy ``max((x0 + 1) >> 3) - min(x0 >> 3) <= 1``.
+
+The first pixel of the queue is always issued. The window is ``r = y0`` and
+``w = min(x0 >> 3)`` over ``G``. The next group from W8 enters the queue in the
+same cycle when at most ``WARP_LANES - 1`` pixels stay behind. Otherwise W0 to
+W8 hold for the cycle through their clock gates.
+
+So a pixel whose footprint does not share its neighbour's window waits one
+cycle and is then issued with the next pixel of its block, and a block
+segment of 8 pixels never takes more than 5 issues with 2 lanes while the
+rows of its 8 pixels span at most three source rows.
+
+The pixels of ``G`` leave W12 in slots 0 to ``|G|-1``, in raster order.
+
+6.4 Bank addressing
+-------------------
+
+A source window is stored in the four banks of its buffer ``B`` by row and
+word parity: bank ``4B + 2 (y mod 2) + (w mod 2)`` at word address
+``8 (y >> 1) + (w >> 1)``, for row ``y`` and 8-pixel word ``w``. A check tile
+is stored in reference bank ``B`` at word address ``8v + u/8``.
+
+6.5 Interpolation
+-----------------
+
+For a pixel with footprint origin ``(x0, y0)`` and fractions ``fx`` and
+``fy``, with ``S(x, y)`` the source window,
+
+    a0 = S(x0, y0)     * (16 - fx) + S(x0 + 1, y0)     * fx
+    a1 = S(x0, y0 + 1) * (16 - fx) + S(x0 + 1, y0 + 1) * fx
+    p  = (a0 * (16 - fy) + a1 * fy + 128) >> 8
+
+which is an 8-bit warped pixel rounded half up.
+
+6.6 Throughput
+--------------
+
+A tile takes one issue cycle for each issue group plus the fill of the
+pipeline. With 2 lanes and no waits that is 1,024 issues. Let ``b`` be the
+source-row step between adjacent check pixels. While ``7b < 2``, the 8 pixels
+of a block segment span at most three rows, every segment takes at most 5
+issues, and a tile at most 1,280 issue cycles. The sustained tile interval is
+then set by the input (1,280 beats a tile) and is at most 1,300 cycles. For a
+larger row step the results stay exact and the interval grows with the
+issues.
+
+7. Check pixels
+===============
+
+``ccm_ref_read`` reads the reference bank word of each issue group
+(``8v + u/8``, one word since the group lies in one block) in the group's issue
+cycle and delivers each slot's check pixel beside its warped pixel.
+
+8. Gradient and block sums
+==========================
+
+8.1 Gradient
+------------
+
+For each view (``a`` warped, ``b`` check) and pixel ``(u, v)``
+
+    g(u, v) = |p(u, v) - p(u - 1, v)| + |p(u, v) - p(u, v - 1)|
+
+where a difference whose neighbour lies outside the tile (``u = 0`` or
+``v = 0``) is 0. The warped view's differences use the interpolated values of
+every pixel, invalid ones included. ``g`` is 9 bits.
+
+8.2 Block sums
+--------------
+
+Block ``k = 8 (v >> 3) + (u >> 3)`` covers 8 x 8 check pixels. Over the valid
+pixels of each block the correlator forms
+
+========== ======== =======================================
+Sum        Bits     Terms
+========== ======== =======================================
+n          7        count of valid pixels
+Sa, Sb     14       luma of each view
+Saa, Sbb   22       squared luma
+Sab        22       luma cross product
+Ga, Gb     15       gradient of each view
+Gaa, Gbb   24       squared gradient
+Gab        24       gradient cross product
+========== ======== =======================================
+
+A block row (eight blocks) completes after its 512 pixels and is handed to the
+normalizer while the next block row accumulates.
+
+9. Normalizer
+=============
+
+For each block and each channel (luma ``S`` and gradient ``G`` sums)
+
+    va  = n * Saa - Sa^2
+    vb  = n * Sbb - Sb^2
+    cov = n * Sab - Sa * Sb
+
+A block is kept when ``n >= min_valid`` and the luma ``vb >= texture_thr``.
+Otherwise it is dropped. A kept block fails a channel unless
+
+    cov > 0  and  cov^2 * 2^16 >= thr * va * vb
+
+with ``thr`` the channel's ``corr_thr_luma`` or ``corr_thr_grad``. The test
+is exact integer arithmetic (``cov`` up to 31 bits signed, the products up to
+76 bits), formed on one pipelined multiplier in turn.
+
+Per tile the normalizer counts kept blocks, kept blocks failing luma and kept
+blocks failing gradient, and records the three 32-bit block masks (bit ``k``
+for block ``k``).
+
+    shifted   = shift_limit   != 0 and fail_luma >= shift_limit
+    corrupted = corrupt_limit != 0 and fail_grad >= corrupt_limit
+
+10. Records
+===========
+
+One record is sent for each tile, in the order in which the tiles started.
+
+=========== ======================================================
+Bits        Field
+=========== ======================================================
+31:30       overlap
+29:26       sequence
+25          source camera frozen
+24          check camera frozen
+23          shifted
+22          corrupted
+21:16       kept blocks
+15:10       kept blocks failing luma
+9:4         kept blocks failing gradient
+3           protocol error: the tile was abandoned, or its unattributed flag
+2:0         0
+=========== ======================================================
+
+For an abandoned tile bits 25:4 are 0 and bit 3 is 1.
+
+Records wait in a 4-entry queue in front of ``rec_valid`` and ``rec_ready``.
+A tile reserves a queue entry when its warp starts (an abandoned tile, when it
+reaches the warp sequencer), and the warp sequencer starts a tile only while
+queued and reserved records are fewer than 4. So back-pressure on ``rec_ready``
+reaches ``s_axis_tready`` through the tile buffers and no record is lost.
+
+The warp signature of a tile is a CRC-32 (polynomial 0x04C11DB7, shifted left,
+initial value 0xFFFFFFFF, no final inversion) over the 9-bit symbols
+``{invalid, p[7:0]}`` of its pixels in raster order, most significant bit
+first. The last completed (not abandoned) tile's record, warp signature and
+block masks are readable (section 12).
+
+11. Frame signatures
+====================
+
+For each camera ``c`` the block runs a CRC-32 (same polynomial and
+initial value) over every accepted beat with ``s_axis_tid = c``, 64 bits a beat,
+``s_axis_tdata[63]`` first. A frame starts at a beat of camera ``c`` with
+``s_axis_tuser[0]`` high. At that beat the running CRC of the previous frame,
+if one was started, is stored in ``FRAME_SIG[c]``. If it equals the value
+stored before, the camera's frozen count (4 bits, saturating at 15) increments,
+otherwise it is cleared. The CRC then restarts from 0xFFFFFFFF and takes the
+beat. The camera is frozen while ``FROZEN_LIMIT != 0`` and its count is at
+least ``FROZEN_LIMIT``. Beats before a camera's first frame mark are not part
+of any frame.
+
+12. Registers
+=============
+
+12.1 Map
+--------
+
+Addresses are byte addresses of 32-bit registers. Unmapped addresses read 0
+and ignore writes. Bits beyond a field read 0.
+
+=============== ===================== ===== ============== ==========================================
+Address         Name                  Type  Reset          Field
+=============== ===================== ===== ============== ==========================================
+0x0000          ID                    RO    0x434301LL     LL = WARP_LANES
+0x0004          PROTO_ERRORS          RO    0              [15:0] protocol errors, saturating
+0x0008          RECORDS               RO    0              [15:0] records sent, wrapping
+0x0010          MIN_VALID             RW    32             [6:0]
+0x0014          TEXTURE_THR           RW    0x00010000     [31:0]
+0x0018          CORR_THR_LUMA         RW    0x8000         [15:0] threshold on cov^2/(va vb), unit 2^-16
+0x001C          CORR_THR_GRAD         RW    0x4000         [15:0]
+0x0020          FLAG_LIMITS           RW    0x0808         [5:0] shift_limit, [13:8] corrupt_limit
+0x0024          FROZEN_LIMIT          RW    2              [3:0]
+0x0100+0x40j    JOB_CFG(j)            RW    see below      [0] enable, [5:4] source camera, [9:8] check camera
+0x0104+0x40j    H0(j) .. H8(j)        RW    identity       shadow coefficients, at +0x04 to +0x24
+0x0128+0x40j    COMMIT(j)             WO                   any write copies the shadow set to the active set
+0x0200+0x10c    FRAME_SIG(c)          RO    0              last frame signature of camera c
+0x0204+0x10c    FROZEN_COUNT(c)       RO    0              [3:0]
+0x0300          LAST_RECORD           RO    0              last completed tile's record; a read loads the snapshot
+0x0304          LAST_WARP_SIG         RO    0              snapshot
+0x0308          LAST_KEPT_MASK        RO    0              snapshot
+0x030C          LAST_LUMA_MASK        RO    0              snapshot
+0x0310          LAST_GRAD_MASK        RO    0              snapshot
+=============== ===================== ===== ============== ==========================================
+
+``JOB_CFG(j)`` resets to disabled, source camera ``j`` and check camera
+``(j + 1) mod 4``. Both the shadow and the active coefficients reset to the
+identity: h0 = h4 = 0x10000, h8 = 0x1000000, the rest 0. COMMIT reads 0.
+
+12.2 Access rules
+-----------------
+
+* A tile copies the active set of its job when it starts. A COMMIT performed in
+  the same core cycle as a tile's start takes effect from the next tile.
+* A read of LAST_RECORD copies the four other result registers, as they stand
+  before that cycle's update, into the snapshot read at 0x0304 to 0x0310. A
+  tile that completes in the same cycle updates them after the copy.
+* Counters are read-only, so no write meets a hardware update.
+
+12.3 Register port
+------------------
+
+The requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
+until ``reg_ack`` is high for one cycle. ``reg_rdata`` is valid in that cycle
+and holds its value until the next acknowledge. The register file is in the
+``core_clk`` domain. The front end (``ccm_cfg_bridge``, ``cfg_clk``) captures
+a request into held registers and raises a level request, which the core side
+takes through a two-flop synchronizer. The core side performs the access,
+loads the read data into its read-data hold (not reset) and raises a level
+acknowledge. The front end takes the acknowledge through a two-flop
+synchronizer, captures the held read data, pulses ``reg_ack`` and drops its
+request. The core side drops its acknowledge when the request falls, and the
+front end takes a new request only once the acknowledge it sees is low, also
+after its own reset.
+
+An access that meets a core reset ends in one of two ways, and which one is
+free: it was performed before the reset and is acknowledged with its pre-reset
+read data, or it is performed again after the reset (a write then lands in the
+reset register file). ``reg_rdata`` is never unknown after either reset.
+
+13. Memories
+============
+
+All ten SRAMs are ``fakeram_256x64`` behind the wrapper ``ccm_sram``: source
+banks 0 to 7 and reference banks 0 and 1. The loader writes one buffer while
+the warp reads the other. Read data are used only in the cycle after a read
+with ``ce_in`` high, and ``ce_in`` is low while ``scan_en`` is high.
+
+14. Units and internal interfaces
+=================================
+
+All core units run on ``core_clk`` (port ``clk``) with the synchronized,
+active-high core reset (port ``rst``). The shared types are in
+``rtl/ccm_pkg.sv``.
+
+================= ==================================================================
+Unit              Function
+================= ==================================================================
+ccm_loader        stream slave, job walk, protocol checks, bank writes, buffer states,
+                  descriptor queue (2 entries) towards the warp
+ccm_frame_sig     per-camera frame CRC, frozen counts and flags
+ccm_warp_seq      tile start, group issue, W0 control, record reservation, buffer release
+ccm_warp_coord    one lane: W0 sums to W8 clamped coordinate
+ccm_warp_fetch    W9 queue and issue rule, bank addressing, read capture, W10 select
+ccm_warp_interp   one slot: W11 and W12
+ccm_ref_read      reference reads and check-pixel alignment
+ccm_gradient      gradients of both views
+ccm_corr_accum    block sums, one set per block column, double-buffered per block row
+ccm_normalizer    block tests on one multiplier, per-tile counts and masks
+ccm_record        record assembly, warp signature, record queue, last-tile results
+ccm_regs          register file
+ccm_cfg_bridge    register-port front end and core side of the crossing
+ccm_sram          fakeram_256x64 wrapper
+ccm_clock_gate    clock gate with test enable
+ccm_sync          two-flop synchronizer
+ccm_reset_sync    reset synchronizer
+================= ==================================================================
