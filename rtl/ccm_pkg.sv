@@ -37,7 +37,7 @@ package ccm_pkg;
 
   typedef struct packed {
     logic [1:0]  overlap;
-    logic [3:0]  sequence;
+    logic [3:0]  sequence_number;
     logic        abandoned;
     homography_t h;
     logic [6:0]  min_valid;
@@ -131,7 +131,7 @@ package ccm_pkg;
 
   typedef struct packed {
     logic [1:0]  overlap;
-    logic [3:0]  sequence;
+    logic [3:0]  sequence_number;
     logic        abandoned;
     logic        src_frozen;
     logic        chk_frozen;
