@@ -39,15 +39,15 @@ that covers it. Bench runs are named by their ``+test=`` plusarg.
        W0 to W8 never see the reset.
      - serious
      - Every clock gate's enable includes the synchronized reset (section 2.2).
-     - Four-state reset simulation; ``reset_core`` applies the reset during
-       lane waits.
+     - Four-state reset simulation; ``lanes`` applies a core reset in each
+       cycle of a lane wait.
    * - R-3
      - A core reset just after the core completed a read clears the read-data
        hold, and ``reg_ack`` returns 0. A write lands or not at random.
      - serious
      - The read-data hold is loaded only by an access and is not reset. The two
        allowed outcomes are specified, and the choice is free (section 12.3).
-     - ``reset_both``: a core reset in each core cycle of a read and a write.
+     - ``resets``: a core reset in each core cycle of a read and a write.
    * - R-4
      - Nine coefficient writes straddle a tile start, and the tile uses a mix
        of two sets. A multi-word result read straddles a tile end.
@@ -60,12 +60,15 @@ that covers it. Bench runs are named by their ``+test=`` plusarg.
      - A reset pin falls under full traffic, and beats complete on the two
        edges before the synchronized reset.
      - serious
-     - Inherent with synchronous resets. Reset entry is defined at the
-       synchronizer's output edge, and every handshake output is cleared there
-       (section 2.2). An asynchronous clear was rejected, since it would change
-       the outputs at an arbitrary time against the neighbour's clock.
-     - ``reset_core`` and ``reset_cfg``: no handshake from entry to release, at
-       most two transfers between pin and entry.
+     - Inherent with synchronous resets. Reset entry is defined as the first
+       edge at which the synchronized reset acts, the third after the pin, and
+       every handshake output is low from there (section 2.2). An asynchronous
+       clear was rejected, since it would change the outputs at an arbitrary
+       time against the neighbour's clock. The plan's entry at the second edge
+       would need the synchronizer's first stage to clear the port flops too,
+       which a first stage feeding only its second stage forbids.
+     - ``core_reset`` and ``cfg_reset``: no handshake from entry to release, at
+       most three transfers between pin and entry.
    * - R-6
      - At 20 degrees of rotation a third of the pairs wait, and the tile
        takes about 1,380 cycles.

@@ -78,8 +78,9 @@ values and fields.
 ======================
 
 The table below gives what each port does in each domain's reset. Reset entry
-is the second rising edge of the domain's clock after the pin falls, and reset
-ends at the second rising edge after the pin rises.
+is the third rising edge of the domain's clock after the pin falls, and reset
+ends at the third rising edge after the pin rises. At most three transfers
+complete on a port between the pin falling and reset entry, and they are lost.
 
 =================== ============================== ==================================
 Port                Core reset alone               Configuration reset alone

@@ -47,14 +47,16 @@ cfg_clk     5 ns, asynchronous  10 ns             register-port front end
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
 Each passes a two-stage reset synchronizer (``ccm_reset_sync``) of its own
-domain. The synchronized reset then resets that domain's flops synchronously.
-A domain enters reset at the first rising edge of its clock at which the
-synchronizer output is asserted, which is the second rising edge after the pin
-falls. Every handshake output of the domain is low from that edge until the
-reset ends. Transfers that complete on the two edges between the pin falling
-and reset entry are lost with the rest of the domain's state. Every clock
+domain, whose first stage feeds only its second. The synchronized reset then
+resets that domain's flops synchronously. The synchronizer output is asserted
+after the second rising edge of the domain's clock after the pin falls, and the
+domain enters reset at the third edge, when its flops take the reset. Every
+handshake output of the domain is low from that edge until the reset ends.
+Transfers that complete on the three edges from the pin falling up to and
+including reset entry are lost with the rest of the domain's state. Every clock
 gate's enable includes the domain's synchronized reset, so gated flops take the
-reset too.
+reset too. Reset ends at the third edge after the pin rises, the first edge at
+which the domain's flops leave reset.
 
 A core reset clears the configuration registers, both tile buffers' states, the
 loader, the warp, the correlator, the normalizer, the record queue, the frame

@@ -1,0 +1,644 @@
+#!/usr/bin/env python3
+# =====================================================================
+# gen_cases.py
+# Test inputs and expected results of the testbench
+# =====================================================================
+
+import copy
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ccm_model as ccm  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                       "..", "tests", "cases")
+
+# tile command fields (see write_tiles)
+KIND_SOURCE, KIND_CHECK, KIND_SHORT = 0, 1, 2
+ERR_NONE, ERR_CAMERA, ERR_LINE, ERR_EARLY_TLAST, ERR_NO_TLAST = range(5)
+FLAG_FRAME, FLAG_MID_WRITES, FLAG_WAIT_GO = 1, 2, 4
+
+COMMIT_TILES = 17
+
+# setup entry kinds
+SETUP_BEFORE, SETUP_MID, SETUP_TIMED = 0, 1, 2
+
+
+# ----- homographies ----------------------------------------------------
+
+class Homography:
+    """Real-valued map of check pixel (u, v) to source (x, y)."""
+
+    def __init__(self, a, b, c, d, e, f, g=0.0, h=0.0, i=1.0):
+        self.terms = (a, b, c, d, e, f, g, h, i)
+
+    def raw(self):
+        a, b, c, d, e, f, g, h, i = self.terms
+        values = (round(a * 65536), round(b * 65536), round(c * 65536),
+                  round(d * 65536), round(e * 65536), round(f * 65536),
+                  round(g * 2 ** 24), round(h * 2 ** 24), round(i * 2 ** 24))
+        return ccm.raw_coefficients(values)
+
+    def quantized(self):
+        h = ccm.coefficients(self.raw())
+        return Homography(h[0] / 65536, h[1] / 65536, h[2] / 65536,
+                          h[3] / 65536, h[4] / 65536, h[5] / 65536,
+                          h[6] / 2 ** 24, h[7] / 2 ** 24, h[8] / 2 ** 24)
+
+    def apply(self, u, v):
+        a, b, c, d, e, f, g, h, i = self.terms
+        den = g * u + h * v + i
+        return (a * u + b * v + c) / den, (d * u + e * v + f) / den
+
+
+def similarity(scale, degrees, tx, ty):
+    cos = scale * math.cos(math.radians(degrees))
+    sin = scale * math.sin(math.radians(degrees))
+    return Homography(cos, -sin, tx, sin, cos, ty)
+
+
+def centred(scale, degrees):
+    """Rotation about the tile centre onto the window centre."""
+    cos = scale * math.cos(math.radians(degrees))
+    sin = scale * math.sin(math.radians(degrees))
+    tx = 63.5 - (cos * 31.5 - sin * 15.5)
+    ty = 31.0 - (sin * 31.5 + cos * 15.5)
+    return Homography(cos, -sin, tx, sin, cos, ty)
+
+
+PHASE_LOCKED = Homography(1.0, -1 / 6, 30.0, 1 / 6, 1.0, 0.9)
+WORKLOAD_H = (
+    PHASE_LOCKED,
+    similarity(0.95, 6.0, 24.0, 4.0),
+    Homography(1.0, 0.05, 20.0, -0.04, 1.0, 8.0, 0.002, 0.001, 1.0),
+    similarity(1.08, -10.0, 22.0, 14.0),
+)
+ROTATIONS = (0, 15, 20, 30)
+ALTERNATE_ROWS = Homography(1.0, 0.0, 20.0, 0.25, 1.0, 0.9)
+
+
+# ----- images ----------------------------------------------------------
+
+class Scene:
+    """Smooth random texture in source-window coordinates."""
+
+    def __init__(self, rng):
+        self.waves = []
+        for _ in range(7):
+            wavelength = rng.uniform(7.0, 22.0)
+            angle = rng.uniform(0.0, math.pi)
+            k = 2 * math.pi / wavelength
+            self.waves.append((rng.uniform(10.0, 22.0), k * math.cos(angle),
+                               k * math.sin(angle), rng.uniform(0, 2 * math.pi)))
+
+    def value(self, x, y):
+        level = 128.0
+        for amplitude, kx, ky, phase in self.waves:
+            level += amplitude * math.sin(kx * x + ky * y + phase)
+        return min(max(int(round(level)), 0), 255)
+
+
+def make_pair(rng, homography):
+    scene = Scene(rng)
+    h = homography.quantized()
+    window = [[scene.value(x, y) for x in range(ccm.SRC_WIDTH)]
+              for y in range(ccm.SRC_HEIGHT)]
+    check = [[scene.value(*h.apply(u, v)) for u in range(ccm.CHK_WIDTH)]
+             for v in range(ccm.CHK_HEIGHT)]
+    return ccm.beats_from_window(window), ccm.beats_from_window(check)
+
+
+class Pool:
+    """Beat data shared by every run, one 64-bit word a beat."""
+
+    def __init__(self):
+        self.words = []
+
+    def add(self, beats):
+        base = len(self.words)
+        self.words.extend(beats)
+        return base
+
+
+class Pair:
+
+    def __init__(self, pool, rng, homography):
+        self.homography = homography
+        window, check = make_pair(rng, homography)
+        self.window = pool.add(window)
+        self.check = pool.add(check)
+
+
+# ----- one bench run ---------------------------------------------------
+
+def expand(command, words):
+    """Beats of one tile command, exactly as the testbench sends them."""
+    kind = command["kind"]
+    error = command["error"]
+    at = command["beat"]
+    if kind == KIND_SOURCE:
+        count, per_line = ccm.SRC_BEATS, ccm.SRC_BEATS_PER_LINE
+    elif kind == KIND_CHECK:
+        count, per_line = ccm.CHK_BEATS, ccm.CHK_BEATS_PER_LINE
+    else:
+        count, per_line = at + 1, 0
+    beats = []
+    for index in range(count):
+        tid = command["tid"]
+        line = per_line != 0 and index % per_line == per_line - 1
+        last = index == count - 1
+        if error == ERR_CAMERA and index == at:
+            tid = command["wrong"]
+        if error == ERR_LINE and index == at:
+            line = not line
+        if error == ERR_EARLY_TLAST and index == at:
+            last = True
+        if error == ERR_NO_TLAST and index == count - 1:
+            last = False
+        frame = bool(command["flags"] & FLAG_FRAME) and index == 0
+        tuser = int(frame) | (int(line) << 1)
+        beats.append((words[command["base"] + index], tid, tuser, last))
+        if error == ERR_EARLY_TLAST and index == at:
+            break
+    return beats
+
+
+class Case:
+
+    def __init__(self, name, pool, lanes=2):
+        self.name = name
+        self.pool = pool
+        self.model = ccm.GaviaCcm(lanes)
+        self.section = 0
+        self.setup = []
+        self.tiles = []
+        self.expect = []
+        self.final = []
+        self.pending_mid = []
+
+    # ----- sections ----------------------------------------------------
+
+    def next_section(self, core_reset=False):
+        self.collect()
+        self.section += 1
+        if core_reset:
+            self.model.reset()
+
+    def collect(self, alternative=None):
+        for record in self.model.take_records():
+            self.expect.append((self.section, record, alternative))
+
+    # ----- register accesses -------------------------------------------
+
+    def write(self, addr, data):
+        self.setup.append((self.section, SETUP_BEFORE, addr, data))
+        self.model.write(addr, data)
+
+    def mid_write(self, addr, data):
+        self.setup.append((self.section, SETUP_MID, addr, data))
+        self.pending_mid.append((addr, data))
+
+    def commit(self, job, homography):
+        raw = homography.raw() if isinstance(homography, Homography) else homography
+        for index, value in enumerate(raw):
+            self.write(ccm.reg_h(job, index), value)
+        self.write(ccm.reg_commit(job), 0)
+
+    def job(self, job, source, check, enable=True):
+        self.write(ccm.reg_job_cfg(job), int(enable) | (source << 4) | (check << 8))
+
+    def read(self, addr):
+        self.collect()
+        self.final.append((self.section, addr, self.model.read(addr)))
+
+    # ----- pixel stream ------------------------------------------------
+
+    def tile(self, kind, base, tid, frame=False, error=ERR_NONE, beat=0,
+             wrong=0, mid=False, wait_go=False, model=None):
+        flags = ((FLAG_FRAME if frame else 0) | (FLAG_MID_WRITES if mid else 0)
+                 | (FLAG_WAIT_GO if wait_go else 0))
+        command = dict(section=self.section, flags=flags, error=error, kind=kind,
+                       tid=tid, wrong=wrong, beat=beat, base=base)
+        if model is None:
+            self.tiles.append(command)
+            model = self.model
+        for index, (data, beat_tid, tuser, last) in enumerate(
+                expand(command, self.pool.words)):
+            model.beat(data, beat_tid, tuser, last)
+            if mid and index == 0:
+                for addr, value in self.pending_mid:
+                    model.write(addr, value)
+        if mid and model is self.model:
+            self.pending_mid = []
+
+    def source(self, pair, tid, frame=True, **options):
+        self.tile(KIND_SOURCE, pair.window, tid, frame, **options)
+
+    def check(self, pair, tid, frame=False, **options):
+        self.tile(KIND_CHECK, pair.check, tid, frame, **options)
+
+    def job_tile(self, pair, source, check, frame=True, **options):
+        self.source(pair, source, frame, **options)
+        self.check(pair, check, frame)
+
+    # ----- files -------------------------------------------------------
+
+    def write_files(self, folder):
+        self.collect()
+        self._file(folder, "setup", "setup writes: section, kind, address, data",
+                   ["%02X%02X%04X%08X" % entry for entry in self.setup])
+        self._file(folder, "tiles", "tile commands", [tile_word(t) for t in self.tiles])
+        self._file(folder, "expect", "expected records in order",
+                   [expect_word(section, record, alternative is not None)
+                    for section, record, alternative in self.expect])
+        self._file(folder, "alt", "alternative records (commit outcomes)",
+                   [expect_word(section, alternative or record, alternative is not None)
+                    for section, record, alternative in self.expect])
+        self._file(folder, "final", "register reads: section, address, value",
+                   ["%02X00%04X%08X" % entry for entry in self.final])
+
+    def _file(self, folder, kind, description, lines):
+        width = 48 if kind in ("expect", "alt") else 16
+        name = "%s_%s.hex" % (self.name, kind)
+        rule = "// " + "=" * 69
+        header = [rule, "// " + name, "// %s, generated by %s" % (description, GENERATOR),
+                  rule]
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("\n".join(header + lines + ["F" * width]) + "\n")
+
+
+def tile_word(t):
+    word = (t["section"] << 56) | (t["flags"] << 52) | (t["error"] << 48)
+    word |= (t["kind"] << 46) | (t["tid"] << 44) | (t["wrong"] << 42)
+    word |= (t["beat"] << 30) | t["base"]
+    return "%016X" % word
+
+
+def expect_word(section, record, alternative):
+    flags = int(record.completed) | (int(alternative) << 1)
+    return "%02X%02X0000%08X%08X%08X%08X%08X" % (
+        section, flags, record.word, record.warp_sig, record.kept_mask,
+        record.luma_mask, record.grad_mask)
+
+
+# ----- runs ------------------------------------------------------------
+
+def workload_setup(case, homographies=WORKLOAD_H, enables=(True,) * 4):
+    case.write(ccm.REG_FROZEN_LIMIT, 0)
+    for job in range(4):
+        case.commit(job, homographies[job])
+        case.job(job, job, (job + 1) % 4, enables[job])
+
+
+def workload_round(case, pairs, round_index, jobs=range(4)):
+    for job in jobs:
+        pair = pairs[job][round_index % len(pairs[job])]
+        case.job_tile(pair, job, (job + 1) % 4)
+
+
+def run_workload(pool, pairs):
+    case = Case("workload", pool)
+    workload_setup(case)
+    for round_index in range(6):
+        workload_round(case, pairs, round_index)
+    case.read(ccm.REG_RECORDS)
+    case.read(ccm.REG_PROTO_ERRORS)
+    return case
+
+
+def run_core_reset(pool, pairs):
+    case = Case("core_reset", pool)
+    workload_setup(case)
+    case.write(ccm.REG_MIN_VALID, 20)
+    for round_index in range(2):
+        workload_round(case, pairs, round_index)
+    case.next_section(core_reset=True)
+    case.read(ccm.REG_MIN_VALID)
+    case.next_section()
+    workload_setup(case)
+    workload_round(case, pairs, 1)
+    case.read(ccm.REG_RECORDS)
+    case.read(ccm.reg_frame_sig(0))
+    return case
+
+
+def run_cfg_reset(pool, pairs):
+    case = Case("cfg_reset", pool)
+    workload_setup(case)
+    case.write(ccm.REG_MIN_VALID, 24)
+    for round_index in range(2):
+        workload_round(case, pairs, round_index)
+    case.read(ccm.REG_MIN_VALID)
+    case.read(ccm.REG_RECORDS)
+    return case
+
+
+def run_resets(pool, pairs):
+    case = Case("resets", pool)
+    workload_setup(case)
+    workload_round(case, pairs, 0, jobs=(0, 1))
+    case.read(ccm.REG_RECORDS)
+    return case
+
+
+def run_protocol(pool, pairs):
+    case = Case("protocol", pool)
+    p = [jp[0] for jp in pairs]
+    q = [jp[1] for jp in pairs]
+
+    # jobs 0 to 2, camera 3 is nobody's source
+    workload_setup(case, enables=(True, True, True, False))
+    case.job_tile(p[0], 0, 1)
+    case.source(p[1], 1, error=ERR_CAMERA, beat=300, wrong=3)
+    case.job_tile(p[2], 2, 3)
+    case.check(p[3], 3, frame=True)
+    case.job_tile(q[0], 0, 1)
+    case.source(p[1], 1)
+    case.check(p[1], 2, error=ERR_LINE, beat=100)
+    case.source(p[2], 2, error=ERR_EARLY_TLAST, beat=500)
+    case.source(p[0], 0)
+    case.check(p[0], 1, error=ERR_EARLY_TLAST, beat=200)
+    case.source(q[1], 1, error=ERR_NO_TLAST)
+    case.check(q[1], 2)
+    case.source(q[2], 2, error=ERR_LINE, beat=15)
+    case.source(p[2], 2)
+    case.check(p[2], 3, error=ERR_NO_TLAST)
+    case.source(p[0], 0)
+    case.job_tile(p[1], 1, 2)
+    case.source(q[1], 1)
+    case.check(q[1], 0, error=ERR_CAMERA, beat=0, wrong=0)
+    case.source(q[2], 2, error=ERR_CAMERA, beat=1023, wrong=0)
+
+    # a dropped check tile, then the next frame's good tiles
+    case.source(p[0], 0)
+    case.check(p[0], 1, error=ERR_LINE, beat=255)
+    case.job_tile(p[1], 1, 2)
+    case.job_tile(q[0], 0, 1)
+    case.job_tile(q[2], 2, 3)
+    case.read(ccm.REG_PROTO_ERRORS)
+    case.read(ccm.REG_RECORDS)
+
+    # camera 3 stops sending
+    case.next_section()
+    for job, check in ((0, 1), (1, 2), (2, 0), (3, 0)):
+        case.job(job, job, check)
+    for round_index in range(2):
+        for job, check in ((0, 1), (1, 2), (2, 0)):
+            case.job_tile(pairs[job][round_index], job, check)
+
+    # camera 3 always errs
+    case.next_section()
+    for round_index in range(2):
+        for job, check in ((0, 1), (1, 2), (2, 0)):
+            case.job_tile(pairs[job][round_index], job, check)
+        case.source(pairs[3][round_index], 3, error=ERR_LINE, beat=31)
+    case.read(ccm.REG_PROTO_ERRORS)
+    case.read(ccm.REG_RECORDS)
+    return case
+
+
+def run_backpressure(pool, pairs, rotated):
+    case = Case("backpressure", pool)
+    workload_setup(case)
+    for round_index in range(2):
+        workload_round(case, pairs, round_index)
+    case.next_section()
+    for job in range(4):
+        case.commit(job, centred(1.0, 20.0))
+    for round_index in range(2):
+        for job in range(4):
+            case.job_tile(rotated[round_index % len(rotated)], job, (job + 1) % 4)
+    case.read(ccm.REG_RECORDS)
+    return case
+
+
+CLAMP_SETS = (
+    (Homography(1, 0, -10, 0, 1, 5), Homography(1, 0, 70, 0, 1, 5),
+     Homography(1, 0, 30, 0, 1, -5), Homography(1, 0, 30, 0, 1, 40)),
+    (Homography(1, 0, 10, 0, 1, 5, i=0.45), Homography(1, 0, 10, 0, 1, 5, i=2.05),
+     Homography(0.6, 0, 10, 0, 0.6, 5, g=-0.002, i=0.6),
+     Homography(1.9, 0, 10, 0, 1.9, 5, h=0.005, i=1.9)),
+    (Homography(2, 0, 0, 0, 2, 0), Homography(1, 0.2, 60, -0.1, 1, 10, g=-2 ** -7, i=1.3),
+     Homography(-7.9, 0, 255, 0, 1, 3), Homography(1, 0, 63 + 15 / 16, 0, 1, 31 - 1 / 16)),
+    (Homography(1, 0, 64, 0, 1, 31), Homography(0.5, 0, 3, 0, 0.5, 2, g=2 ** -24, i=0.5),
+     Homography(2, 0, 3, 0, 2, 2, h=-2 ** -24, i=2 - 2 ** -24),
+     Homography(1.2, 0.1, -3, 0.1, 1.2, -2, g=2 ** -7, h=-2 ** -7, i=1.0)),
+)
+
+
+def run_clamp(pool, pairs):
+    case = Case("clamp", pool)
+    case.write(ccm.REG_MIN_VALID, 8)
+    for index, sets in enumerate(CLAMP_SETS):
+        if index:
+            case.next_section()
+        workload_setup(case, homographies=sets)
+        workload_round(case, pairs, index)
+    case.read(ccm.REG_RECORDS)
+    return case
+
+
+def run_lanes(pool, rotated, alternate):
+    case = Case("lanes", pool)
+    case.write(ccm.REG_FROZEN_LIMIT, 0)
+    case.job(0, 0, 1)
+    for index, pair in enumerate(list(rotated) + [alternate]):
+        if index:
+            case.next_section()
+        case.commit(0, pair.homography)
+        for _ in range(4):
+            case.job_tile(pair, 0, 1)
+    case.read(ccm.REG_RECORDS)
+
+    # core reset during lane waits, then one tile from reset
+    for core_reset in (False, True):
+        case.next_section(core_reset)
+        case.write(ccm.REG_FROZEN_LIMIT, 0)
+        case.job(0, 0, 1)
+        case.commit(0, rotated[3].homography)
+        case.job_tile(rotated[3], 0, 1)
+    return case
+
+
+def run_frozen(pool, pairs):
+    case = Case("frozen", pool)
+    fixed = pairs[0][0]
+    case.commit(0, WORKLOAD_H[0])
+    case.job(0, 0, 1)
+    for index in range(5):
+        case.source(fixed, 0)
+        case.check(pairs[0][index % 2], 1, frame=True)
+    for _ in range(3):
+        case.source(pairs[0][1], 0)
+        case.check(fixed, 1, frame=True)
+    for camera in range(4):
+        case.read(ccm.reg_frame_sig(camera))
+        case.read(ccm.reg_frozen_count(camera))
+
+    case.next_section()
+    case.write(ccm.REG_FROZEN_LIMIT, 0)
+    case.job_tile(fixed, 0, 1)
+
+    # no job enabled: frame signatures only
+    case.next_section()
+    case.job(0, 0, 1, enable=False)
+    for _ in range(17):
+        case.tile(KIND_SHORT, fixed.window + 40, 2, frame=True, beat=0)
+    case.tile(KIND_SHORT, fixed.window, 3, frame=True, beat=5)
+    for camera in range(4):
+        case.read(ccm.reg_frame_sig(camera))
+        case.read(ccm.reg_frozen_count(camera))
+    case.read(ccm.REG_PROTO_ERRORS)
+    case.read(ccm.REG_FROZEN_LIMIT)
+    return case
+
+
+def run_commit(pool, pairs):
+    case = Case("commit", pool)
+    old = WORKLOAD_H[0]
+    new = Homography(1.0, -1 / 6, 33.0, 1 / 6, 1.0, 0.9)
+    case.write(ccm.REG_FROZEN_LIMIT, 0)
+    case.commit(0, old)
+    case.job(0, 0, 1)
+
+    # one commit sequence a tile, tile start at step k
+    sets = [old, new]
+    for step in range(COMMIT_TILES):
+        after = sets[(step + 1) % 2].raw()
+        for index, value in enumerate(after):
+            case.setup.append((case.section, SETUP_TIMED, ccm.reg_h(0, index), value))
+        case.setup.append((case.section, SETUP_TIMED, ccm.reg_commit(0), 0))
+        pair = pairs[0][step % 2]
+        shadow = copy.deepcopy(case.model)
+        shadow.commit(0, after)
+        case.source(pair, 0, wait_go=True, model=shadow)
+        case.check(pair, 1, model=shadow)
+        newer = shadow.take_records()
+        case.job_tile(pair, 0, 1, wait_go=True)
+        records = case.model.take_records()
+        for record, alternative in zip(records, newer):
+            case.expect.append((case.section, record, alternative))
+        case.model.commit(0, after)
+
+    # cameras and thresholds written during a tile's load
+    case.next_section()
+    case.mid_write(ccm.reg_job_cfg(0), 0x0321)
+    case.mid_write(ccm.REG_CORR_THR_LUMA, 0xF800)
+    case.mid_write(ccm.REG_MIN_VALID, 60)
+    case.source(pairs[0][0], 0, mid=True)
+    case.check(pairs[0][0], 1)
+    case.job_tile(pairs[0][1], 2, 3)
+
+    # snapshot readback while tiles complete
+    case.next_section()
+    for index in range(6):
+        case.job_tile(pairs[0][index % 2], 2, 3)
+    case.read(ccm.REG_RECORDS)
+    return case
+
+
+def run_known(pool, pairs):
+    case = Case("known", pool)
+    homography = Homography(1.02, -0.15, 28.0, 0.17, 0.98, 1.5, g=0.0004, h=-0.0006)
+    case.write(ccm.REG_TEXTURE_THR, 1100000)
+    case.write(ccm.REG_CORR_THR_LUMA, 0xC000)
+    case.write(ccm.REG_CORR_THR_GRAD, 0x7000)
+    case.write(ccm.REG_FLAG_LIMITS, 0x2803)
+    case.commit(0, homography)
+    case.job(0, 0, 1)
+    case.job_tile(pairs[0][0], 0, 1)
+    for addr in (ccm.REG_LAST_RECORD, ccm.REG_LAST_WARP_SIG, ccm.REG_LAST_KEPT_MASK,
+                 ccm.REG_LAST_LUMA_MASK, ccm.REG_LAST_GRAD_MASK, ccm.REG_RECORDS,
+                 ccm.reg_frame_sig(0), ccm.reg_frame_sig(1)):
+        case.read(addr)
+    return case
+
+
+def register_addresses():
+    addrs = [ccm.REG_ID, ccm.REG_PROTO_ERRORS, ccm.REG_RECORDS, ccm.REG_MIN_VALID,
+             ccm.REG_TEXTURE_THR, ccm.REG_CORR_THR_LUMA, ccm.REG_CORR_THR_GRAD,
+             ccm.REG_FLAG_LIMITS, ccm.REG_FROZEN_LIMIT]
+    for job in range(4):
+        addrs.append(ccm.reg_job_cfg(job))
+        addrs.extend(ccm.reg_h(job, index) for index in range(9))
+        addrs.append(ccm.reg_commit(job))
+    for camera in range(4):
+        addrs.extend((ccm.reg_frame_sig(camera), ccm.reg_frozen_count(camera)))
+    addrs.extend((ccm.REG_LAST_RECORD, ccm.REG_LAST_WARP_SIG, ccm.REG_LAST_KEPT_MASK,
+                  ccm.REG_LAST_LUMA_MASK, ccm.REG_LAST_GRAD_MASK))
+    return addrs
+
+
+UNMAPPED = (0x000C, 0x0028, 0x0030, 0x00FC, 0x012C, 0x013C, 0x01EC, 0x0208,
+            0x020C, 0x0240, 0x02FC, 0x0314, 0x0400, 0x1000, 0x8000, 0xFFFC)
+
+
+def run_regmap(pool):
+    case = Case("regmap", pool)
+    addrs = register_addresses()
+    for addr in addrs + list(UNMAPPED):
+        case.read(addr)
+    for pattern in (0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0x00000000):
+        case.next_section()
+        for addr in addrs + list(UNMAPPED):
+            case.write(addr, pattern)
+        for addr in addrs + list(UNMAPPED):
+            case.read(addr)
+    case.next_section()
+    case.write(ccm.REG_MIN_VALID | 3, 0x55)
+    case.write(ccm.reg_h(2, 4) | 1, 0x12345)
+    case.commit(2, (1, 2, 3, 4, 5, 6, 7, 8, 9))
+    for addr in (ccm.REG_MIN_VALID, ccm.REG_MIN_VALID | 2, ccm.reg_h(2, 4), ccm.reg_h(2, 8),
+                 ccm.reg_commit(2), ccm.REG_ID | 1):
+        case.read(addr)
+    return case
+
+
+# ----- main ------------------------------------------------------------
+
+def main():
+    os.makedirs(OUT_DIR, exist_ok=True)
+    rng = random.Random(20240611)
+    pool = Pool()
+    pairs = [[Pair(pool, rng, WORKLOAD_H[job]) for _ in range(2)] for job in range(4)]
+    rotated = [Pair(pool, rng, centred(1.0, angle)) for angle in ROTATIONS]
+    alternate = Pair(pool, rng, ALTERNATE_ROWS)
+
+    cases = [
+        run_workload(pool, pairs),
+        run_core_reset(pool, pairs),
+        run_cfg_reset(pool, pairs),
+        run_resets(pool, pairs),
+        run_protocol(pool, pairs),
+        run_backpressure(pool, pairs, rotated[2:3]),
+        run_clamp(pool, pairs),
+        run_lanes(pool, rotated, alternate),
+        run_frozen(pool, pairs),
+        run_commit(pool, pairs),
+        run_known(pool, pairs),
+        run_regmap(pool),
+    ]
+    for case in cases:
+        case.write_files(OUT_DIR)
+
+    rule = "// " + "=" * 69
+    with open(os.path.join(OUT_DIR, "pool.hex"), "w") as handle:
+        handle.write("\n".join([rule, "// pool.hex",
+                                "// pixel beats of every run, generated by " + GENERATOR,
+                                rule] + ["%016X" % word for word in pool.words]) + "\n")
+    for case in cases:
+        records = len(case.expect)
+        kept = [(r.word >> 16) & 63 for _, r, _ in case.expect if r.completed]
+        luma = [(r.word >> 10) & 63 for _, r, _ in case.expect if r.completed]
+        print("%-13s tiles %3d  records %3d  kept %s  luma fails %s" % (
+            case.name, len(case.tiles), records, kept[:8], luma[:8]))
+    print("pool words", len(pool.words))
+
+
+if __name__ == "__main__":
+    main()

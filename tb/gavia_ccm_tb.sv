@@ -1,0 +1,948 @@
+// =====================================================================
+// gavia_ccm_tb.sv
+// Self-checking top-level testbench of Gavia-CCM
+// =====================================================================
+
+`timescale 1ns / 1ps
+
+module gavia_ccm_tb;
+
+  // ----- case file fields ---------------------------------------------
+
+  localparam int POOL_WORDS   = 32768;
+  localparam int MAX_TILES    = 512;
+  localparam int MAX_SETUP    = 2048;
+  localparam int MAX_RECORDS  = 512;
+  localparam int MAX_READS    = 1024;
+
+  localparam int FLAG_FRAME      = 1;
+  localparam int FLAG_MID_WRITES = 2;
+  localparam int FLAG_WAIT_GO    = 4;
+
+  localparam int ERR_CAMERA      = 1;
+  localparam int ERR_LINE        = 2;
+  localparam int ERR_EARLY_TLAST = 3;
+  localparam int ERR_NO_TLAST    = 4;
+
+  localparam int KIND_SOURCE = 0;
+  localparam int KIND_CHECK  = 1;
+
+  localparam int SETUP_BEFORE = 0;
+  localparam int SETUP_MID    = 1;
+  localparam int SETUP_TIMED  = 2;
+
+  localparam logic [15:0] REG_ID          = 16'h0000;
+  localparam logic [15:0] REG_MIN_VALID   = 16'h0010;
+  localparam logic [15:0] REG_LAST_RECORD = 16'h0300;
+
+  // Reset entry is the second rising edge after the pin falls
+  localparam int RESET_ENTRY_EDGE  = 3;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CFG_RESET_CYCLES  = 8;
+  localparam int TILE_TIME         = 1300;
+  localparam int STEADY_RECORD     = 8;
+
+  // ----- clocks -------------------------------------------------------
+
+  real  core_period = 0.941;
+  real  cfg_period = 5.0;
+  real  cfg_phase = 1.3;
+  bit   cfg_running = 1'b0;
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The configuration clock starts once the run has chosen its phase
+  initial begin
+    wait (cfg_running);
+    #(cfg_phase);
+    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // ----- design -------------------------------------------------------
+
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic        s_axis_tlast;
+  logic [1:0]  s_axis_tuser;
+  logic [1:0]  s_axis_tid;
+  logic [31:0] rec_data;
+  logic        rec_valid;
+  logic        rec_ready;
+  logic        reg_req;
+  logic        reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        reg_ack;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  gavia_ccm dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .s_axis_tdata (s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast (s_axis_tlast),
+    .s_axis_tuser (s_axis_tuser),
+    .s_axis_tid   (s_axis_tid),
+    .rec_data     (rec_data),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .reg_ack      (reg_ack),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ----- case data ----------------------------------------------------
+
+  string test;
+  int    seed;
+
+  logic [63:0]  pool     [0:POOL_WORDS-1];
+  logic [63:0]  tiles    [0:MAX_TILES-1];
+  logic [63:0]  setup    [0:MAX_SETUP-1];
+  logic [191:0] expected [0:MAX_RECORDS-1];
+  logic [191:0] alt      [0:MAX_RECORDS-1];
+  logic [63:0]  reads    [0:MAX_READS-1];
+
+  task automatic load_case();
+    string prefix;
+    prefix = {"tests/cases/", test};
+    foreach (tiles[i]) tiles[i] = '1;
+    foreach (setup[i]) setup[i] = '1;
+    foreach (expected[i]) expected[i] = '1;
+    foreach (alt[i]) alt[i] = '1;
+    foreach (reads[i]) reads[i] = '1;
+    $readmemh("tests/cases/pool.hex", pool);
+    $readmemh({prefix, "_tiles.hex"}, tiles);
+    $readmemh({prefix, "_setup.hex"}, setup);
+    $readmemh({prefix, "_expect.hex"}, expected);
+    $readmemh({prefix, "_alt.hex"}, alt);
+    $readmemh({prefix, "_final.hex"}, reads);
+  endtask
+
+  // ----- failures -----------------------------------------------------
+
+  int errors;
+  int unsigned cycle;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s (core cycle %0d, %0t)", message, cycle, $realtime);
+    if (errors >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // ----- reset pins ---------------------------------------------------
+
+  int  core_fall_edges;
+  int  cfg_fall_edges;
+  int  early_transfers;
+  bit  reset_done;
+
+  always @(posedge core_clk) if (!core_rst_n) core_fall_edges <= core_fall_edges + 1;
+  always @(posedge cfg_clk) if (!cfg_rst_n) cfg_fall_edges <= cfg_fall_edges + 1;
+
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge core_clk);
+    #0.05;
+    core_rst_n = 1'b0;
+    core_fall_edges = 0;
+    repeat (cycles) @(posedge core_clk);
+    #0.05;
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(input int cycles);
+    @(posedge cfg_clk);
+    #0.05;
+    cfg_rst_n = 1'b0;
+    cfg_fall_edges = 0;
+    repeat (cycles) @(posedge cfg_clk);
+    #0.05;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets();
+    fork
+      cfg_reset_pulse(CFG_RESET_CYCLES + 2);
+      core_reset_pulse(CORE_RESET_CYCLES + 4);
+    join
+    repeat (4) @(posedge core_clk);
+    reset_done = 1'b1;
+  endtask
+
+  // ----- core monitor -------------------------------------------------
+
+  int          chk_section;
+  int          chk_ptr;
+  int          chk_end;
+  bit          chk_deferred;
+  logic [31:0] got [0:MAX_RECORDS-1];
+  int unsigned record_cycle [0:MAX_RECORDS-1];
+  int unsigned load_end_cycle [0:MAX_RECORDS-1];
+  real         tile_start_time [0:MAX_RECORDS-1];
+  int          tile_starts;
+  int          load_ends;
+  int          records_seen;
+  int          stalls;
+
+  function automatic logic [31:0] exp_record(input int index);
+    return expected[index][159:128];
+  endfunction
+
+  task automatic take_record(input logic [31:0] data);
+    if (chk_ptr >= chk_end) begin
+      fail($sformatf("unexpected record %08h in section %0d", data, chk_section));
+    end else begin
+      got[chk_ptr] = data;
+      if (!chk_deferred && data !== exp_record(chk_ptr))
+        fail($sformatf("record %0d of section %0d: expected %08h, seen %08h",
+                       chk_ptr, chk_section, exp_record(chk_ptr), data));
+      chk_ptr++;
+    end
+    record_cycle[records_seen] = cycle + 1;
+    records_seen++;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      if (reset_done && $isunknown({s_axis_tready, rec_valid, scan_out}))
+        fail("unknown value on s_axis_tready or rec_valid");
+      if (reset_done && rec_valid && $isunknown(rec_data))
+        fail("unknown rec_data");
+      if (!core_rst_n && core_fall_edges >= RESET_ENTRY_EDGE && (s_axis_tready || rec_valid))
+        fail($sformatf("handshake output high in core reset (edge %0d after the pin)",
+                       core_fall_edges));
+      if (!core_rst_n && core_fall_edges < RESET_ENTRY_EDGE)
+        early_transfers += int'(s_axis_tvalid && s_axis_tready) + int'(rec_valid && rec_ready);
+      if (reset_done && rec_valid && rec_ready)
+        take_record(rec_data);
+      if (s_axis_tvalid && !s_axis_tready && core_rst_n)
+        stalls++;
+    end
+  end
+
+  // ----- register port ------------------------------------------------
+
+  logic req_at_edge;
+  logic ack_before;
+  bit   access_now;
+  real  req_time;
+  real  ack_time;
+  bit   req_raised;
+
+  initial begin
+    forever begin
+      @(posedge cfg_clk);
+      #0.1;
+      if (reset_done && $isunknown({reg_ack, reg_rdata}))
+        fail("unknown reg_ack or reg_rdata");
+      if (!cfg_rst_n && cfg_fall_edges >= RESET_ENTRY_EDGE && reg_ack)
+        fail("reg_ack high in configuration reset");
+      if (reg_ack && ack_before)
+        fail("reg_ack high for two cycles");
+      if (reg_ack && !req_at_edge && cfg_rst_n)
+        fail("reg_ack without a request");
+      ack_before = reg_ack;
+      req_at_edge = reg_req;
+    end
+  end
+
+  task automatic reg_access(input logic we, input logic [15:0] addr,
+                            input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    if (access_now) begin
+      access_now = 1'b0;
+    end else begin
+      @(posedge cfg_clk);
+      #0.05;
+    end
+    reg_req = 1'b1;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    req_time = $realtime;
+    req_raised = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      #0.05;
+      if (reg_ack)
+        break;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("no reg_ack for access to %04h", addr));
+        $finish;
+      end
+    end
+    ack_time = $realtime;
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    req_raised = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("register %04h: expected %08h, read %08h", addr, value, data));
+  endtask
+
+  // ----- case sections ------------------------------------------------
+
+  task automatic do_setup(input int section, input int kind);
+    for (int i = 0; i < MAX_SETUP && setup[i] !== '1; i++)
+      if (int'(setup[i][63:56]) == section && int'(setup[i][55:48]) == kind)
+        reg_write(setup[i][47:32], setup[i][31:0]);
+  endtask
+
+  function automatic logic [31:0] setup_value(input int section, input logic [15:0] addr);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < MAX_SETUP && setup[i] !== '1; i++)
+      if (int'(setup[i][63:56]) == section && setup[i][47:32] == addr)
+        value = setup[i][31:0];
+    return value;
+  endfunction
+
+  task automatic do_reads(input int section);
+    for (int i = 0; i < MAX_READS && reads[i] !== '1; i++)
+      if (int'(reads[i][63:56]) == section)
+        reg_expect(reads[i][47:32], reads[i][31:0]);
+  endtask
+
+  function automatic int first_record(input int section);
+    for (int i = 0; i < MAX_RECORDS && expected[i] !== '1; i++)
+      if (int'(expected[i][191:184]) >= section)
+        return i;
+    return end_records();
+  endfunction
+
+  function automatic int end_records();
+    int i;
+    for (i = 0; i < MAX_RECORDS && expected[i] !== '1; i++);
+    return i;
+  endfunction
+
+  task automatic start_checks(input int section, input bit deferred);
+    chk_section = section;
+    chk_ptr = first_record(section);
+    chk_end = first_record(section + 1);
+    chk_deferred = deferred;
+  endtask
+
+  task automatic wait_records(input int limit);
+    int waited;
+    waited = 0;
+    while (chk_ptr < chk_end) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("section %0d: %0d of %0d records after %0d cycles", chk_section,
+                       chk_ptr - first_record(chk_section),
+                       chk_end - first_record(chk_section), limit));
+        $finish;
+      end
+    end
+  endtask
+
+  // ----- pixel stream -------------------------------------------------
+
+  bit stream_abort;
+  bit stream_done;
+  int go_count;
+  int gates;
+  bit mid_go;
+  bit mid_done;
+
+  task automatic drive_beat(input logic [63:0] data, input logic [1:0] tid,
+                            input logic [1:0] user, input logic last);
+    bit ready;
+    s_axis_tdata = data;
+    s_axis_tid = tid;
+    s_axis_tuser = user;
+    s_axis_tlast = last;
+    s_axis_tvalid = 1'b1;
+    forever begin
+      ready = s_axis_tready;
+      @(posedge core_clk);
+      #0.05;
+      if (ready || stream_abort)
+        break;
+    end
+  endtask
+
+  task automatic send_tile(input logic [63:0] command);
+    int          flags;
+    int          error;
+    int          kind;
+    int          at;
+    int          count;
+    int          per_line;
+    int          base;
+    logic [1:0]  tid;
+    logic        line;
+    logic        last;
+
+    flags = int'(command[55:52]);
+    error = int'(command[51:48]);
+    kind = int'(command[47:46]);
+    at = int'(command[41:30]);
+    base = int'(command[29:0]);
+    count = (kind == KIND_SOURCE) ? 1024 : (kind == KIND_CHECK) ? 256 : at + 1;
+    per_line = (kind == KIND_SOURCE) ? 16 : (kind == KIND_CHECK) ? 8 : 0;
+
+    if ((flags & FLAG_WAIT_GO) != 0) begin
+      s_axis_tvalid = 1'b0;
+      wait (go_count > gates);
+      gates++;
+      @(posedge core_clk);
+      #0.05;
+    end
+
+    for (int index = 0; index < count; index++) begin
+      tid = command[45:44];
+      line = (per_line != 0) && (index % per_line == per_line - 1);
+      last = (index == count - 1);
+      if (error == ERR_CAMERA && index == at)
+        tid = command[43:42];
+      if (error == ERR_LINE && index == at)
+        line = !line;
+      if (error == ERR_EARLY_TLAST && index == at)
+        last = 1'b1;
+      if (error == ERR_NO_TLAST && index == count - 1)
+        last = 1'b0;
+      drive_beat(pool[base + index], tid,
+                 {line, ((flags & FLAG_FRAME) != 0) && index == 0}, last);
+      if (stream_abort)
+        return;
+      if (index == 0 && kind == KIND_SOURCE) begin
+        tile_start_time[tile_starts] = $realtime - 0.05;
+        tile_starts++;
+      end
+      if (index == 0 && (flags & FLAG_MID_WRITES) != 0)
+        mid_go = 1'b1;
+      if (last && kind == KIND_CHECK) begin
+        load_end_cycle[load_ends] = cycle;
+        load_ends++;
+      end
+      if (last)
+        break;
+    end
+  endtask
+
+  task automatic stream_section(input int section);
+    stream_done = 1'b0;
+    @(posedge core_clk);
+    #0.05;
+    for (int i = 0; i < MAX_TILES && tiles[i] !== '1; i++) begin
+      if (int'(tiles[i][63:56]) != section)
+        continue;
+      if (mid_go)
+        wait (mid_done);
+      send_tile(tiles[i]);
+      if (stream_abort)
+        break;
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    stream_done = 1'b1;
+  endtask
+
+  task automatic mid_writes(input int section);
+    wait (mid_go);
+    repeat (40) @(posedge core_clk);
+    do_setup(section, SETUP_MID);
+    mid_done = 1'b1;
+  endtask
+
+  // one section: setup, stream, every record and the closing reads
+  task automatic run_section(input int section, input int limit);
+    do_setup(section, SETUP_BEFORE);
+    start_checks(section, 1'b0);
+    stream_section(section);
+    wait_records(limit);
+    do_reads(section);
+  endtask
+
+  // ----- statistics ---------------------------------------------------
+
+  function automatic int mean_interval(input int first, input int last);
+    if (last <= first)
+      return 0;
+    return int'((record_cycle[last] - record_cycle[first]) / (last - first));
+  endfunction
+
+  // ----- runs ---------------------------------------------------------
+
+  task automatic test_workload();
+    int latency;
+    int tiles_counted;
+    run_section(0, 30000);
+    $display("FIGURE tile_cycles %0d", mean_interval(STEADY_RECORD, records_seen - 1));
+    latency = 0;
+    tiles_counted = 0;
+    for (int i = STEADY_RECORD; i < records_seen && i < load_ends; i++) begin
+      latency += int'(record_cycle[i] - load_end_cycle[i]);
+      tiles_counted++;
+    end
+    if (tiles_counted > 0)
+      $display("FIGURE warp_cycles %0d", latency / tiles_counted);
+    if (mean_interval(STEADY_RECORD, records_seen - 1) > TILE_TIME)
+      $display("workload: tile interval above %0d cycles", TILE_TIME);
+  endtask
+
+  task automatic test_core_reset();
+    int target;
+    do_setup(0, SETUP_BEFORE);
+    start_checks(0, 1'b0);
+    fork
+      stream_section(0);
+    join_none
+    target = first_record(0) + 5;
+    wait (chk_ptr >= target);
+    repeat (317) @(posedge core_clk);
+    early_transfers = 0;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    access_now = 1'b1;
+    stream_abort = 1'b1;
+    start_checks(1, 1'b0);
+    fork
+      do_reads(1);
+      begin
+        wait (stream_done);
+        stream_abort = 1'b0;
+      end
+    join
+    $display("core reset: %0d transfers between the pin and reset entry, %0d records before",
+             early_transfers, chk_ptr - first_record(0));
+    if (early_transfers > 3)
+      fail("more than three transfers between the pin and reset entry");
+    run_section(2, 30000);
+  endtask
+
+  task automatic test_cfg_reset();
+    int target;
+    do_setup(0, SETUP_BEFORE);
+    start_checks(0, 1'b0);
+    fork
+      stream_section(0);
+    join_none
+    target = first_record(0) + 2;
+    wait (chk_ptr >= target);
+    repeat (211) @(posedge core_clk);
+    cfg_reset_pulse(CFG_RESET_CYCLES);
+    access_now = 1'b1;
+    reg_expect(REG_MIN_VALID, setup_value(0, REG_MIN_VALID));
+    wait_records(30000);
+    wait (stream_done);
+    do_reads(0);
+  endtask
+
+  // core reset placed at each core cycle of one register access
+  task automatic access_against_reset(input logic we, input int offset,
+                                      output logic [31:0] rdata);
+    fork
+      reg_access(we, REG_MIN_VALID, 32'h0000_002A, rdata);
+      begin
+        wait (req_raised);
+        repeat (offset) @(posedge core_clk);
+        core_reset_pulse(CORE_RESET_CYCLES);
+      end
+    join
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic test_resets();
+    int          span;
+    int          start;
+    int          performed_first;
+    int          performed_again;
+    logic [31:0] data;
+
+    // random start, then both resets together
+    repeat (5 + (seed * 31) % 36) @(posedge core_clk);
+    fork
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+      core_reset_pulse(CORE_RESET_CYCLES);
+    join
+    repeat (3) @(posedge core_clk);
+    reset_done = 1'b1;
+    reg_expect(REG_ID, 32'h4343_0102);
+    reg_expect(REG_MIN_VALID, 32'd32);
+    run_section(0, 30000);
+
+    // length of one access in core cycles
+    start = cycle;
+    reg_read(REG_MIN_VALID, data);
+    span = cycle - start + 4;
+
+    performed_first = 0;
+    performed_again = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      reg_write(REG_MIN_VALID, 32'h15);
+      access_against_reset(1'b0, offset, data);
+      if (data === 32'h15)
+        performed_first++;
+      else if (data === 32'd32)
+        performed_again++;
+      else
+        fail($sformatf("read against core reset at offset %0d returned %08h", offset, data));
+      reg_expect(REG_MIN_VALID, 32'd32);
+    end
+    $display("read against core reset: %0d performed before, %0d after", performed_first, performed_again);
+
+    performed_first = 0;
+    performed_again = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      access_against_reset(1'b1, offset, data);
+      reg_read(REG_MIN_VALID, data);
+      if (data === 32'd32)
+        performed_first++;
+      else if (data === 32'h2A)
+        performed_again++;
+      else
+        fail($sformatf("write against core reset at offset %0d left %08h", offset, data));
+    end
+    $display("write against core reset: %0d performed before, %0d after", performed_first, performed_again);
+
+    // both resets again in mid-traffic
+    do_setup(0, SETUP_BEFORE);
+    start_checks(0, 1'b0);
+    fork
+      stream_section(0);
+    join_none
+    repeat (900) @(posedge core_clk);
+
+    // The stream stops with the core reset, since the loader restarts then
+    fork
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+      begin
+        core_reset_pulse(CORE_RESET_CYCLES);
+        stream_abort = 1'b1;
+      end
+    join
+    wait (stream_done);
+    stream_abort = 1'b0;
+    reg_expect(REG_MIN_VALID, 32'd32);
+    reg_expect(REG_ID, 32'h4343_0102);
+    run_section(0, 30000);
+  endtask
+
+  task automatic test_sections(input int sections, input int limit);
+    for (int section = 0; section < sections; section++)
+      run_section(section, limit);
+  endtask
+
+  task automatic test_backpressure();
+    for (int section = 0; section < 2; section++) begin
+      int held;
+      rec_ready = 1'b0;
+      do_setup(section, SETUP_BEFORE);
+      start_checks(section, 1'b0);
+      stalls = 0;
+      fork
+        stream_section(section);
+      join_none
+      repeat (8 * TILE_TIME) @(posedge core_clk);
+      held = chk_ptr - first_record(section);
+      if (held != 0)
+        fail("record taken while rec_ready was low");
+      rec_ready = 1'b1;
+      wait_records(30000);
+      wait (stream_done);
+      $display("back-pressure section %0d: input stalled %0d cycles", section, stalls);
+      if (stalls == 0)
+        fail("back-pressure never reached s_axis_tready");
+      do_reads(section);
+    end
+  endtask
+
+  task automatic test_lanes();
+    string names [5];
+    int    first;
+    names = '{"rot0", "rot15", "rot20", "rot30", "alt3row"};
+    for (int section = 0; section < 5; section++) begin
+      first = records_seen;
+      run_section(section, 40000);
+      $display("FIGURE tile_cycles_%s %0d", names[section],
+               mean_interval(first + 1, records_seen - 1));
+    end
+
+    // core reset in consecutive cycles of a waiting warp
+    for (int offset = 0; offset < 4; offset++) begin
+      do_setup(5, SETUP_BEFORE);
+      start_checks(5, 1'b0);
+      stream_section(5);
+      repeat (200 + offset) @(posedge core_clk);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      run_section(6, 30000);
+    end
+  endtask
+
+  // commit sequences with the tile start at each step
+  localparam int COMMIT_TILES = 17;
+
+  real commit_req [0:COMMIT_TILES-1];
+  real commit_ack [0:COMMIT_TILES-1];
+
+  task automatic commit_sequence(input int step);
+    int          entry;
+    logic [31:0] unused;
+    entry = 0;
+    for (int i = 0; i < MAX_SETUP && setup[i] !== '1; i++) begin
+      if (int'(setup[i][55:48]) != SETUP_TIMED)
+        continue;
+      if (entry / 10 == step) begin
+        if (entry % 10 == step && step < 10)
+          go_count++;
+        if (entry % 10 == 9 && step > 10) begin
+          fork
+            reg_access(1'b1, setup[i][47:32], setup[i][31:0], unused);
+            begin
+              wait (req_raised);
+              repeat (3 * (step - 10)) @(posedge core_clk);
+              go_count++;
+            end
+          join
+        end else begin
+          reg_write(setup[i][47:32], setup[i][31:0]);
+        end
+        if (entry % 10 == 9) begin
+          commit_req[step] = req_time;
+          commit_ack[step] = ack_time;
+        end
+      end
+      entry++;
+    end
+    if (step == 10)
+      go_count++;
+  endtask
+
+  task automatic check_commit_records();
+    int first;
+    int old_count;
+    int new_count;
+    first = first_record(0);
+    old_count = 0;
+    new_count = 0;
+    for (int k = 0; k < COMMIT_TILES; k++) begin
+      bit may_old;
+      bit may_new;
+      may_old = tile_start_time[k] <= commit_ack[k];
+      may_new = tile_start_time[k] >= commit_req[k];
+      if (may_old && got[first + k] === exp_record(first + k))
+        old_count++;
+      else if (may_new && got[first + k] === alt[first + k][159:128])
+        new_count++;
+      else
+        fail($sformatf("commit step %0d: record %08h, old set %08h (%0s), new set %08h (%0s)",
+                       k, got[first + k], exp_record(first + k), may_old ? "allowed" : "not allowed",
+                       alt[first + k][159:128], may_new ? "allowed" : "not allowed"));
+    end
+    $display("commit: %0d tiles on the old set, %0d on the new set", old_count, new_count);
+  endtask
+
+  task automatic snapshot_reads();
+    logic [31:0] record;
+    logic [31:0] value;
+    int          match;
+    int          seen_before;
+    int          straddles;
+    int          checked;
+    straddles = 0;
+    checked = 0;
+    while (chk_ptr < chk_end) begin
+      seen_before = chk_ptr;
+      reg_read(REG_LAST_RECORD, record);
+      match = -1;
+      for (int i = first_record(1); i < chk_end; i++)
+        if (expected[i][176] && exp_record(i) === record)
+          match = i;
+      if (match < 0) begin
+        fail($sformatf("LAST_RECORD %08h matches no completed tile", record));
+        continue;
+      end
+      for (int word = 0; word < 4; word++) begin
+        reg_read(16'h0304 + 16'(4 * word), value);
+        if (value !== expected[match][127 - 32 * word -: 32])
+          fail($sformatf("snapshot word %0d of record %08h: expected %08h, read %08h",
+                         word, record, expected[match][127 - 32 * word -: 32], value));
+      end
+      if (chk_ptr != seen_before)
+        straddles++;
+      checked++;
+    end
+    $display("snapshot: %0d read sequences, %0d across a tile end", checked, straddles);
+  endtask
+
+  task automatic test_commit();
+    do_setup(0, SETUP_BEFORE);
+    start_checks(0, 1'b1);
+    fork
+      stream_section(0);
+    join_none
+    for (int step = 0; step < COMMIT_TILES; step++) begin
+      wait (load_ends == step);
+      commit_sequence(step);
+    end
+    wait_records(30000);
+    check_commit_records();
+
+    start_checks(1, 1'b0);
+    fork
+      mid_writes(1);
+      stream_section(1);
+    join
+    wait_records(30000);
+    do_reads(1);
+    if (!mid_done)
+      fail("writes during the load were not performed");
+
+    start_checks(2, 1'b0);
+    fork
+      stream_section(2);
+      snapshot_reads();
+    join
+    wait_records(30000);
+    do_reads(2);
+  endtask
+
+  // ----- main ---------------------------------------------------------
+
+  int watchdog_us;
+
+  initial begin
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    s_axis_tuser = '0;
+    s_axis_tid = '0;
+    rec_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    cycle = 0;
+    core_fall_edges = 0;
+    cfg_fall_edges = 0;
+    early_transfers = 0;
+    reset_done = 1'b0;
+    chk_section = 0;
+    chk_ptr = 0;
+    chk_end = 0;
+    chk_deferred = 1'b0;
+    tile_starts = 0;
+    load_ends = 0;
+    records_seen = 0;
+    stalls = 0;
+    stream_abort = 1'b0;
+    stream_done = 1'b1;
+    go_count = 0;
+    gates = 0;
+    mid_go = 1'b0;
+    mid_done = 1'b0;
+    req_at_edge = 1'b0;
+    ack_before = 1'b0;
+    req_raised = 1'b0;
+    access_now = 1'b0;
+    req_time = 0.0;
+    ack_time = 0.0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    load_case();
+
+    // the resets run starts from the random power-up state
+    if (test == "resets") begin
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      cfg_phase = 0.1 + 4.8 * (((seed * 7919) % 1000) / 1000.0);
+    end else begin
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+    end
+    cfg_running = 1'b1;
+  end
+
+  initial begin
+    #1;
+    watchdog_us = 150;
+    if (test == "protocol" || test == "backpressure" || test == "commit" || test == "lanes")
+      watchdog_us = 300;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("BENCH FAIL watchdog after %0d us in %s", watchdog_us, test);
+        $finish;
+      end
+    join_none
+
+    if (test != "resets")
+      both_resets();
+
+    case (test)
+      "workload":     test_workload();
+      "core_reset":   test_core_reset();
+      "cfg_reset":    test_cfg_reset();
+      "resets":       test_resets();
+      "protocol":     test_sections(3, 40000);
+      "backpressure": test_backpressure();
+      "clamp":        test_sections(4, 30000);
+      "lanes":        test_lanes();
+      "frozen":       test_sections(3, 30000);
+      "commit":       test_commit();
+      "known":        test_sections(1, 30000);
+      "regmap":       test_sections(6, 1000);
+      default:        fail({"unknown test ", test});
+    endcase
+
+    repeat (20) @(posedge core_clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
