@@ -73,13 +73,13 @@ module ccm_corr_accum
     assign slot_close[slot] = corr[slot].valid & (corr[slot].u[2:0] == 3'd7);
   end
 
-  logic       term_valid;
-  logic       term_open;
-  logic       term_close;
-  logic       term_end;
-  logic       term_last;
-  logic [2:0] term_column;
-  term_t      term_q;
+  logic                   term_valid;
+  (* keep *) logic [10:0] term_open;
+  logic                   term_close;
+  logic                   term_end;
+  logic                   term_last;
+  logic [2:0]             term_column;
+  term_t                  term_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,7 +94,7 @@ module ccm_corr_accum
   end
 
   always_ff @(posedge clk) begin
-    term_open   <= corr[0].u[2:0] == 3'd0;
+    term_open   <= {11{corr[0].u[2:0] == 3'd0}};
     term_last   <= corr[0].v[4:3] == 2'd3;
     term_column <= corr[0].u[5:3];
     term_q      <= term;
@@ -127,7 +127,18 @@ module ccm_corr_accum
       base <= sums[corr[0].u[5:3]];
   end
 
-  assign segment_old = term_open ? base : segment;
+  // One copy of the segment start per sum keeps the select fanout low
+  assign segment_old.n   = term_open[0]  ? base.n   : segment.n;
+  assign segment_old.sa  = term_open[1]  ? base.sa  : segment.sa;
+  assign segment_old.sb  = term_open[2]  ? base.sb  : segment.sb;
+  assign segment_old.saa = term_open[3]  ? base.saa : segment.saa;
+  assign segment_old.sbb = term_open[4]  ? base.sbb : segment.sbb;
+  assign segment_old.sab = term_open[5]  ? base.sab : segment.sab;
+  assign segment_old.ga  = term_open[6]  ? base.ga  : segment.ga;
+  assign segment_old.gb  = term_open[7]  ? base.gb  : segment.gb;
+  assign segment_old.gaa = term_open[8]  ? base.gaa : segment.gaa;
+  assign segment_old.gbb = term_open[9]  ? base.gbb : segment.gbb;
+  assign segment_old.gab = term_open[10] ? base.gab : segment.gab;
 
   always_comb begin
     segment_new.n   = segment_old.n   + 7'(term_q.n);

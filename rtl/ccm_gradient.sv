@@ -67,11 +67,16 @@ module ccm_gradient
   logic [LANES-1:0][VIEWS-1:0][7:0] above_pixel;
 
   always_comb begin
-    line_word = line[7:0];
-    for (int word = 1; word < 8; word++) begin
-      if (pixel[0].u[5:3] == 3'(word))
-        line_word = line[8*word +: 8];
-    end
+    unique case (pixel[0].u[5:3])
+      3'd0:    line_word = line[7:0];
+      3'd1:    line_word = line[15:8];
+      3'd2:    line_word = line[23:16];
+      3'd3:    line_word = line[31:24];
+      3'd4:    line_word = line[39:32];
+      3'd5:    line_word = line[47:40];
+      3'd6:    line_word = line[55:48];
+      default: line_word = line[63:56];
+    endcase
   end
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_above

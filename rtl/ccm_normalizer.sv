@@ -216,19 +216,19 @@ module ccm_normalizer
   end
 
   // Stage 1
-  logic [1:0][14:0][59:0] rows;
-  logic [1:0][1:0][59:0]  half_rows;
-
   for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [14:0][59:0] rows;
+    logic [1:0][59:0]  half_rows;
+
     for (genvar bit_index = 0; bit_index < 15; bit_index++) begin : g_row
-      assign rows[half][bit_index] = mul_b[15*half + bit_index] ? 60'(mul_a) << bit_index : '0;
+      assign rows[bit_index] = mul_b[15*half + bit_index] ? 60'(mul_a) << bit_index : '0;
     end
 
-    assign half_rows[half] = reduce15(rows[half]);
+    assign half_rows = reduce15(rows);
 
     always_ff @(posedge clk) begin
-      half_sum[half]   <= half_rows[half][0][44:0];
-      half_carry[half] <= half_rows[half][1][44:0];
+      half_sum[half]   <= half_rows[0][44:0];
+      half_carry[half] <= half_rows[1][44:0];
     end
   end
 
