@@ -314,26 +314,27 @@ So the pixels of one group always share a row and a block.
 ----------
 
 The stages and their registers are listed below. Stage W0 holds the
-incremental sums of each lane. The stage registers of W1 to W8 hold the pixel's
-``u``, ``v``, lane valid bit and the values named.
+incremental sums of each lane, and each later stage of W1 to W8 also carries
+the pixel's ``u``, ``v`` and valid bit. Each multiply ends a stage as two
+carry-save rows, and the next stage finishes it with one fast add.
 
-====== ====================================================== ==========================
+====== ====================================================== ===================================
 Stage  Work                                                   Registers at its end
-====== ====================================================== ==========================
-W0     group issue, incremental NX, NY and D of each lane     ``w0_*``: nx, ny, den
-W1     denominator range check and normalization              ``w1_*``: m16, e, den_ok
-W2     seed table, first half of m16 * r0                      ``w2_*``
-W3     end of t = m16 * r0, c = 2^17 - (t >> 16)               ``w3_*``: r0, c
-W4     first half of r0 * c                                    ``w4_*``
-W5     r1 = (r0 * c) >> 16                                     ``w5_*``: r1
-W6     first half of NX * r1 and NY * r1                       ``w6_*``
-W7     PX, PY, shift by e                                      ``w7_*``
-W8     rounding, clamp, invalid mark, x0, y0, fx, fy           ``w8_*``
-W9     coordinate issue: queue, window rule, bank addressing   SRAM pins, ``w9_*``
-W10    SRAM read data, row swap, 16-pixel select               ``w10_*``: 2 x 2 footprint
-W11    horizontal interpolation                                ``w11_*``: h0, h1
-W12    vertical interpolation and rounding                     correlator input register
-====== ====================================================== ==========================
+====== ====================================================== ===================================
+W0     group issue, one add per sum of each lane              ``sum_reg``, ``increment``, ``row_step``
+W1     range check, normalization, seed table                 ``w1_m16``, ``w1_r0``, ``w1_e``
+W2     partial products of m16 * r0, two carry-save rows      ``w2_t``, ``w2_r0``
+W3     c = 2^17 - (t >> 16)                                   ``w3_c``, ``w3_r0``
+W4     partial products of r0 * c, two carry-save rows        ``w4_product``
+W5     r1 = (r0 * c) >> 16                                    ``w5_r1``, ``w5_nx``, ``w5_ny``
+W6     partial products of NX * r1 and NY * r1                ``w6_px``, ``w6_py``, ``w6_e``
+W7     PX and PY                                              ``w7_px``, ``w7_py``, ``w7_e``
+W8     shift by e, rounding, clamp, invalid mark              ``coord``
+W9     coordinate issue: queue, window rule, bank addressing  SRAM pins, ``w9_*``
+W10    SRAM read data, row swap, 16-pixel select              ``slot`` (2 x 2 footprint)
+W11    horizontal interpolation                               ``w11_h0``, ``w11_h1``, ``w11_fy``
+W12    vertical interpolation and rounding                    correlator input register ``pixel``
+====== ====================================================== ===================================
 
 A pixel issued in cycle ``c`` (its coordinate issue, entry to W9) is in the
 correlator's input register after the edge that ends cycle ``c + 3``, so the

@@ -54,6 +54,96 @@ module ccm_warp_coord
 
   localparam logic [63:0][15:0] SEED = seed_table();
 
+  // ----- adder and compressor tree ------------------------------------
+
+  // Every sum and product is formed modulo 2^48; unused top bits are
+  // trimmed by synthesis
+  localparam int WIDE = 48;
+
+  typedef logic [WIDE-1:0] wide_t;
+
+  // Kogge-Stone carries
+  function automatic wide_t fast_add(wide_t a, wide_t b);
+    wide_t generate_bits;
+    wide_t propagate_bits;
+    wide_t generate_last;
+    wide_t propagate_last;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < WIDE; span = span * 2) begin
+      generate_last  = generate_bits;
+      propagate_last = propagate_bits;
+      for (int i = span; i < WIDE; i++) begin
+        generate_bits[i]  = generate_last[i] | (propagate_last[i] & generate_last[i-span]);
+        propagate_bits[i] = propagate_last[i] & propagate_last[i-span];
+      end
+    end
+    return a ^ b ^ {generate_bits[WIDE-2:0], 1'b0};
+  endfunction
+
+  function automatic wide_t carry_save_sum(wide_t a, wide_t b, wide_t c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic wide_t carry_save_carry(wide_t a, wide_t b, wide_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Rows left after a number of 3:2 levels
+  function automatic int rows_after(int rows, int levels);
+    for (int level = 0; level < levels; level++)
+      rows = rows - rows / 3;
+    return rows;
+  endfunction
+
+  function automatic int levels_to(int rows, int target);
+    int levels;
+    levels = 0;
+    while (rows_after(rows, levels) > target)
+      levels++;
+    return levels;
+  endfunction
+
+  // Trees: t = m16 * r0, r0 * c, NX * r1, NY * r1
+  localparam int TREES    = 4;
+  localparam int MAX_ROWS = 17;
+
+  localparam int TREE_ROWS   [TREES] = '{16, 16, 17, 17};
+  localparam int TREE_TARGET [TREES] = '{2, 2, 2, 2};
+
+  wide_t [TREES-1:0][MAX_ROWS-1:0] tree_in;
+  wide_t [TREES-1:0][1:0]          tree_out;
+
+  for (genvar tree = 0; tree < TREES; tree++) begin : g_tree
+    localparam int LEVELS = levels_to(TREE_ROWS[tree], TREE_TARGET[tree]);
+
+    wire [LEVELS:0][MAX_ROWS-1:0][WIDE-1:0] level_row;
+
+    assign level_row[0] = tree_in[tree];
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int ROWS   = rows_after(TREE_ROWS[tree], level);
+      localparam int GROUPS = ROWS / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_csa
+        assign level_row[level+1][2*group]   = carry_save_sum(level_row[level][3*group],
+            level_row[level][3*group+1], level_row[level][3*group+2]);
+        assign level_row[level+1][2*group+1] = carry_save_carry(level_row[level][3*group],
+            level_row[level][3*group+1], level_row[level][3*group+2]);
+      end
+
+      for (genvar row = 3 * GROUPS; row < ROWS; row++) begin : g_pass
+        assign level_row[level+1][row-GROUPS] = level_row[level][row];
+      end
+
+      for (genvar row = ROWS - GROUPS; row < MAX_ROWS; row++) begin : g_unused
+        assign level_row[level+1][row] = '0;
+      end
+    end
+
+    assign tree_out[tree] = level_row[LEVELS][1:0];
+  end
+
   // ----- stage clocks -------------------------------------------------
 
   logic [8:0] stage_clk;
@@ -70,62 +160,38 @@ module ccm_warp_coord
   // ----- W0 sums ------------------------------------------------------
 
   // Tile constants: base, first lane offset, row step, pixel steps
-  logic [2:0][27:0] coef_base;
-  logic [2:0][27:0] coef_first;
-  logic [2:0][27:0] coef_row;
-  logic [2:0][27:0] coef_step_a;
-  logic [2:0][27:0] coef_step_b;
-  logic [2:0][27:0] coef_pixel;
+  wide_t [2:0] coef_base;
+  wide_t [2:0] coef_first;
+  wide_t [2:0] coef_row;
+  wide_t [2:0] coef_pixel;
+  wide_t [2:0] step_a;
+  wide_t [2:0] step_b;
 
-  assign coef_base[0]  = 28'(signed'(h.h2));
-  assign coef_base[1]  = 28'(signed'(h.h5));
-  assign coef_base[2]  = 28'(h.h8);
-  assign coef_row[0]   = 28'(signed'(h.h1));
-  assign coef_row[1]   = 28'(signed'(h.h4));
-  assign coef_row[2]   = 28'(signed'(h.h7));
-  assign coef_pixel[0] = 28'(signed'(h.h0));
-  assign coef_pixel[1] = 28'(signed'(h.h3));
-  assign coef_pixel[2] = 28'(signed'(h.h6));
+  assign coef_base[0]  = WIDE'(signed'(h.h2));
+  assign coef_base[1]  = WIDE'(signed'(h.h5));
+  assign coef_base[2]  = WIDE'(h.h8);
+  assign coef_row[0]   = WIDE'(signed'(h.h1));
+  assign coef_row[1]   = WIDE'(signed'(h.h4));
+  assign coef_row[2]   = WIDE'(signed'(h.h7));
+  assign coef_pixel[0] = WIDE'(signed'(h.h0));
+  assign coef_pixel[1] = WIDE'(signed'(h.h3));
+  assign coef_pixel[2] = WIDE'(signed'(h.h6));
 
   for (genvar sum = 0; sum < 3; sum++) begin : g_coef
     assign coef_first[sum] = (LANE == 0) ? '0 :
                              (LANE == 1) ? coef_pixel[sum] :
                                            coef_pixel[sum] << 1;
-  end
 
-  if (LANES == 3) begin : g_step3
-    // Odd multiples of the pixel step for the 3-3-2 walk
-    logic [2:0][22:0] times3;
-
-    always_ff @(posedge stage_clk[0]) begin
-      for (int sum = 0; sum < 3; sum++)
-        times3[sum] <= 23'(coef_pixel[sum]) + 23'(coef_pixel[sum] << 1);
-    end
-
-    for (genvar sum = 0; sum < 3; sum++) begin : g_sum
-      assign coef_step_a[sum] = 28'(signed'(times3[sum]));
-    end
-
-    if (LANE == 2) begin : g_times5
-      logic [2:0][22:0] times5;
-
-      always_ff @(posedge stage_clk[0]) begin
-        for (int sum = 0; sum < 3; sum++)
-          times5[sum] <= 23'(coef_pixel[sum]) + 23'(coef_pixel[sum] << 2);
+    if (LANES == 3) begin : g_step3
+      assign step_a[sum] = fast_add(coef_pixel[sum], coef_pixel[sum] << 1);
+      if (LANE == 2) begin : g_times5
+        assign step_b[sum] = fast_add(coef_pixel[sum], coef_pixel[sum] << 2);
+      end else begin : g_times2
+        assign step_b[sum] = coef_pixel[sum] << 1;
       end
-
-      for (genvar sum = 0; sum < 3; sum++) begin : g_sum
-        assign coef_step_b[sum] = 28'(signed'(times5[sum]));
-      end
-    end else begin : g_times2
-      for (genvar sum = 0; sum < 3; sum++) begin : g_sum
-        assign coef_step_b[sum] = coef_pixel[sum] << 1;
-      end
-    end
-  end else begin : g_step12
-    for (genvar sum = 0; sum < 3; sum++) begin : g_sum
-      assign coef_step_a[sum] = coef_pixel[sum] << (LANES - 1);
-      assign coef_step_b[sum] = '0;
+    end else begin : g_step12
+      assign step_a[sum] = coef_pixel[sum] << (LANES - 1);
+      assign step_b[sum] = '0;
     end
   end
 
@@ -133,88 +199,132 @@ module ccm_warp_coord
   logic row_end;
   logic tile_end;
   logic take_b;
-  logic next_tile;
-  logic next_row;
-  logic next_a;
-  logic next_b;
 
-  assign row_end   = u == 6'(ROW_LAST);
-  assign tile_end  = row_end && v == 5'd31;
-  assign take_b    = LANES == 3 && 3'(u - 6'(LANE)) == 3'(B_AT);
-  assign next_tile = tile_end;
-  assign next_row  = row_end && !tile_end;
-  assign next_a    = !row_end && !take_b;
-  assign next_b    = !row_end && take_b;
+  assign row_end  = u == 6'(ROW_LAST);
+  assign tile_end = row_end && v == 5'd31;
+  assign take_b   = LANES == 3 && 3'(u - 6'(LANE)) == 3'(B_AT);
 
+  // Row step from the last pixel of a row to the first of the next,
+  // coef_row - (64 - ROW_BACK) * coef_pixel. It is loaded on every enabled
+  // edge, so it holds the tile's value long before the first row ends.
+  localparam int ROW_BACK = 64 - (ROW_LAST - LANE);
+
+  wide_t [2:0] row_step;
+
+  for (genvar sum = 0; sum < 3; sum++) begin : g_row_step
+    wide_t back_low;
+    wide_t back_high;
+    wide_t partial_sum;
+    wide_t partial_carry;
+
+    assign back_low      = ROW_BACK[0] ? coef_pixel[sum] : '0;
+    assign back_high     = ROW_BACK[2] ? coef_pixel[sum] << 2 :
+                           ROW_BACK[1] ? coef_pixel[sum] << 1 : '0;
+    assign partial_sum   = carry_save_sum(coef_row[sum], ~(coef_pixel[sum] << 6), back_low);
+    assign partial_carry = carry_save_carry(coef_row[sum], ~(coef_pixel[sum] << 6), back_low);
+
+    always_ff @(posedge stage_clk[0]) begin
+      row_step[sum] <= fast_add(carry_save_sum(partial_sum, partial_carry, back_high),
+                                carry_save_carry(partial_sum, partial_carry, back_high) | WIDE'(1));
+    end
+  end
+
+  // Increment of the next pixel; zero for a tile start, whose sum is
+  // formed from the tile constants. The reset clears it because the first
+  // group after a reset is always a tile start.
+  wide_t [2:0] increment;
+
+  always_ff @(posedge stage_clk[0]) begin
+    if (rst) begin
+      increment <= '0;
+    end else if (valid) begin
+      for (int sum = 0; sum < 3; sum++) begin
+        if (tile_end)
+          increment[sum] <= '0;
+        else if (row_end)
+          increment[sum] <= row_step[sum];
+        else if (take_b)
+          increment[sum] <= step_b[sum];
+        else
+          increment[sum] <= step_a[sum];
+      end
+    end
+  end
+
+  // Tile start select, one-hot with its inverse, one copy per slice
   typedef struct packed {
     logic tile;
-    logic row;
     logic step;
-    logic a;
-    logic b;
-    logic base;
   } select_t;
 
-  select_t                   next_select;
   select_t [2:0][SLICES-1:0] select;
+  logic                      next_row;
 
-  assign next_select.tile = next_tile;
-  assign next_select.row  = next_row;
-  assign next_select.step = !row_end;
-  assign next_select.a    = next_a;
-  assign next_select.b    = next_b;
-  assign next_select.base = row_end;
-
-  // The keep on each process stops synthesis from merging the copies
   for (genvar sum = 0; sum < 3; sum++) begin : g_select_sum
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_select
       (* keep *)
       always_ff @(posedge stage_clk[0]) begin
         if (rst)
-          select[sum][slice] <= '{tile: 1'b1, base: 1'b1, default: 1'b0};
+          select[sum][slice] <= '{tile: 1'b1, step: 1'b0};
         else if (valid)
-          select[sum][slice] <= next_select;
+          select[sum][slice] <= '{tile: tile_end, step: !tile_end};
       end
     end
   end
 
-  // Running sums and row bases; one add per sum in the loop
-  logic [2:0][27:0] sum_reg;
-  logic [2:0][27:0] row_base;
-  logic [2:0][27:0] addend_a;
-  logic [2:0][27:0] addend_b;
-  logic [2:0][27:0] sum_next;
+  always_ff @(posedge stage_clk[0]) begin
+    if (rst)
+      next_row <= 1'b0;
+    else if (valid)
+      next_row <= row_end && !tile_end;
+  end
+
+  // Running sums; one add of registered operands per sum in the loop
+  logic  [2:0][27:0] sum_reg;
+  wide_t [2:0]       addend_a;
+  wide_t [2:0]       addend_b;
+  wide_t [2:0]       sum_next;
 
   for (genvar sum = 0; sum < 3; sum++) begin : g_sum
     for (genvar bit_index = 0; bit_index < 28; bit_index++) begin : g_bit
       localparam int S = bit_index / SLICE;
 
-      // NX and NY are 27 bits, D is 28
-      if (sum < 2 && bit_index == 27) begin : g_top
-        assign addend_a[sum][bit_index] = 1'b0;
-        assign addend_b[sum][bit_index] = 1'b0;
-      end else begin : g_mux
-        assign addend_a[sum][bit_index] =
-            (select[sum][S].tile & coef_base[sum][bit_index])
-          | (select[sum][S].row  & row_base[sum][bit_index])
-          | (select[sum][S].step & sum_reg[sum][bit_index]);
-
-        assign addend_b[sum][bit_index] =
-            (select[sum][S].tile & coef_first[sum][bit_index])
-          | (select[sum][S].row  & coef_row[sum][bit_index])
-          | (select[sum][S].a    & coef_step_a[sum][bit_index])
-          | (select[sum][S].b    & coef_step_b[sum][bit_index]);
-      end
+      assign addend_a[sum][bit_index] = (select[sum][S].tile & coef_base[sum][bit_index])
+                                      | (select[sum][S].step & sum_reg[sum][bit_index]);
+      assign addend_b[sum][bit_index] = (select[sum][S].tile & coef_first[sum][bit_index])
+                                      | increment[sum][bit_index];
     end
 
-    assign sum_next[sum] = addend_a[sum] + addend_b[sum];
+    assign addend_a[sum][WIDE-1:28] = '0;
+    assign addend_b[sum][WIDE-1:28] = '0;
+    assign sum_next[sum]            = fast_add(addend_a[sum], addend_b[sum]);
+  end
 
-    // Row base is loaded with the first pixel of every row
-    for (genvar slice = 0; slice < SLICES; slice++) begin : g_base
-      always_ff @(posedge stage_clk[0]) begin
-        if (valid && select[sum][slice].base)
-          row_base[sum][slice*SLICE +: SLICE] <= sum_next[sum][slice*SLICE +: SLICE];
-      end
+  // Seed table indexes for both normalizations, one copy per quarter of
+  // the seed, and the normalization select, one copy per seed bit and per
+  // half of each copy of m16. Synthesis folds the select into the table logic, where
+  // one copy would drive about 40 loads.
+  typedef struct packed {
+    logic [5:0] high;
+    logic [5:0] low;
+  } den_index_t;
+
+  den_index_t [3:0] den_index;
+  logic [19:0]      den_select;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_den_index
+    (* keep *)
+    always_ff @(posedge stage_clk[0]) begin
+      if (valid)
+        den_index[copy] <= '{high: sum_next[2][23:18], low: sum_next[2][22:17]};
+    end
+  end
+
+  for (genvar copy = 0; copy < 20; copy++) begin : g_den_select
+    (* keep *)
+    always_ff @(posedge stage_clk[0]) begin
+      if (valid)
+        den_select[copy] <= sum_next[2][24];
     end
   end
 
@@ -236,24 +346,47 @@ module ccm_warp_coord
     w0_tag.buffer <= buffer;
     w0_tag.u      <= u;
     w0_tag.v      <= v;
-    if (valid)
-      sum_reg <= sum_next;
+    if (valid) begin
+      for (int sum = 0; sum < 3; sum++)
+        sum_reg[sum] <= sum_next[sum][27:0];
+    end
   end
 
   assign w0_nx  = sum_reg[0][26:0];
   assign w0_ny  = sum_reg[1][26:0];
   assign w0_den = sum_reg[2];
 
-  // ----- W1 range check and normalization -----------------------------
+  // ----- W1 range check, normalization and seed -----------------------
 
   logic        w1_valid;
   tag_t        w1_tag;
   logic [26:0] w1_nx;
   logic [26:0] w1_ny;
-  logic [15:0] w1_m16;
-  logic [5:0]  w1_index;
   logic        w1_e;
   logic        w1_den_ok;
+  logic [15:0]      seed;
+
+  // Operands of the partial products, copied per half of the other operand
+  logic [1:0][15:0] w1_m16;
+  logic [1:0][15:0] w1_r0;
+
+  // Table as logic, so that synthesis does not fold it into W0 as a ROM
+  always_comb begin
+    logic [15:0] seed_high;
+    logic [15:0] seed_low;
+    seed_high = '0;
+    seed_low  = '0;
+    for (int index = 0; index < 64; index++) begin
+      for (int seed_bit = 0; seed_bit < 16; seed_bit++) begin
+        if (den_index[seed_bit/4].high == 6'(index))
+          seed_high[seed_bit] = SEED[index][seed_bit];
+        if (den_index[seed_bit/4].low == 6'(index))
+          seed_low[seed_bit] = SEED[index][seed_bit];
+      end
+    end
+    for (int seed_bit = 0; seed_bit < 16; seed_bit++)
+      seed[seed_bit] = den_select[seed_bit] ? seed_high[seed_bit] : seed_low[seed_bit];
+  end
 
   always_ff @(posedge stage_clk[1]) begin
     if (rst)
@@ -269,16 +402,22 @@ module ccm_warp_coord
     w1_ny     <= w0_ny;
     w1_den_ok <= w0_den[27:25] == 3'b000 && (w0_den[24] || w0_den[23]);
     w1_e      <= !w0_den[24];
-    w1_m16    <= w0_den[24] ? w0_den[23:8]  : w0_den[22:7];
   end
 
-  // Separate copy of the seed index for the table
-  (* keep *)
-  always_ff @(posedge stage_clk[1]) begin
-    w1_index <= w0_den[24] ? w0_den[23:18] : w0_den[22:17];
+  for (genvar copy = 0; copy < 2; copy++) begin : g_w1_copy
+    (* keep *)
+    always_ff @(posedge stage_clk[1]) begin
+      w1_m16[copy][15:8] <= den_select[16+2*copy] ? w0_den[23:16] : w0_den[22:15];
+      w1_m16[copy][7:0]  <= den_select[17+2*copy] ? w0_den[15:8] : w0_den[14:7];
+    end
+
+    (* keep *)
+    always_ff @(posedge stage_clk[1]) begin
+      w1_r0[copy] <= seed;
+    end
   end
 
-  // ----- W2 seed and first half of t ----------------------------------
+  // ----- W2 partial products of t = m16 * r0 --------------------------
 
   logic        w2_valid;
   tag_t        w2_tag;
@@ -287,20 +426,21 @@ module ccm_warp_coord
   logic        w2_e;
   logic        w2_den_ok;
   logic [15:0] w2_r0;
-  logic [24:0] w2_t_low;
-  logic [24:0] w2_t_high;
-  logic [15:0] seed;
-  logic [16:0] m16;
+  wide_t [1:0] w2_t;
 
-  // Table as logic, so that synthesis does not fold it into W1 as a ROM
-  always_comb begin
-    seed = '0;
-    for (int index = 0; index < 64; index++)
-      if (w1_index == 6'(index))
-        seed = SEED[index];
+  // Bit (row, column) of the partial products of r0 * m16
+  for (genvar row = 0; row < 16; row++) begin : g_t_row
+    logic [16:0] product_row;
+
+    for (genvar column = 0; column < 16; column++) begin : g_column
+      assign product_row[column] = w1_r0[column / 9][row] & w1_m16[row / 8][column];
+    end
+
+    assign product_row[16] = w1_r0[1][row];
+    assign tree_in[0][row] = WIDE'(product_row) << row;
   end
 
-  assign m16  = {1'b1, w1_m16};
+  assign tree_in[0][MAX_ROWS-1:16] = '0;
 
   always_ff @(posedge stage_clk[2]) begin
     if (rst)
@@ -315,12 +455,12 @@ module ccm_warp_coord
     w2_ny     <= w1_ny;
     w2_e      <= w1_e;
     w2_den_ok <= w1_den_ok;
-    w2_r0     <= seed;
-    w2_t_low  <= m16 * seed[7:0];
-    w2_t_high <= m16 * seed[15:8];
+    w2_r0     <= w1_r0[0];
+    w2_t[0]   <= {14'd0, tree_out[0][0][33:0]};
+    w2_t[1]   <= {14'd0, tree_out[0][1][33:0]};
   end
 
-  // ----- W3 end of t and c --------------------------------------------
+  // ----- W3 c = 2^17 - (t >> 16) --------------------------------------
 
   logic        w3_valid;
   tag_t        w3_tag;
@@ -328,13 +468,16 @@ module ccm_warp_coord
   logic [26:0] w3_ny;
   logic        w3_e;
   logic        w3_den_ok;
-  logic [15:0] w3_r0;
-  logic [16:0] w3_c;
-  logic [33:0] c_wide;
+  logic [1:0][15:0] w3_r0;
+  logic [1:0][16:0] w3_c;
+  wide_t       c_wide;
 
-  // 2^17 - (t >> 16) taken as the top of 2^33 + 2^16 - 1 - t, so that the
-  // subtraction merges into the one carry chain of t
-  assign c_wide = 34'h2_0000_FFFF - 34'(w2_t_low) - (34'(w2_t_high) << 8);
+  // The top of 2^33 + 2^16 - 1 - t, with -t taken as the sum of the
+  // inverted carry-save rows plus 2
+  localparam wide_t C_BIAS = WIDE'(34'h2_0000_FFFF) + WIDE'(2);
+
+  assign c_wide = fast_add(carry_save_sum(~w2_t[0], ~w2_t[1], C_BIAS),
+                           carry_save_carry(~w2_t[0], ~w2_t[1], C_BIAS));
 
   always_ff @(posedge stage_clk[3]) begin
     if (rst)
@@ -349,11 +492,21 @@ module ccm_warp_coord
     w3_ny     <= w2_ny;
     w3_e      <= w2_e;
     w3_den_ok <= w2_den_ok;
-    w3_r0     <= w2_r0;
-    w3_c      <= c_wide[32:16];
   end
 
-  // ----- W4 first half of r0 * c --------------------------------------
+  for (genvar copy = 0; copy < 2; copy++) begin : g_w3_copy
+    (* keep *)
+    always_ff @(posedge stage_clk[3]) begin
+      w3_r0[copy] <= w2_r0;
+    end
+
+    (* keep *)
+    always_ff @(posedge stage_clk[3]) begin
+      w3_c[copy] <= c_wide[32:16];
+    end
+  end
+
+  // ----- W4 partial products of r0 * c --------------------------------
 
   logic        w4_valid;
   tag_t        w4_tag;
@@ -361,8 +514,19 @@ module ccm_warp_coord
   logic [26:0] w4_ny;
   logic        w4_e;
   logic        w4_den_ok;
-  logic [24:0] w4_p_low;
-  logic [23:0] w4_p_high;
+  wide_t [1:0] w4_product;
+
+  for (genvar row = 0; row < 16; row++) begin : g_rc_row
+    logic [16:0] product_row;
+
+    for (genvar column = 0; column < 17; column++) begin : g_column
+      assign product_row[column] = w3_r0[column / 9][row] & w3_c[row / 8][column];
+    end
+
+    assign tree_in[1][row] = WIDE'(product_row) << row;
+  end
+
+  assign tree_in[1][MAX_ROWS-1:16] = '0;
 
   always_ff @(posedge stage_clk[4]) begin
     if (rst)
@@ -372,30 +536,30 @@ module ccm_warp_coord
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    w4_tag    <= w3_tag;
-    w4_nx     <= w3_nx;
-    w4_ny     <= w3_ny;
-    w4_e      <= w3_e;
-    w4_den_ok <= w3_den_ok;
-    w4_p_low  <= w3_r0 * w3_c[8:0];
-    w4_p_high <= w3_r0 * w3_c[16:9];
+    w4_tag        <= w3_tag;
+    w4_nx         <= w3_nx;
+    w4_ny         <= w3_ny;
+    w4_e          <= w3_e;
+    w4_den_ok     <= w3_den_ok;
+    w4_product[0] <= {15'd0, tree_out[1][0][32:0]};
+    w4_product[1] <= {15'd0, tree_out[1][1][32:0]};
   end
 
   // ----- W5 r1 --------------------------------------------------------
 
   logic        w5_valid;
   tag_t        w5_tag;
-  logic [26:0] w5_nx;
-  logic [26:0] w5_ny;
+  logic [1:0][26:0] w5_nx;
+  logic [1:0][26:0] w5_ny;
   logic        w5_e;
   logic        w5_den_ok;
-  logic [32:0] r0_times_c;
+  wide_t       r0_times_c;
 
-  // r1 stays below 2^16, so bit 16 is not kept. One copy per half product:
-  // NX high, NX low, NY high, NY low.
-  logic [3:0][15:0] w5_r1;
+  // r1 stays below 2^16, so bit 16 is not kept. One copy of r1 per third
+  // of NX and of NY, one copy of NX and NY per half of r1.
+  logic [5:0][15:0] w5_r1;
 
-  assign r0_times_c = 33'(w4_p_low) + (33'(w4_p_high) << 9);
+  assign r0_times_c = fast_add(w4_product[0], w4_product[1]);
 
   always_ff @(posedge stage_clk[5]) begin
     if (rst)
@@ -405,30 +569,60 @@ module ccm_warp_coord
   end
 
   always_ff @(posedge stage_clk[5]) begin
-    w5_tag       <= w4_tag;
-    w5_nx        <= w4_nx;
-    w5_ny        <= w4_ny;
-    w5_e         <= w4_e;
-    w5_den_ok    <= w4_den_ok;
+    w5_tag    <= w4_tag;
+    w5_e      <= w4_e;
+    w5_den_ok <= w4_den_ok;
   end
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_r1
+  for (genvar copy = 0; copy < 6; copy++) begin : g_r1
     (* keep *)
     always_ff @(posedge stage_clk[5]) begin
       w5_r1[copy] <= r0_times_c[31:16];
     end
   end
 
-  // ----- W6 first half of NX * r1 and NY * r1 -------------------------
+  for (genvar copy = 0; copy < 2; copy++) begin : g_w5_copy
+    (* keep *)
+    always_ff @(posedge stage_clk[5]) begin
+      w5_nx[copy] <= w4_nx;
+    end
+
+    (* keep *)
+    always_ff @(posedge stage_clk[5]) begin
+      w5_ny[copy] <= w4_ny;
+    end
+  end
+
+  // ----- W6 partial products of NX * r1 and NY * r1 -------------------
 
   logic        w6_valid;
   tag_t        w6_tag;
-  logic        w6_e;
   logic        w6_den_ok;
-  logic [29:0] w6_px_high;
-  logic [28:0] w6_px_low;
-  logic [29:0] w6_py_high;
-  logic [28:0] w6_py_low;
+  logic        w6_e;
+  wide_t [1:0] w6_px;
+  wide_t [1:0] w6_py;
+  wide_t       product_bias;
+
+  // The sign bit of each row is inverted and 2^26 (2^16 - 1) taken off
+  // once; the rounding bias of (P << e) + 2^27 >> 28 is added here too
+  assign product_bias = (w5_e ? WIDE'(1) << 26 : WIDE'(1) << 27)
+                      - (WIDE'(16'hFFFF) << 26);
+
+  for (genvar row = 0; row < 16; row++) begin : g_p_row
+    logic [26:0] x_row;
+    logic [26:0] y_row;
+
+    for (genvar column = 0; column < 27; column++) begin : g_column
+      assign x_row[column] = w5_r1[column / 9][row] & w5_nx[row / 8][column];
+      assign y_row[column] = w5_r1[3 + column / 9][row] & w5_ny[row / 8][column];
+    end
+
+    assign tree_in[2][row] = WIDE'({~x_row[26], x_row[25:0]}) << row;
+    assign tree_in[3][row] = WIDE'({~y_row[26], y_row[25:0]}) << row;
+  end
+
+  assign tree_in[2][16] = product_bias;
+  assign tree_in[3][16] = product_bias;
 
   always_ff @(posedge stage_clk[6]) begin
     if (rst)
@@ -438,30 +632,31 @@ module ccm_warp_coord
   end
 
   always_ff @(posedge stage_clk[6]) begin
-    w6_tag     <= w5_tag;
-    w6_e       <= w5_e;
-    w6_den_ok  <= w5_den_ok;
-    w6_px_high <= 30'(signed'(w5_nx[26:13]) * signed'({1'b0, w5_r1[0]}));
-    w6_px_low  <= w5_nx[12:0] * w5_r1[1];
-    w6_py_high <= 30'(signed'(w5_ny[26:13]) * signed'({1'b0, w5_r1[2]}));
-    w6_py_low  <= w5_ny[12:0] * w5_r1[3];
+    w6_tag    <= w5_tag;
+    w6_den_ok <= w5_den_ok;
+    w6_px[0]  <= {3'd0, tree_out[2][0][44:0]};
+    w6_px[1]  <= {3'd0, tree_out[2][1][44:0]};
+    w6_py[0]  <= {3'd0, tree_out[3][0][44:0]};
+    w6_py[1]  <= {3'd0, tree_out[3][1][44:0]};
   end
 
-  // ----- W7 PX, PY and shift by e -------------------------------------
+  always_ff @(posedge stage_clk[6]) begin
+    w6_e <= w5_e;
+  end
+
+  // ----- W7 PX and PY ------------------------------------------------
 
   logic        w7_valid;
   tag_t        w7_tag;
   logic        w7_den_ok;
-  logic [17:0] w7_x16;
-  logic [17:0] w7_y16;
-  logic [44:0] round_bias;
-  logic [44:0] px_rounded;
-  logic [44:0] py_rounded;
+  logic [1:0]  w7_e;
+  logic [17:0] w7_px;
+  logic [17:0] w7_py;
+  wide_t       px_rounded;
+  wide_t       py_rounded;
 
-  // (PX << e) + 2^27 >> 28 is (PX + 2^26) >> 27 when e is set
-  assign round_bias = w6_e ? 45'd1 << 26 : 45'd1 << 27;
-  assign px_rounded = (45'(signed'(w6_px_high)) << 13) + 45'(w6_px_low) + round_bias;
-  assign py_rounded = (45'(signed'(w6_py_high)) << 13) + 45'(w6_py_low) + round_bias;
+  assign px_rounded = fast_add(w6_px[0], w6_px[1]);
+  assign py_rounded = fast_add(w6_py[0], w6_py[1]);
 
   always_ff @(posedge stage_clk[7]) begin
     if (rst)
@@ -473,12 +668,14 @@ module ccm_warp_coord
   always_ff @(posedge stage_clk[7]) begin
     w7_tag    <= w6_tag;
     w7_den_ok <= w6_den_ok;
-    w7_x16    <= w6_e ? px_rounded[44:27] : {px_rounded[44], px_rounded[44:28]};
-    w7_y16    <= w6_e ? py_rounded[44:27] : {py_rounded[44], py_rounded[44:28]};
+    w7_px     <= px_rounded[44:27];
+    w7_py     <= py_rounded[44:27];
   end
 
-  // ----- W8 clamp and invalid mark ------------------------------------
+  // ----- W8 shift by e, clamp and invalid mark -----------------------
 
+  logic [17:0] w7_x16;
+  logic [17:0] w7_y16;
   logic        x_low;
   logic        x_high;
   logic        y_low;
@@ -486,6 +683,16 @@ module ccm_warp_coord
   logic [10:0] x16_clamped;
   logic [9:0]  y16_clamped;
   lane_coord_t w8_coord;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_e
+    (* keep *)
+    always_ff @(posedge stage_clk[7]) begin
+      w7_e[copy] <= w6_e;
+    end
+  end
+
+  assign w7_x16 = w7_e[0] ? w7_px : {w7_px[17], w7_px[17:1]};
+  assign w7_y16 = w7_e[1] ? w7_py : {w7_py[17], w7_py[17:1]};
 
   // Upper limits 2031 and 1007 are one short of a whole 16-pixel step
   assign x_low  = w7_x16[17];
@@ -533,7 +740,7 @@ module ccm_warp_coord
   // The walk kind is derived here from u and v, one group ahead
   always_ff @(posedge clk) begin
     if (!rst && advance && valid)
-      assert (tile_start == select[0][0].tile && row_start == select[0][0].row);
+      assert (tile_start == select[0][0].tile && row_start == next_row);
   end
 
 endmodule

@@ -110,27 +110,58 @@ module ccm_warp_fetch
   entry_t    [LANES-1:0]           arrival;
   logic      [LANES:0]             issue_count;
   logic      [LANES-1:0]           issue_slot;
+  logic      [LANES-1:0]           issue_shift;
+
+  // Copies of the relation ok bits, one per slice of the entry bits that
+  // the issue shifts, and the last one for everything else. Each entry bit
+  // loads a copy four to six times.
+  localparam int ENTRY_BITS   = $bits(entry_t);
+  localparam int SLICE_BITS   = (LANES == 1) ? ENTRY_BITS : 6 - LANES;
+  localparam int SHIFT_COPIES = (LANES == 1) ? 1 : (ENTRY_BITS + SLICE_BITS - 1) / SLICE_BITS + 1;
+
+  logic [SHIFT_COPIES-1:0][DEPTH-1:0][SPAN-1:0] shift_ok;
+  logic [SHIFT_COPIES-1:0][LANES:0]             shift_count;
+
+  // Pixels issued when every valid bit is taken as set
+  function automatic logic [LANES:0] count_of(logic [DEPTH-1:0][SPAN-1:0] ok);
+    logic chain;
+    chain    = 1'b1;
+    count_of = '0;
+    for (int s = 0; s < LANES; s++) begin
+      for (int i = 0; i < s; i++)
+        chain = chain && ok[i][s-i-1];
+      if (chain)
+        count_of = (LANES + 1)'(s + 1);
+    end
+  endfunction
+
+  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift_count
+    assign shift_count[copy] = count_of(shift_ok[copy]);
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_arrival
     assign arrival[lane] = make_entry(coord[lane]);
   end
 
-  // Longest compatible prefix of the queue
+  // Longest compatible prefix of the queue. Valid entries always form a
+  // prefix, so a shift past the last valid entry leaves the same empty
+  // queue. The queue moves and advance ignore the valid bits of the
+  // prefix, which keeps their loads small; the issued slots see them.
   always_comb begin
     logic chain;
     chain = 1'b1;
     for (int s = 0; s < LANES; s++) begin
-      chain = chain && queue_valid[s];
       for (int i = 0; i < s; i++)
-        chain = chain && queue_relation[i][s-i-1].ok;
-      issue_slot[s] = chain;
+        chain = chain && shift_ok[SHIFT_COPIES-1][i][s-i-1];
+      issue_shift[s] = chain;
+      issue_slot[s]  = chain && queue_valid[s];
     end
   end
 
   always_comb begin
     issue_count = '0;
     for (int s = 0; s < LANES; s++)
-      if (issue_slot[s])
+      if (issue_shift[s])
         issue_count = (LANES + 1)'(s + 1);
   end
 
@@ -138,7 +169,7 @@ module ccm_warp_fetch
   always_comb begin
     advance = !queue_valid[LANES-1];
     for (int s = 0; s < LANES; s++)
-      if (issue_slot[s] && (LANES + s >= DEPTH || !queue_valid[LANES+s]))
+      if (issue_shift[s] && (LANES + s >= DEPTH || !queue_valid[LANES+s]))
         advance = 1'b1;
   end
 
@@ -180,9 +211,17 @@ module ccm_warp_fetch
         for (int i = 0; i < DEPTH; i++) begin
           if (i + count < DEPTH) begin
             stay_valid[i]    = queue_valid[i+count];
-            stay[i]          = queue[i+count];
             stay_relation[i] = queue_relation[i+count];
           end
+        end
+      end
+    end
+    for (int b = 0; b < ENTRY_BITS; b++) begin
+      for (int count = 1; count <= LANES; count++) begin
+        if (shift_count[(SHIFT_COPIES == 1) ? 0 : b / SLICE_BITS] == (LANES + 1)'(count)) begin
+          for (int i = 0; i < DEPTH; i++)
+            if (i + count < DEPTH)
+              stay[i][b] = queue[i+count][b];
         end
       end
     end
@@ -225,6 +264,15 @@ module ccm_warp_fetch
   always_ff @(posedge clk) begin
     queue          <= next_entry;
     queue_relation <= next_relation;
+  end
+
+  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift_ok
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++)
+        for (int d = 0; d < SPAN; d++)
+          shift_ok[copy][i][d] <= next_relation[i][d].ok;
+    end
   end
 
   // ----- source bank pins ---------------------------------------------

@@ -19,26 +19,84 @@ module ccm_warp_interp
     logic       invalid;
   } tag_t;
 
+  // ----- adder and compressor tree ------------------------------------
+
+  typedef logic [15:0] row_t;
+
+  // Kogge-Stone carries
+  function automatic row_t fast_add(row_t a, row_t b);
+    row_t generate_bits;
+    row_t propagate_bits;
+    row_t generate_last;
+    row_t propagate_last;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < 16; span = span * 2) begin
+      generate_last  = generate_bits;
+      propagate_last = propagate_bits;
+      for (int i = span; i < 16; i++) begin
+        generate_bits[i]  = generate_last[i] | (propagate_last[i] & generate_last[i-span]);
+        propagate_bits[i] = propagate_last[i] & propagate_last[i-span];
+      end
+    end
+    return a ^ b ^ {generate_bits[14:0], 1'b0};
+  endfunction
+
+  function automatic logic [1:0][15:0] compress(row_t a, row_t b, row_t c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Nine rows in four 3:2 levels, then one add
+  function automatic row_t sum_rows(logic [8:0][15:0] rows);
+    logic [5:0][15:0] first;
+    logic [3:0][15:0] second;
+    logic [2:0][15:0] third;
+    logic [1:0][15:0] fourth;
+    first[1:0]  = compress(rows[0], rows[1], rows[2]);
+    first[3:2]  = compress(rows[3], rows[4], rows[5]);
+    first[5:4]  = compress(rows[6], rows[7], rows[8]);
+    second[1:0] = compress(first[0], first[1], first[2]);
+    second[3:2] = compress(first[3], first[4], first[5]);
+    third[1:0]  = compress(second[0], second[1], second[2]);
+    third[2]    = second[3];
+    fourth      = compress(third[0], third[1], third[2]);
+    return fast_add(fourth[0], fourth[1]);
+  endfunction
+
+  // Rows of a g + b f with g = 16 - f, weights given per half of a and b;
+  // the 16 a row is taken only when f is zero, so it shares a row with f[3] b
+  function automatic logic [8:0][15:0] blend_rows(logic [11:0] a, logic [11:0] b,
+                                                  logic [1:0][3:0] f, logic [1:0][4:0] g,
+                                                  row_t bias);
+    logic [8:0][15:0] rows;
+    for (int i = 0; i < 4; i++) begin
+      rows[i]   = 16'({a[11:6] & {6{g[1][i]}}, a[5:0] & {6{g[0][i]}}}) << i;
+      rows[4+i] = 16'({b[11:6] & {6{f[1][i]}}, b[5:0] & {6{f[0][i]}}}) << i;
+    end
+    rows[7] |= 16'({a[11:6] & {6{g[1][4]}}, a[5:0] & {6{g[0][4]}}}) << 4;
+    rows[8]  = bias;
+    return rows;
+  endfunction
+
   // ----- W11 horizontal -----------------------------------------------
 
   logic        w11_valid;
   tag_t        w11_tag;
-  logic [3:0]  w11_fy;
   logic [11:0] w11_h0;
   logic [11:0] w11_h1;
-  logic [8:0]  top_step;
-  logic [8:0]  bottom_step;
-  logic signed [12:0] top_blend;
-  logic signed [12:0] bottom_blend;
+  logic [4:0]  fx_weight;
+  logic [15:0] top_blend;
+  logic [15:0] bottom_blend;
 
-  // a = 16 p0 + fx (p1 - p0) keeps the fraction's load to one product
-  assign top_step    = 9'(fetch.p01) - 9'(fetch.p00);
-  assign bottom_step = 9'(fetch.p11) - 9'(fetch.p10);
+  // Weights of the vertical blend, one copy per row group
+  logic [1:0][3:0] w11_fy;
+  logic [1:0][4:0] w11_fy_weight;
 
-  assign top_blend    = signed'({1'b0, fetch.p00, 4'd0})
-                      + signed'(top_step) * signed'({1'b0, fetch.fx});
-  assign bottom_blend = signed'({1'b0, fetch.p10, 4'd0})
-                      + signed'(bottom_step) * signed'({1'b0, fetch.fx});
+  assign fx_weight    = 5'd16 - 5'(fetch.fx);
+  assign top_blend    = sum_rows(blend_rows(12'(fetch.p00), 12'(fetch.p01), {2{fetch.fx}},
+                                            {2{fx_weight}}, '0));
+  assign bottom_blend = sum_rows(blend_rows(12'(fetch.p10), 12'(fetch.p11), {2{fetch.fx}},
+                                            {2{fx_weight}}, '0));
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -52,20 +110,23 @@ module ccm_warp_interp
     w11_tag.u       <= fetch.u;
     w11_tag.v       <= fetch.v;
     w11_tag.invalid <= fetch.invalid;
-    w11_fy          <= fetch.fy;
     w11_h0          <= top_blend[11:0];
     w11_h1          <= bottom_blend[11:0];
   end
 
+  for (genvar copy = 0; copy < 2; copy++) begin : g_fy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      w11_fy[copy]        <= fetch.fy;
+      w11_fy_weight[copy] <= 5'd16 - 5'(fetch.fy);
+    end
+  end
+
   // ----- W12 vertical and rounding ------------------------------------
 
-  logic [12:0] vertical_step;
-  logic signed [16:0] blend;
+  logic [15:0] blend;
 
-  assign vertical_step = 13'(w11_h1) - 13'(w11_h0);
-  assign blend         = signed'({1'b0, w11_h0, 4'd0})
-                       + signed'(vertical_step) * signed'({1'b0, w11_fy})
-                       + 17'sd128;
+  assign blend = sum_rows(blend_rows(w11_h0, w11_h1, w11_fy, w11_fy_weight, 16'd128));
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -3,7 +3,7 @@
 # Sign-off configuration of the Gavia-CCM block
 # ------------------------------------------------------------------
 
-include = ["signoff/gavia_ccm.limits.toml"]
+include = ["signoff/gavia_ccm.limits.toml", "signoff/layout.toml"]
 design  = "design.json"
 
 [[macro]]

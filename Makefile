@@ -1,0 +1,108 @@
+# =====================================================================
+# Makefile
+# Build, implementation and sign-off of Gavia-CCM
+# =====================================================================
+
+NUM_CORES ?= 8
+BUILD     ?= build/gavia_ccm
+FLOW_HOME ?= /opt/orfs/flow
+
+WORK    := $(abspath $(BUILD))/orfs
+RESULTS := $(WORK)/results/asap7/gavia_ccm/base
+RTL     := $(wildcard rtl/*.sv)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's
+# command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(WORK) \
+         GAVIA_ROOT=$(CURDIR) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS="$(DONT_USE)"
+
+SDC        := constraints/flow.sdc constraints/func.sdc
+FLOW_SETUP := flow/config.mk flow/outline.mk
+
+.PHONY: all synth floorplan place cts route gds signoff early
+.PHONY: ci ci-flow checks floorplan-check fanout-check slvt-check clean
+
+all: gds
+
+# ---------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place:     $(BUILD)/placed.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+gds:       $(BUILD)/final.gds
+
+$(BUILD)/synth.v: $(RTL) $(SDC) flow/synth.mk flow/synth_canonicalize.tcl flow/clock_gate_map.v
+	mkdir -p $(BUILD)
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $@
+	cp $(WORK)/reports/asap7/gavia_ccm/base/synth_stat.txt $(BUILD)/synth_stat.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_SETUP) flow/pins.tcl flow/floorplan.tcl \
+                        flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $@
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/pre_cts.tcl flow/post_cts.tcl
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+$(BUILD)/route.odb: $(BUILD)/cts.odb
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $@
+
+$(BUILD)/final.gds: $(BUILD)/route.odb flow/layer_rc.tcl
+	$(ORFS) do-finish
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------
+
+checks: floorplan-check fanout-check slvt-check
+
+floorplan-check: $(BUILD)/placed.odb
+	scripts/floorplan_check $<
+
+fanout-check: $(BUILD)/placed.odb
+	scripts/fanout_check $<
+
+slvt-check: $(BUILD)/placed.odb
+	scripts/slvt_check $<
+
+# ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+
+early: $(BUILD)/placed.odb
+	signoff run signoff/gavia_ccm.toml --early $<
+
+signoff: $(BUILD)/final.gds
+	signoff run signoff/gavia_ccm.toml
+	$(MAKE) checks
+
+# ---------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------
+
+ci-flow: $(BUILD)/placed.odb
+
+ci: ci-flow early floorplan-check
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,20 @@
+// =====================================================================
+// clock_gate_map.v
+// Maps ccm_clock_gate onto the kit's ICG cell
+// =====================================================================
+
+module ccm_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx2_ASAP7_75t_L _TECHMAP_REPLACE_ (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
