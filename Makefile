@@ -26,7 +26,7 @@ SDC        := constraints/flow.sdc constraints/func.sdc
 FLOW_SETUP := flow/config.mk flow/outline.mk
 
 .PHONY: all synth floorplan place cts route gds signoff early
-.PHONY: ci ci-flow checks floorplan-check fanout-check slvt-check clean
+.PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
 
 all: gds
 
@@ -53,7 +53,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_SETUP) flow/pins.tcl flow/floorp
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/scan_stitch.tcl
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/scan_stitch.tcl flow/place_checks.tcl
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $@
 
@@ -100,9 +100,16 @@ signoff: $(BUILD)/final.gds
 # Continuous integration
 # ---------------------------------------------------------------------
 
+# Bench, mutants and the lock need only the sources
+function:
+	signoff run signoff/gavia_ccm.toml --only lock,design,bench,mutants \
+	  -j $(NUM_CORES) --out build/signoff/function
+
 ci-flow: $(BUILD)/placed.odb
 
-ci: ci-flow early floorplan-check
+ci: function ci-flow early floorplan-check
+
+test: ci
 
 clean:
 	rm -rf $(BUILD)

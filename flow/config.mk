@@ -71,6 +71,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_checks.tcl
 
 # ---------------------------------------------------------------------
 # Clock tree and repair

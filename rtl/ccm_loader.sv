@@ -54,6 +54,38 @@ module ccm_loader
   logic              wr_ptr;
   logic              rd_ptr;
 
+  // ----- input register -----------------------------------------------
+
+  // Beats go from the ports straight into this register, and the loader
+  // decides on them one cycle later. The register is free whenever
+  // s_axis_tready is high, because the loader then takes the beat it holds.
+  logic        in_valid;
+  logic [63:0] in_data;
+  logic        in_last;
+  logic        in_line_end;
+  logic [1:0]  in_cam;
+  logic [3:0]  in_frozen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else if (s_axis_tready) begin
+      in_valid <= s_axis_tvalid;
+    end
+  end
+
+  // The frozen flags are kept from the cycle of the transfer, before the
+  // beat's own frame mark can change them.
+  always_ff @(posedge clk) begin
+    if (s_axis_tready) begin
+      in_data     <= s_axis_tdata;
+      in_last     <= s_axis_tlast;
+      in_line_end <= s_axis_tuser[1];
+      in_cam      <= s_axis_tid;
+      in_frozen   <= frozen;
+    end
+  end
+
   // ----- job configuration --------------------------------------------
 
   logic [3:0]        job_enable;
@@ -68,8 +100,8 @@ module ccm_loader
 
   // ----- job selection ------------------------------------------------
 
-  // Resolved for every camera from flops, so s_axis_tid only drives the
-  // final 4:1 select.
+  // Resolved for every camera, so the beat's camera only drives the final
+  // 4:1 select
   logic [3:0]      cam_match;
   logic [3:0][1:0] cam_job;
   logic [1:0]      candidate;
@@ -95,8 +127,8 @@ module ccm_loader
   logic       resources;
   logic       new_buf;
 
-  assign sel_match  = cam_match[s_axis_tid];
-  assign sel_job    = cam_job[s_axis_tid];
+  assign sel_match  = cam_match[in_cam];
+  assign sel_job    = cam_job[in_cam];
   assign any_enable = |job_enable;
   assign resources  = ~(buf_busy[0] & buf_busy[1]) & ~entry_valid[wr_ptr];
   assign new_buf    = buf_busy[0];
@@ -112,19 +144,19 @@ module ccm_loader
   logic src_error;
   logic chk_error;
 
-  assign beat         = s_axis_tvalid & s_axis_tready;
+  assign beat         = in_valid & s_axis_tready;
   assign src_line_end = (beat_count[3:0] == 4'hF);
   assign src_last     = (beat_count == 10'h3FF);
   assign chk_line_end = (beat_count[2:0] == 3'h7);
   assign chk_last     = (beat_count[7:0] == 8'hFF);
 
-  assign first_error = s_axis_tuser[1] | s_axis_tlast;
-  assign src_error   = (s_axis_tid != cur_src_cam)
-                     | (s_axis_tuser[1] != src_line_end)
-                     | (s_axis_tlast != src_last);
-  assign chk_error   = (s_axis_tid != cur_chk_cam)
-                     | (s_axis_tuser[1] != chk_line_end)
-                     | (s_axis_tlast != chk_last);
+  assign first_error = in_line_end | in_last;
+  assign src_error   = (in_cam != cur_src_cam)
+                     | (in_line_end != src_line_end)
+                     | (in_last != src_last);
+  assign chk_error   = (in_cam != cur_chk_cam)
+                     | (in_line_end != chk_line_end)
+                     | (in_last != chk_last);
 
   // ----- beat events --------------------------------------------------
 
@@ -158,14 +190,14 @@ module ccm_loader
   assign chk_write = beat & (state == CHECK) & ~chk_error;
   assign complete  = chk_write & chk_last;
 
-  assign abandon           = (tile_error & s_axis_tlast)
-                           | (beat & (state == DROP) & drop_job & s_axis_tlast);
-  assign unattributed_done = (unattributed_start & s_axis_tlast)
-                           | (beat & (state == DROP) & ~drop_job & s_axis_tlast);
+  assign abandon           = (tile_error & in_last)
+                           | (beat & (state == DROP) & drop_job & in_last);
+  assign unattributed_done = (unattributed_start & in_last)
+                           | (beat & (state == DROP) & ~drop_job & in_last);
   assign finish            = complete | abandon;
 
   // A tile abandoned on its first beat never owns a buffer
-  assign take_buf = start & ~(first_error & s_axis_tlast);
+  assign take_buf = start & ~(first_error & in_last);
   assign free_buf = abandon & ~start;
 
   // ----- next state ---------------------------------------------------
@@ -179,7 +211,7 @@ module ccm_loader
     if (beat) begin
       case (state)
         IDLE: begin
-          if (s_axis_tlast) begin
+          if (in_last) begin
             state_next = IDLE;
           end else if (skip_start) begin
             state_next = SKIP;
@@ -197,7 +229,7 @@ module ccm_loader
           if (src_error) begin
             state_next    = DROP;
             drop_job_next = 1'b1;
-            if (s_axis_tlast) begin
+            if (in_last) begin
               state_next = IDLE;
             end
           end else if (src_last) begin
@@ -208,7 +240,7 @@ module ccm_loader
           if (chk_error) begin
             state_next    = DROP;
             drop_job_next = 1'b1;
-            if (s_axis_tlast) begin
+            if (in_last) begin
               state_next = IDLE;
             end
           end else if (chk_last) begin
@@ -217,7 +249,7 @@ module ccm_loader
         end
         DROP,
         SKIP: begin
-          if (s_axis_tlast) begin
+          if (in_last) begin
             state_next = IDLE;
           end
         end
@@ -261,7 +293,8 @@ module ccm_loader
     end
   end
 
-  // Ready drops only while a source window is expected without room for it
+  // Ready drops only while a source window is expected without room for it.
+  // It also holds a waiting first beat in the input register.
   logic ready_next;
 
   assign ready_next = ~((state_next == IDLE) & any_enable
@@ -304,7 +337,7 @@ module ccm_loader
 
       if (start) begin
         job_ptr              <= sel_job + 2'd1;
-        cur_src_cam          <= s_axis_tid;
+        cur_src_cam          <= in_cam;
         cur_chk_cam          <= chk_cams[sel_job];
         job_seq[sel_job]     <= job_seq[sel_job] + 4'd1;
       end
@@ -326,7 +359,7 @@ module ccm_loader
   logic [1:0] fin_chk_cam;
   tile_desc_t entry_next;
 
-  assign fin_src_cam = start ? s_axis_tid : cur_src_cam;
+  assign fin_src_cam = start ? in_cam : cur_src_cam;
   assign fin_chk_cam = start ? chk_cams[sel_job] : cur_chk_cam;
 
   always_comb begin
@@ -346,8 +379,8 @@ module ccm_loader
     end
     if (finish) begin
       entry_next.abandoned    = abandon;
-      entry_next.src_frozen   = frozen[fin_src_cam];
-      entry_next.chk_frozen   = frozen[fin_chk_cam];
+      entry_next.src_frozen   = in_frozen[fin_src_cam];
+      entry_next.chk_frozen   = in_frozen[fin_chk_cam];
       entry_next.unattributed = unattributed;
     end
   end
@@ -390,7 +423,7 @@ module ccm_loader
         ref_addr <= beat_count[7:0];
       end
       if (beat) begin
-        wr_data <= s_axis_tdata;
+        wr_data <= in_data;
       end
     end
   end
