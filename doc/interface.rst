@@ -42,7 +42,8 @@ tile shapes, the line marks, the job walk and the protocol errors are given in
 the specification (section 4). ``s_axis_tready`` does not depend on
 ``s_axis_tvalid`` in the same cycle. It is low during a core reset, and
 otherwise low only while the loader waits at a tile boundary for a free tile
-buffer. The sender may hold ``s_axis_tvalid`` low between any two beats.
+buffer or descriptor entry. It may fall one beat after that boundary, because
+the loader holds one accepted beat in its input register. The sender may hold ``s_axis_tvalid`` low between any two beats.
 
 3. Tile records
 ===============

@@ -144,8 +144,10 @@ The loader keeps a job pointer, 0 after reset. When it expects a source
 window, the first beat of the next tile selects the job: the first enabled job,
 in order from the pointer (wrapping after 3), whose source camera equals
 ``s_axis_tid``. The pointer then moves to the job after the selected one. The
-tile's start is the cycle in which that first beat is accepted, and the job's
-configuration is copied into the tile's descriptor in that cycle (section 4.4).
+tile's start is the cycle in which the loader takes that first beat from its
+input register, one cycle after the beat is accepted or later while the loader
+waits for a free tile buffer or descriptor entry. The job's configuration is
+copied into the tile's descriptor in that cycle (section 4.4).
 
 A protocol error is any of these:
 
@@ -175,7 +177,10 @@ The error counter ``PROTO_ERRORS`` counts every protocol error, one per tile.
 
 ``s_axis_tready`` is low during a core reset. Otherwise it is high, except
 while the loader expects a source window and has no free tile buffer or no free
-descriptor entry. A tile being dropped is accepted at full rate.
+descriptor entry. A tile being dropped is accepted at full rate. Beats pass
+through a one-beat input register, so the first beat of a source window can be
+accepted before ``s_axis_tready`` falls. That beat is held until the loader can
+start the tile.
 
 4.4 Tile descriptor
 -------------------

@@ -43,9 +43,10 @@ at its start, so a completed or abandoned tile always finds room.
 Release: ``release_valid`` is a one-cycle pulse from the fetch when the last
 pixel (63, 31) of the tile in buffer ``release_buf`` is issued. The buffer is
 free from the next cycle on. An abandoned tile's buffer is freed by the loader
-itself when the tile's ``tlast`` is accepted.
+itself when it takes the tile's ``tlast`` beat from its input register.
 
-``proto_error`` pulses once for each protocol error, at the tile's ``tlast``.
+``proto_error`` pulses once for each protocol error, after the loader takes
+the tile's ``tlast`` beat from its input register.
 
 3. Frame signatures
 ===================
