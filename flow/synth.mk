@@ -12,5 +12,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 export ADDER_MAP_FILE          =
-export ABC_CLOCK_PERIOD_IN_PS  = 941
+# ABC sees no wire, derate, uncertainty or scan flop, and relaxes adders
+# into ripple chains while they meet its target, so it aims 190 ps short
+export ABC_CLOCK_PERIOD_IN_PS  = 750
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_canonicalize.tcl

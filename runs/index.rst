@@ -1,0 +1,24 @@
+.. =====================================================================
+.. index.rst
+.. Table of implementation runs
+.. =====================================================================
+
+###################
+Gavia-CCM runs
+###################
+
+Every run that decided something is listed below, with the stage it reached.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup
+uncertainty, from placement parasitics and ideal clocks unless the stage says
+otherwise. A dash marks a figure that the run did not produce.
+
+=== ================= ============ ========= ========== ======== ======== ===== ============= ==========
+Run RTL               Stage        WNS (ps)  TNS (ns)   Hold     Overflow DRC   Cells         Area (um2)
+=== ================= ============ ========= ========== ======== ======== ===== ============= ==========
+R01 4d57629           placement    -263.7    -134.2     +4.8     --       --    86,685        18,582
+R02 recut in progress placement    -175.6    -107.4     +0.9     --       --    87,313        19,759
+R03 427b5dc           placement    -172.8    -86.9      +2.3     --       --    88,151        19,643
+=== ================= ============ ========= ========== ======== ======== ===== ============= ==========
+
+Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
+R03 in ``r03_synthesis_target.rst``.

@@ -1,0 +1,91 @@
+# Gavia-CCM
+
+Gavia-CCM is the cross-camera consistency monitor of a four-camera
+surround-view ISP. For each camera overlap it loads a 128 x 64 window of one
+camera's pyramid luma and a 64 x 32 check tile of its neighbour, maps every
+check pixel through the overlap's homography with two warp lanes, correlates
+luma and gradient of both views over 8 x 8 blocks and sends one 32-bit record
+per tile to the safety manager. Frame signatures flag frozen feeds. The block
+is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
+`fakeram_256x64` SRAMs.
+
+![Placed layout, run R03](doc/img/layout.png)
+
+The picture is the placed database of run R03, drawn by
+`scripts/layout_picture.py` from its DEF: source banks and one reference bank
+along the north and south edges, the warp between them, input on the west and
+correlation and records on the east.
+
+**Status: not signed off.** The design is at full size and placed at the
+specification's clock. Placed setup timing misses by 172.8 ps in the
+correlator's accumulate loop, and no clock tree, routing, GDS or full
+`signoff run` exists yet.
+
+## Targets and results
+
+The figures below come from commit 427b5dc and run R03 (`runs/`), except the
+bench figures, which come from `make function` on the current commit. The table
+compares each target with what was measured.
+
+| Target | Limit | Measured | Where | State |
+|---|---|---|---|---|
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | WNS -172.8 ps, TNS -86.9 ns (placed, ideal clocks) | R03 | open |
+| Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`) | bench `workload` | met |
+| Bench, 12 runs on the RTL | all pass | 12 of 12 | `make function` | met |
+| Mutants | 26 of 30, 14 of 20 | passed, 4 and 2 survivors | `make function` | met |
+| Cells | about 49,000 planned (98,000 in the locked limits) | 92,245 synthesized, 88,151 placed | R03 | over the plan |
+| Warp latency, issue to correlator | fixed, W0 to correlator <= 17 | 4 cycles from issue, 13 from W0 (by design) | specification 6.2 | no script yet |
+| Warp stage spread | 141 ps | 271.5 ps | `scripts/stage_spread`, R03 | open |
+| Warp-lane register fanout | 24 loads | 86 loads (4 registers over) | `scripts/fanout_check`, R03 | open |
+| SLVT share | 35% | 17.2% | `scripts/slvt_check`, R03 | met |
+| Utilization at floorplan | 53% | 53.9% | `scripts/floorplan_check`, R03 | met |
+| Outline | near 1.5:1 | 238.356 x 159.57 um die, 1.50 | R03 | met |
+| Scan | 16 chains | 16 chains of 832 or 833 flops, stitched | `scripts/floorplan_check`, R03 | flush not simulated |
+| Clock insertion delay, SS and FF | 350 ps | not built | | open |
+| Static IR drop | 3% per rail | not run | | open |
+| Hold at FF, DRC, LVS | clean | not run | | open |
+
+## What is closed and what is open
+
+Closed: the specification, interface and review documents; the complete RTL
+at two lanes; the reference model and the testbench, whose twelve runs pass;
+mutants; the floorplan, power grid, pins, scan stitching and placement flow.
+
+Open: placed setup timing in the correlator and the gradient; warp stage
+balance and four fanout clones; clock tree, routing, GDS, hand-off views and
+the full sign-off. Every open item stands in `signoff/pending` with its
+figure.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
+OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout's Python module (for
+the layout picture). No kit file is kept in the repository.
+
+## Use
+
+The test command, which CI runs, is
+
+    make test
+
+It runs `signoff run signoff/gavia_ccm.toml --only lock,design,bench,mutants`,
+synthesis and placement (`make place`), the early sign-off on the placed
+database and the floorplan check. Other targets are `synth`, `floorplan`,
+`place`, `cts`, `route`, `gds`, `signoff`, `checks`, `early`. Each stage
+saves its database under `build/gavia_ccm/`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, unit contracts, design review |
+| `rtl/` | SystemVerilog of every unit, one module per file |
+| `sim/` | behavioural model of the SRAM for simulation |
+| `model/` | reference model and the generator of `tests/cases/` |
+| `tb/` | top-level testbench |
+| `constraints/` | SDC by mode, and the flow's copy with `scan_en` free |
+| `flow/` | ORFS configuration and the floorplan, power, scan and placement scripts |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `runs/` | run table and run records |
