@@ -19,67 +19,187 @@ module ccm_corr_accum
   input  logic                   row_done
 );
 
-  // ----- slot terms ---------------------------------------------------
+  // ----- slot operands -----------------------------------------------
 
   localparam int CW = $clog2(LANES + 1);
 
-  typedef struct packed {
-    logic [CW-1:0]   n;
-    logic [9:0]      sa;
-    logic [9:0]      sb;
-    logic [17:0]     saa;
-    logic [17:0]     sbb;
-    logic [17:0]     sab;
-    logic [10:0]     ga;
-    logic [10:0]     gb;
-    logic [19:0]     gaa;
-    logic [19:0]     gbb;
-    logic [19:0]     gab;
-  } term_t;
+  // Every sum and product is formed modulo 2^24; unused top bits are
+  // trimmed by synthesis
+  localparam int WIDE = 24;
 
-  logic [LANES-1:0] slot_used;
-  logic [LANES-1:0] slot_end;
-  term_t            term;
+  typedef logic [WIDE-1:0] wide_t;
+
+  logic [LANES-1:0]       slot_used;
+  logic [LANES-1:0]       slot_end;
+  logic [LANES-1:0]       slot_close;
+  logic [LANES-1:0][7:0]  a;
+  logic [LANES-1:0][7:0]  b;
+  logic [LANES-1:0][8:0]  ga;
+  logic [LANES-1:0][8:0]  gb;
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
-    assign slot_used[slot] = corr[slot].valid & ~corr[slot].invalid;
-    assign slot_end[slot]  = corr[slot].valid & (corr[slot].u == 6'd63) & (corr[slot].v[2:0] == 3'd7);
+    assign slot_used[slot]  = corr[slot].valid & ~corr[slot].invalid;
+    assign slot_end[slot]   = corr[slot].valid & (corr[slot].u == 6'd63) & (corr[slot].v[2:0] == 3'd7);
+    assign slot_close[slot] = corr[slot].valid & (corr[slot].u[2:0] == 3'd7);
+    assign a[slot]          = corr[slot].a;
+    assign b[slot]          = corr[slot].b;
+    assign ga[slot]         = corr[slot].ga;
+    assign gb[slot]         = corr[slot].gb;
   end
 
+  // The gradient unit clears the values of idle and invalid slots
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_clear
+    assert property (@(posedge clk) disable iff (rst)
+      slot_used[slot] || (corr[slot].a == '0 && corr[slot].b == '0 && corr[slot].ga == '0 && corr[slot].gb == '0));
+  end
+
+  // ----- carry-save arithmetic ----------------------------------------
+
+  // Kogge-Stone carries
+  function automatic wide_t fast_add(wide_t x, wide_t y);
+    wide_t generate_bits;
+    wide_t propagate_bits;
+    generate_bits  = x & y;
+    propagate_bits = x ^ y;
+    for (int span = 1; span < WIDE; span = span * 2) begin
+      for (int i = WIDE - 1; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    return x ^ y ^ {generate_bits[WIDE-2:0], 1'b0};
+  endfunction
+
+  function automatic wide_t carry_save_sum(wide_t x, wide_t y, wide_t z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic wide_t carry_save_carry(wide_t x, wide_t y, wide_t z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // Rows left after a number of 3:2 levels
+  function automatic int rows_after(int rows, int levels);
+    for (int level = 0; level < levels; level++)
+      rows = rows - rows / 3;
+    return rows;
+  endfunction
+
+  function automatic int levels_to(int rows);
+    int levels;
+    levels = 0;
+    while (rows_after(rows, levels) > 2)
+      levels++;
+    return levels;
+  endfunction
+
+  // Row of x * y for bit i of x
+  function automatic wide_t product_row(logic [8:0] x, logic [8:0] y, int i);
+    return wide_t'({9{x[i]}} & y) << i;
+  endfunction
+
+  // Row of x * x for bit i: the square bit and the doubled cross terms
+  function automatic wide_t square_row(logic [8:0] x, int i);
+    return (wide_t'(x[i]) << (2 * i)) | (wide_t'({9{x[i]}} & (x >> (i + 1))) << (2 * i + 2));
+  endfunction
+
+  // ----- product trees ------------------------------------------------
+
+  // Squares and cross products of the slots, reduced to two rows each:
+  // saa, sbb, sab, gaa, gbb, gab
+  localparam int PRODUCTS = 6;
+  localparam int MAX_ROWS = 9 * LANES;
+
+  localparam int PRODUCT_BITS [PRODUCTS] = '{8, 8, 8, 9, 9, 9};
+
+  wide_t [PRODUCTS-1:0][MAX_ROWS-1:0] tree_in;
+  wide_t [PRODUCTS-1:0][1:0]          tree_out;
+
   always_comb begin
-    term = '0;
+    tree_in = '0;
     for (int slot = 0; slot < LANES; slot++) begin
-      if (slot_used[slot]) begin
-        term.n   = term.n   + CW'(1);
-        term.sa  = term.sa  + 10'(corr[slot].a);
-        term.sb  = term.sb  + 10'(corr[slot].b);
-        term.saa = term.saa + 18'(corr[slot].a * corr[slot].a);
-        term.sbb = term.sbb + 18'(corr[slot].b * corr[slot].b);
-        term.sab = term.sab + 18'(corr[slot].a * corr[slot].b);
-        term.ga  = term.ga  + 11'(corr[slot].ga);
-        term.gb  = term.gb  + 11'(corr[slot].gb);
-        term.gaa = term.gaa + 20'(corr[slot].ga * corr[slot].ga);
-        term.gbb = term.gbb + 20'(corr[slot].gb * corr[slot].gb);
-        term.gab = term.gab + 20'(corr[slot].ga * corr[slot].gb);
+      for (int i = 0; i < 8; i++) begin
+        tree_in[0][8*slot+i] = square_row(9'(a[slot]), i);
+        tree_in[1][8*slot+i] = square_row(9'(b[slot]), i);
+        tree_in[2][8*slot+i] = product_row(9'(a[slot]), 9'(b[slot]), i);
+      end
+      for (int i = 0; i < 9; i++) begin
+        tree_in[3][9*slot+i] = square_row(ga[slot], i);
+        tree_in[4][9*slot+i] = square_row(gb[slot], i);
+        tree_in[5][9*slot+i] = product_row(ga[slot], gb[slot], i);
       end
     end
   end
 
-  // ----- term register ------------------------------------------------
+  for (genvar tree = 0; tree < PRODUCTS; tree++) begin : g_tree
+    localparam int TREE_ROWS = PRODUCT_BITS[tree] * LANES;
+    localparam int LEVELS    = levels_to(TREE_ROWS);
 
-  logic [LANES-1:0] slot_close;
+    wire [LEVELS:0][MAX_ROWS-1:0][WIDE-1:0] level_row;
 
-  for (genvar slot = 0; slot < LANES; slot++) begin : g_close
-    assign slot_close[slot] = corr[slot].valid & (corr[slot].u[2:0] == 3'd7);
+    assign level_row[0] = tree_in[tree];
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int ROWS   = rows_after(TREE_ROWS, level);
+      localparam int GROUPS = ROWS / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_csa
+        assign level_row[level+1][2*group]   = carry_save_sum(level_row[level][3*group],
+            level_row[level][3*group+1], level_row[level][3*group+2]);
+        assign level_row[level+1][2*group+1] = carry_save_carry(level_row[level][3*group],
+            level_row[level][3*group+1], level_row[level][3*group+2]);
+      end
+
+      for (genvar row = 3 * GROUPS; row < ROWS; row++) begin : g_pass
+        assign level_row[level+1][row-GROUPS] = level_row[level][row];
+      end
+
+      for (genvar row = ROWS - GROUPS; row < MAX_ROWS; row++) begin : g_unused
+        assign level_row[level+1][row] = '0;
+      end
+    end
+
+    assign tree_out[tree] = level_row[LEVELS][1:0];
   end
 
-  logic                   term_valid;
-  (* keep *) logic [10:0] term_open;
-  logic                   term_close;
-  logic                   term_end;
-  logic                   term_last;
-  logic [2:0]             term_column;
-  term_t                  term_q;
+  // ----- term register ------------------------------------------------
+
+  // Products stay in carry-save form, so the loop add takes three rows.
+  // Each row is below 2^18 (luma) or 2^20 (gradient) for up to 3 lanes.
+  typedef struct packed {
+    logic [CW-1:0]        n;
+    logic [9:0]           sa;
+    logic [9:0]           sb;
+    logic [10:0]          ga;
+    logic [10:0]          gb;
+    logic [2:0][1:0][17:0] luma;
+    logic [2:0][1:0][19:0] gradient;
+  } term_t;
+
+  term_t term;
+
+  always_comb begin
+    term = '0;
+    for (int slot = 0; slot < LANES; slot++) begin
+      term.n  = term.n  + CW'(slot_used[slot]);
+      term.sa = term.sa + 10'(a[slot]);
+      term.sb = term.sb + 10'(b[slot]);
+      term.ga = term.ga + 11'(ga[slot]);
+      term.gb = term.gb + 11'(gb[slot]);
+    end
+    for (int product = 0; product < 3; product++) begin
+      for (int row = 0; row < 2; row++) begin
+        term.luma[product][row]     = 18'(tree_out[product][row]);
+        term.gradient[product][row] = 20'(tree_out[product+3][row]);
+      end
+    end
+  end
+
+  logic  term_valid;
+  logic  term_close;
+  logic  term_end;
+  logic  term_last;
+  term_t term_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,64 +214,97 @@ module ccm_corr_accum
   end
 
   always_ff @(posedge clk) begin
-    term_open   <= {11{corr[0].u[2:0] == 3'd0}};
-    term_last   <= corr[0].v[4:3] == 2'd3;
-    term_column <= corr[0].u[5:3];
-    term_q      <= term;
+    term_last <= corr[0].v[4:3] == 2'd3;
+    term_q    <= term;
+  end
+
+  // ----- segment selects ----------------------------------------------
+
+  // A group at u mod 8 = 0 opens a segment on the column's sum of the row
+  // above, or on zero in the first row of a block row. Both selects are
+  // decoded a cycle ahead, one copy per sum and per half of the wide sums,
+  // so no copy drives more than about 16 loads.
+  localparam int SUMS = 11;
+
+  localparam int SUM_BITS [SUMS] = '{7, 14, 14, 22, 22, 22, 15, 15, 24, 24, 24};
+
+  logic                 group_open;
+  logic                 group_first;
+  logic [SUMS-1:0][1:0] take_base;
+  logic [SUMS-1:0][1:0] take_segment;
+
+  assign group_open  = corr[0].u[2:0] == 3'd0;
+  assign group_first = corr[0].v[2:0] == 3'd0;
+
+  for (genvar sum = 0; sum < SUMS; sum++) begin : g_select
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      if (half == 0 || SUM_BITS[sum] > 16) begin : g_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+          take_base[sum][half]    <= group_open & ~group_first;
+          take_segment[sum][half] <= ~group_open;
+        end
+      end else begin : g_share
+        assign take_base[sum][half]    = take_base[sum][0];
+        assign take_segment[sum][half] = take_segment[sum][0];
+      end
+    end
   end
 
   // ----- segment accumulate -------------------------------------------
 
-  // The eight pixels of a row in one block column arrive back to back,
-  // so they are summed in segment and the column sums are read one
-  // cycle ahead. The same column was last written a whole row earlier.
+  // The column sums form a queue in column order. Every segment close
+  // shifts the new sum in at the tail, so the head is always the sum of
+  // the column that opens next, written one row earlier. A row holds
+  // exactly eight closes, which keeps the queue aligned.
   block_sums_t [7:0] sums;
   block_sums_t       base;
   block_sums_t       segment;
-  block_sums_t       segment_old;
   block_sums_t       segment_new;
-  logic              base_clk;
   logic              segment_clk;
+  logic              sums_clk;
 
-  ccm_clock_gate u_base_gate (
-    .clk        (clk),
-    .enable     ((corr[0].valid & (corr[0].u[2:0] == 3'd0)) | rst),
-    .test_enable(scan_en),
-    .gated_clk  (base_clk)
-  );
+  assign base = sums[0];
 
-  always_ff @(posedge base_clk) begin
-    if (corr[0].v[2:0] == 3'd0)
-      base <= '0;
-    else
-      base <= sums[corr[0].u[5:3]];
-  end
+  function automatic wide_t start_value(logic [1:0] base_select, logic [1:0] segment_select,
+                                        wide_t base_value, wide_t segment_value);
+    wide_t base_mask;
+    wide_t segment_mask;
+    base_mask    = {{(WIDE / 2){base_select[1]}}, {(WIDE / 2){base_select[0]}}};
+    segment_mask = {{(WIDE / 2){segment_select[1]}}, {(WIDE / 2){segment_select[0]}}};
+    return (base_mask & base_value) | (segment_mask & segment_value);
+  endfunction
 
-  // One copy of the segment start per sum keeps the select fanout low
-  assign segment_old.n   = term_open[0]  ? base.n   : segment.n;
-  assign segment_old.sa  = term_open[1]  ? base.sa  : segment.sa;
-  assign segment_old.sb  = term_open[2]  ? base.sb  : segment.sb;
-  assign segment_old.saa = term_open[3]  ? base.saa : segment.saa;
-  assign segment_old.sbb = term_open[4]  ? base.sbb : segment.sbb;
-  assign segment_old.sab = term_open[5]  ? base.sab : segment.sab;
-  assign segment_old.ga  = term_open[6]  ? base.ga  : segment.ga;
-  assign segment_old.gb  = term_open[7]  ? base.gb  : segment.gb;
-  assign segment_old.gaa = term_open[8]  ? base.gaa : segment.gaa;
-  assign segment_old.gbb = term_open[9]  ? base.gbb : segment.gbb;
-  assign segment_old.gab = term_open[10] ? base.gab : segment.gab;
+  function automatic wide_t add_rows(wide_t x, wide_t y, wide_t z);
+    return fast_add(carry_save_sum(x, y, z), carry_save_carry(x, y, z));
+  endfunction
+
+  wide_t [SUMS-1:0] start;
+
+  assign start[0]  = start_value(take_base[0], take_segment[0], WIDE'(base.n), WIDE'(segment.n));
+  assign start[1]  = start_value(take_base[1], take_segment[1], WIDE'(base.sa), WIDE'(segment.sa));
+  assign start[2]  = start_value(take_base[2], take_segment[2], WIDE'(base.sb), WIDE'(segment.sb));
+  assign start[3]  = start_value(take_base[3], take_segment[3], WIDE'(base.saa), WIDE'(segment.saa));
+  assign start[4]  = start_value(take_base[4], take_segment[4], WIDE'(base.sbb), WIDE'(segment.sbb));
+  assign start[5]  = start_value(take_base[5], take_segment[5], WIDE'(base.sab), WIDE'(segment.sab));
+  assign start[6]  = start_value(take_base[6], take_segment[6], WIDE'(base.ga), WIDE'(segment.ga));
+  assign start[7]  = start_value(take_base[7], take_segment[7], WIDE'(base.gb), WIDE'(segment.gb));
+  assign start[8]  = start_value(take_base[8], take_segment[8], WIDE'(base.gaa), WIDE'(segment.gaa));
+  assign start[9]  = start_value(take_base[9], take_segment[9], WIDE'(base.gbb), WIDE'(segment.gbb));
+  assign start[10] = start_value(take_base[10], take_segment[10], WIDE'(base.gab), WIDE'(segment.gab));
 
   always_comb begin
-    segment_new.n   = segment_old.n   + 7'(term_q.n);
-    segment_new.sa  = segment_old.sa  + 14'(term_q.sa);
-    segment_new.sb  = segment_old.sb  + 14'(term_q.sb);
-    segment_new.saa = segment_old.saa + 22'(term_q.saa);
-    segment_new.sbb = segment_old.sbb + 22'(term_q.sbb);
-    segment_new.sab = segment_old.sab + 22'(term_q.sab);
-    segment_new.ga  = segment_old.ga  + 15'(term_q.ga);
-    segment_new.gb  = segment_old.gb  + 15'(term_q.gb);
-    segment_new.gaa = segment_old.gaa + 24'(term_q.gaa);
-    segment_new.gbb = segment_old.gbb + 24'(term_q.gbb);
-    segment_new.gab = segment_old.gab + 24'(term_q.gab);
+    segment_new.n   = 7'(fast_add(start[0], WIDE'(term_q.n)));
+    segment_new.sa  = 14'(fast_add(start[1], WIDE'(term_q.sa)));
+    segment_new.sb  = 14'(fast_add(start[2], WIDE'(term_q.sb)));
+    segment_new.saa = 22'(add_rows(start[3], WIDE'(term_q.luma[0][0]), WIDE'(term_q.luma[0][1])));
+    segment_new.sbb = 22'(add_rows(start[4], WIDE'(term_q.luma[1][0]), WIDE'(term_q.luma[1][1])));
+    segment_new.sab = 22'(add_rows(start[5], WIDE'(term_q.luma[2][0]), WIDE'(term_q.luma[2][1])));
+    segment_new.ga  = 15'(fast_add(start[6], WIDE'(term_q.ga)));
+    segment_new.gb  = 15'(fast_add(start[7], WIDE'(term_q.gb)));
+    segment_new.gaa = 24'(add_rows(start[8], WIDE'(term_q.gradient[0][0]), WIDE'(term_q.gradient[0][1])));
+    segment_new.gbb = 24'(add_rows(start[9], WIDE'(term_q.gradient[1][0]), WIDE'(term_q.gradient[1][1])));
+    segment_new.gab = 24'(add_rows(start[10], WIDE'(term_q.gradient[2][0]), WIDE'(term_q.gradient[2][1])));
   end
 
   ccm_clock_gate u_segment_gate (
@@ -165,27 +318,20 @@ module ccm_corr_accum
     segment <= segment_new;
   end
 
-  for (genvar column = 0; column < 8; column++) begin : g_column
-    logic        column_clk;
-    block_sums_t column_sums;
+  ccm_clock_gate u_sums_gate (
+    .clk        (clk),
+    .enable     (term_close | rst),
+    .test_enable(scan_en),
+    .gated_clk  (sums_clk)
+  );
 
-    ccm_clock_gate u_gate (
-      .clk        (clk),
-      .enable     ((term_close & (term_column == 3'(column))) | rst),
-      .test_enable(scan_en),
-      .gated_clk  (column_clk)
-    );
-
-    always_ff @(posedge column_clk) begin
-      column_sums <= segment_new;
-    end
-
-    assign sums[column] = column_sums;
+  always_ff @(posedge sums_clk) begin
+    sums <= {segment_new, sums[7:1]};
   end
 
   // ----- holding set --------------------------------------------------
 
-  // Pixel (63, v) is in column 7, so only that column takes the adder
+  // Column 7 closes the block row, so it comes from the adder
   logic              hold_clk;
   block_sums_t [7:0] hold;
 
@@ -197,8 +343,7 @@ module ccm_corr_accum
   );
 
   always_ff @(posedge hold_clk) begin
-    hold[6:0] <= sums[6:0];
-    hold[7]   <= segment_new;
+    hold <= {segment_new, sums[7:1]};
   end
 
   always_ff @(posedge clk) begin

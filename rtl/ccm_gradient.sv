@@ -20,10 +20,12 @@ module ccm_gradient
   // ----- slot values --------------------------------------------------
 
   logic [LANES-1:0]                 slot_valid;
+  logic [LANES-1:0]                 slot_used;
   logic [LANES-1:0][VIEWS-1:0][7:0] value;
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_value
     assign slot_valid[slot]   = pixel[slot].valid;
+    assign slot_used[slot]    = pixel[slot].valid & ~pixel[slot].invalid;
     assign value[slot][0]     = pixel[slot].pixel;
     assign value[slot][1]     = chk_pixel[slot];
   end
@@ -111,6 +113,9 @@ module ccm_gradient
 
   // ----- output register ----------------------------------------------
 
+  // Slots that are idle or invalid give zero values and gradients, so the
+  // correlator can use them in its products without a select
+
   for (genvar slot = 0; slot < LANES; slot++) begin : g_out
     always_ff @(posedge clk) begin
       if (rst)
@@ -124,10 +129,10 @@ module ccm_gradient
       corr[slot].u       <= pixel[slot].u;
       corr[slot].v       <= pixel[slot].v;
       corr[slot].invalid <= pixel[slot].invalid;
-      corr[slot].a       <= value[slot][0];
-      corr[slot].b       <= value[slot][1];
-      corr[slot].ga      <= gradient[slot][0];
-      corr[slot].gb      <= gradient[slot][1];
+      corr[slot].a       <= slot_used[slot] ? value[slot][0] : 8'd0;
+      corr[slot].b       <= slot_used[slot] ? value[slot][1] : 8'd0;
+      corr[slot].ga      <= slot_used[slot] ? gradient[slot][0] : 9'd0;
+      corr[slot].gb      <= slot_used[slot] ? gradient[slot][1] : 9'd0;
     end
   end
 
