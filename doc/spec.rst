@@ -343,8 +343,9 @@ W12    vertical interpolation and rounding                    correlator input r
 
 A pixel issued in cycle ``c`` (its coordinate issue, entry to W9) is in the
 correlator's input register after the edge that ends cycle ``c + 3``, so the
-latency from coordinate issue is fixed at 4 cycles for every lane. W0 to the
-correlator is 13 cycles when no pixel waits. Stages may be added where timing
+latency from coordinate issue is fixed at 4 cycles for every lane. A pixel
+spends one cycle in the W9 queue before its issue, so W0 to the correlator is
+14 cycles when no pixel waits. Stages may be added where timing
 needs them while W0 to the correlator stays at 17 cycles or fewer.
 
 6.3 Fetch window and issue rule

@@ -34,7 +34,7 @@ compares each target with what was measured.
 | Bench, 12 runs on the RTL | all pass | 12 of 12 | `make function` | met |
 | Mutants | 26 of 30, 14 of 20 | passed, 4 and 2 survivors | `make function` | met |
 | Cells | about 49,000 planned (98,000 in the locked limits) | 92,245 synthesized, 88,151 placed | R03 | over the plan |
-| Warp latency, issue to correlator | fixed, W0 to correlator <= 17 | 4 cycles from issue, 13 from W0 (by design) | specification 6.2 | no script yet |
+| Warp latency, issue to correlator | fixed, W0 to correlator <= 17 | 4 cycles from issue for all 50,468 pixels, 14 from W0 without waits | `scripts/warp_latency` on the bench's `lanes` run | met |
 | Warp stage spread | 141 ps | 271.5 ps | `scripts/stage_spread`, R03 | open |
 | Warp-lane register fanout | 24 loads | 86 loads (4 registers over) | `scripts/fanout_check`, R03 | open |
 | SLVT share | 35% | 17.2% | `scripts/slvt_check`, R03 | met |
