@@ -366,9 +366,10 @@ module ccm_warp_coord
   logic        w1_den_ok;
   logic [15:0]      seed;
 
-  // Operands of the partial products, copied per half of the other operand
+  // Operands of the partial products, m16 copied per half of r0 and r0
+  // per third of m16
   logic [1:0][15:0] w1_m16;
-  logic [1:0][15:0] w1_r0;
+  logic [2:0][15:0] w1_r0;
 
   // Table as logic, so that synthesis does not fold it into W0 as a ROM
   always_comb begin
@@ -410,7 +411,9 @@ module ccm_warp_coord
       w1_m16[copy][15:8] <= den_select[16+2*copy] ? w0_den[23:16] : w0_den[22:15];
       w1_m16[copy][7:0]  <= den_select[17+2*copy] ? w0_den[15:8] : w0_den[14:7];
     end
+  end
 
+  for (genvar copy = 0; copy < 3; copy++) begin : g_w1_r0
     (* keep *)
     always_ff @(posedge stage_clk[1]) begin
       w1_r0[copy] <= seed;
@@ -433,10 +436,10 @@ module ccm_warp_coord
     logic [16:0] product_row;
 
     for (genvar column = 0; column < 16; column++) begin : g_column
-      assign product_row[column] = w1_r0[column / 9][row] & w1_m16[row / 8][column];
+      assign product_row[column] = w1_r0[column / 6][row] & w1_m16[row / 8][column];
     end
 
-    assign product_row[16] = w1_r0[1][row];
+    assign product_row[16] = w1_r0[2][row];
     assign tree_in[0][row] = WIDE'(product_row) << row;
   end
 
@@ -468,7 +471,7 @@ module ccm_warp_coord
   logic [26:0] w3_ny;
   logic        w3_e;
   logic        w3_den_ok;
-  logic [1:0][15:0] w3_r0;
+  logic [2:0][15:0] w3_r0;
   logic [1:0][16:0] w3_c;
   wide_t       c_wide;
 
@@ -494,12 +497,15 @@ module ccm_warp_coord
     w3_den_ok <= w2_den_ok;
   end
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_w3_copy
+  // r0 copied per third of c, c per half of r0
+  for (genvar copy = 0; copy < 3; copy++) begin : g_w3_r0
     (* keep *)
     always_ff @(posedge stage_clk[3]) begin
       w3_r0[copy] <= w2_r0;
     end
+  end
 
+  for (genvar copy = 0; copy < 2; copy++) begin : g_w3_c
     (* keep *)
     always_ff @(posedge stage_clk[3]) begin
       w3_c[copy] <= c_wide[32:16];
@@ -520,7 +526,7 @@ module ccm_warp_coord
     logic [16:0] product_row;
 
     for (genvar column = 0; column < 17; column++) begin : g_column
-      assign product_row[column] = w3_r0[column / 9][row] & w3_c[row / 8][column];
+      assign product_row[column] = w3_r0[column / 6][row] & w3_c[row / 8][column];
     end
 
     assign tree_in[1][row] = WIDE'(product_row) << row;
@@ -555,9 +561,13 @@ module ccm_warp_coord
   logic        w5_den_ok;
   wide_t       r0_times_c;
 
-  // r1 stays below 2^16, so bit 16 is not kept. One copy of r1 per third
-  // of NX and of NY, one copy of NX and NY per half of r1.
-  logic [5:0][15:0] w5_r1;
+  // r1 stays below 2^16, so bit 16 is not kept. One copy of r1 per sixth
+  // of NX and of NY, because synthesis merges the partial product gates
+  // into the first compressor level and a third loads a bit up to 29
+  // times. One copy of NX and NY per half of r1.
+  localparam int R1_SPLIT = 6;
+
+  logic [2*R1_SPLIT-1:0][15:0] w5_r1;
 
   assign r0_times_c = fast_add(w4_product[0], w4_product[1]);
 
@@ -574,7 +584,7 @@ module ccm_warp_coord
     w5_den_ok <= w4_den_ok;
   end
 
-  for (genvar copy = 0; copy < 6; copy++) begin : g_r1
+  for (genvar copy = 0; copy < 2 * R1_SPLIT; copy++) begin : g_r1
     (* keep *)
     always_ff @(posedge stage_clk[5]) begin
       w5_r1[copy] <= r0_times_c[31:16];
@@ -613,8 +623,10 @@ module ccm_warp_coord
     logic [26:0] y_row;
 
     for (genvar column = 0; column < 27; column++) begin : g_column
-      assign x_row[column] = w5_r1[column / 9][row] & w5_nx[row / 8][column];
-      assign y_row[column] = w5_r1[3 + column / 9][row] & w5_ny[row / 8][column];
+      localparam int PART = column * R1_SPLIT / 27;
+
+      assign x_row[column] = w5_r1[PART][row] & w5_nx[row / 8][column];
+      assign y_row[column] = w5_r1[R1_SPLIT + PART][row] & w5_ny[row / 8][column];
     end
 
     assign tree_in[2][row] = WIDE'({~x_row[26], x_row[25:0]}) << row;
@@ -649,7 +661,7 @@ module ccm_warp_coord
   logic        w7_valid;
   tag_t        w7_tag;
   logic        w7_den_ok;
-  logic [1:0]  w7_e;
+  logic [5:0]  w7_e;
   logic [17:0] w7_px;
   logic [17:0] w7_py;
   wide_t       px_rounded;
@@ -684,15 +696,20 @@ module ccm_warp_coord
   logic [9:0]  y16_clamped;
   lane_coord_t w8_coord;
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_e
+  // One copy of e per third of PX and of PY
+  for (genvar copy = 0; copy < 6; copy++) begin : g_e
     (* keep *)
     always_ff @(posedge stage_clk[7]) begin
       w7_e[copy] <= w6_e;
     end
   end
 
-  assign w7_x16 = w7_e[0] ? w7_px : {w7_px[17], w7_px[17:1]};
-  assign w7_y16 = w7_e[1] ? w7_py : {w7_py[17], w7_py[17:1]};
+  for (genvar bit_index = 0; bit_index < 18; bit_index++) begin : g_shift
+    localparam int HIGH = (bit_index == 17) ? 17 : bit_index + 1;
+
+    assign w7_x16[bit_index] = w7_e[bit_index / 6] ? w7_px[bit_index] : w7_px[HIGH];
+    assign w7_y16[bit_index] = w7_e[3 + bit_index / 6] ? w7_py[bit_index] : w7_py[HIGH];
+  end
 
   // Upper limits 2031 and 1007 are one short of a whole 16-pixel step
   assign x_low  = w7_x16[17];

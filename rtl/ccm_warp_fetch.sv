@@ -103,8 +103,10 @@ module ccm_warp_fetch
 
   // ----- queue --------------------------------------------------------
 
+  typedef entry_t [DEPTH-1:0] queue_t;
+
   logic      [DEPTH-1:0]           queue_valid;
-  entry_t    [DEPTH-1:0]           queue;
+  queue_t                          queue;
   relation_t [DEPTH-1:0][SPAN-1:0] queue_relation;
 
   entry_t    [LANES-1:0]           arrival;
@@ -112,15 +114,16 @@ module ccm_warp_fetch
   logic      [LANES-1:0]           issue_slot;
   logic      [LANES-1:0]           issue_shift;
 
-  // Copies of the relation ok bits, one per slice of the entry bits that
-  // the issue shifts, and the last one for everything else. Each entry bit
-  // loads a copy four to six times.
+  // Copies of the relation ok bits and of the valid bits, one per slice
+  // of the entry bits that the issue moves, and the last one for
+  // everything else. Each entry bit loads a copy four to six times.
   localparam int ENTRY_BITS   = $bits(entry_t);
   localparam int SLICE_BITS   = (LANES == 1) ? ENTRY_BITS : 6 - LANES;
   localparam int SHIFT_COPIES = (LANES == 1) ? 1 : (ENTRY_BITS + SLICE_BITS - 1) / SLICE_BITS + 1;
 
   logic [SHIFT_COPIES-1:0][DEPTH-1:0][SPAN-1:0] shift_ok;
-  logic [SHIFT_COPIES-1:0][LANES:0]             shift_count;
+  logic [SHIFT_COPIES-1:0][DEPTH-1:0]           shift_valid;
+  queue_t [SHIFT_COPIES-1:0]                    shift_queue;
 
   // Pixels issued when every valid bit is taken as set
   function automatic logic [LANES:0] count_of(logic [DEPTH-1:0][SPAN-1:0] ok);
@@ -135,13 +138,41 @@ module ccm_warp_fetch
     end
   endfunction
 
-  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift_count
-    assign shift_count[copy] = count_of(shift_ok[copy]);
-  end
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_arrival
     assign arrival[lane] = make_entry(coord[lane]);
   end
+
+  // Entries after the issue and the arrivals, as seen by one copy of the
+  // valid and ok bits
+  function automatic queue_t move(logic [DEPTH-1:0] valid, logic [DEPTH-1:0][SPAN-1:0] ok,
+                                  queue_t entries, entry_t [LANES-1:0] incoming);
+    logic [LANES:0]   count;
+    logic [DEPTH-1:0] kept;
+    logic             take;
+    count = count_of(ok);
+    kept  = '0;
+    move  = entries;
+    for (int shift = 1; shift <= LANES; shift++) begin
+      if (count == (LANES + 1)'(shift)) begin
+        for (int i = 0; i + shift < DEPTH; i++) begin
+          kept[i] = valid[i+shift];
+          move[i] = entries[i+shift];
+        end
+      end
+    end
+
+    take = !valid[LANES-1];
+    for (int s = 0; s < LANES; s++)
+      if (count > (LANES + 1)'(s) && (LANES + s >= DEPTH || !valid[LANES+s]))
+        take = 1'b1;
+
+    if (take) begin
+      for (int held = 0; held < LANES; held++)
+        if ((held == 0 || kept[held-1]) && !kept[held])
+          for (int k = 0; k < LANES; k++)
+            move[held+k] = incoming[k];
+    end
+  endfunction
 
   // Longest compatible prefix of the queue. Valid entries always form a
   // prefix, so a shift past the last valid entry leaves the same empty
@@ -176,13 +207,12 @@ module ccm_warp_fetch
   // ----- queue update -------------------------------------------------
 
   logic      [DEPTH-1:0]           stay_valid;
-  entry_t    [DEPTH-1:0]           stay;
   relation_t [DEPTH-1:0][SPAN-1:0] stay_relation;
   logic      [LANES-1:0]           arrival_valid;
   relation_t [DEPTH-1:0][LANES-1:0] old_new;
   relation_t [LANES-1:0][LANES-1:0] new_new;
   logic      [DEPTH-1:0]           next_valid;
-  entry_t    [DEPTH-1:0]           next_entry;
+  queue_t                          next_entry;
   relation_t [DEPTH-1:0][SPAN-1:0] next_relation;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_arrival_valid
@@ -204,7 +234,6 @@ module ccm_warp_fetch
   // Entries left after the issue, moved to the head
   always_comb begin
     stay_valid    = '0;
-    stay          = queue;
     stay_relation = queue_relation;
     for (int count = 1; count <= LANES; count++) begin
       if (issue_count == (LANES + 1)'(count)) begin
@@ -216,29 +245,17 @@ module ccm_warp_fetch
         end
       end
     end
-    for (int b = 0; b < ENTRY_BITS; b++) begin
-      for (int count = 1; count <= LANES; count++) begin
-        if (shift_count[(SHIFT_COPIES == 1) ? 0 : b / SLICE_BITS] == (LANES + 1)'(count)) begin
-          for (int i = 0; i < DEPTH; i++)
-            if (i + count < DEPTH)
-              stay[i][b] = queue[i+count][b];
-        end
-      end
-    end
   end
 
   // Arrivals join behind the entries that stay
   always_comb begin
     next_valid    = stay_valid;
-    next_entry    = stay;
     next_relation = stay_relation;
     if (advance) begin
       for (int held = 0; held < LANES; held++) begin
         if ((held == 0 || stay_valid[held-1]) && !stay_valid[held]) begin
-          for (int k = 0; k < LANES; k++) begin
+          for (int k = 0; k < LANES; k++)
             next_valid[held+k] = arrival_valid[k];
-            next_entry[held+k] = arrival[k];
-          end
           for (int i = 0; i < DEPTH; i++) begin
             for (int d = 1; d < LANES; d++) begin
               if (i + d < DEPTH && i + d >= held) begin
@@ -273,6 +290,36 @@ module ccm_warp_fetch
         for (int d = 0; d < SPAN; d++)
           shift_ok[copy][i][d] <= next_relation[i][d].ok;
     end
+  end
+
+  // The head valid bit is never needed to move entries, so the copies
+  // leave it out. The last copy is the queue valid register itself.
+  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift_valid
+    if (copy == SHIFT_COPIES - 1) begin : g_queue
+      assign shift_valid[copy] = queue_valid;
+    end else begin : g_copy
+      logic [DEPTH-1:1] valid;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst)
+          valid <= '0;
+        else
+          valid <= next_valid[DEPTH-1:1];
+      end
+
+      assign shift_valid[copy] = {valid, 1'b0};
+    end
+  end
+
+  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_move
+    assign shift_queue[copy] = move(shift_valid[copy], shift_ok[copy], queue, arrival);
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      for (int b = 0; b < ENTRY_BITS; b++)
+        next_entry[i][b] = shift_queue[(SHIFT_COPIES == 1) ? 0 : b / SLICE_BITS][i][b];
   end
 
   // ----- source bank pins ---------------------------------------------
