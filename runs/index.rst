@@ -18,7 +18,9 @@ Run RTL               Stage        WNS (ps)  TNS (ns)   Hold     Overflow DRC   
 R01 4d57629           placement    -263.7    -134.2     +4.8     --       --    86,685        18,582
 R02 recut in progress placement    -175.6    -107.4     +0.9     --       --    87,313        19,759
 R03 427b5dc           placement    -172.8    -86.9      +2.3     --       --    88,151        19,643
+R04 09ac5a8           placement    -28.0     -0.3       +6.1     --       --    83,092        19,193
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
-R03 in ``r03_synthesis_target.rst``.
+R03 in ``r03_synthesis_target.rst``, R04 in
+``r04_accumulator_loop.rst``.

@@ -9,38 +9,38 @@ per tile to the safety manager. Frame signatures flag frozen feeds. The block
 is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
 `fakeram_256x64` SRAMs.
 
-![Placed layout, run R03](doc/img/layout.png)
+![Placed layout, run R04](doc/img/layout.png)
 
-The picture is the placed database of run R03, drawn by
+The picture is the placed database of run R04, drawn by
 `scripts/layout_picture.py` from its DEF: source banks and one reference bank
 along the north and south edges, the warp between them, input on the west and
 correlation and records on the east.
 
 **Status: not signed off.** The design is at full size and placed at the
-specification's clock. Placed setup timing misses by 172.8 ps in the
-correlator's accumulate loop, and no clock tree, routing, GDS or full
-`signoff run` exists yet.
+specification's clock. Placed setup timing misses by 28.0 ps on 21 endpoints
+of the gradient, and no clock tree, routing, GDS or full `signoff run`
+exists yet.
 
 ## Targets and results
 
-The figures below come from commit 427b5dc and run R03 (`runs/`), except the
-bench figures, which come from `make function` on the current commit. The table
+The figures below come from commit 09ac5a8 and run R04 (`runs/`), except the
+bench, mutant and latency figures, which come from the current commit. The table
 compares each target with what was measured.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | WNS -172.8 ps, TNS -86.9 ns (placed, ideal clocks) | R03 | open |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | WNS -28.0 ps, TNS -0.31 ns (placed, ideal clocks) | R04 | open |
 | Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`) | bench `workload` | met |
 | Bench, 12 runs on the RTL | all pass | 12 of 12 | `make function` | met |
 | Mutants | 26 of 30, 14 of 20 | passed, 4 and 2 survivors | `make function` | met |
-| Cells | about 49,000 planned (98,000 in the locked limits) | 92,245 synthesized, 88,151 placed | R03 | over the plan |
+| Cells | about 49,000 planned (98,000 in the locked limits) | 88,451 synthesized, 83,092 placed | R04 | over the plan |
 | Warp latency, issue to correlator | fixed, W0 to correlator <= 17 | 4 cycles from issue for all 50,468 pixels, 14 from W0 without waits | `scripts/warp_latency` on the bench's `lanes` run | met |
-| Warp stage spread | 141 ps | 271.5 ps | `scripts/stage_spread`, R03 | open |
-| Warp-lane register fanout | 24 loads | 86 loads (4 registers over) | `scripts/fanout_check`, R03 | open |
-| SLVT share | 35% | 17.2% | `scripts/slvt_check`, R03 | met |
-| Utilization at floorplan | 53% | 53.9% | `scripts/floorplan_check`, R03 | met |
-| Outline | near 1.5:1 | 238.356 x 159.57 um die, 1.50 | R03 | met |
-| Scan | 16 chains | 16 chains of 832 or 833 flops, stitched | `scripts/floorplan_check`, R03 | flush not simulated |
+| Warp stage spread | 141 ps | 278.5 ps | `scripts/stage_spread`, R04 | open |
+| Warp-lane register fanout | 24 loads | 85 loads on R04; none over 24 after synthesis of 9c1caa2 | `scripts/fanout_check` | open until placed |
+| SLVT share | 35% | 16.3% | `scripts/slvt_check`, R04 | met |
+| Utilization at floorplan | 53% | 53.0% | `scripts/floorplan_check`, R04 | met |
+| Outline | near 1.5:1 | 238.356 x 159.57 um die, 1.50 | R04 | met |
+| Scan | 16 chains | 16 chains of 831 or 832 flops, stitched | `scripts/floorplan_check`, R04 | flush not simulated |
 | Clock insertion delay, SS and FF | 350 ps | not built | | open |
 | Static IR drop | 3% per rail | not run | | open |
 | Hold at FF, DRC, LVS | clean | not run | | open |
@@ -51,8 +51,8 @@ Closed: the specification, interface and review documents; the complete RTL
 at two lanes; the reference model and the testbench, whose twelve runs pass;
 mutants; the floorplan, power grid, pins, scan stitching and placement flow.
 
-Open: placed setup timing in the correlator and the gradient; warp stage
-balance and four fanout clones; clock tree, routing, GDS, hand-off views and
+Open: placed setup timing in the gradient; warp stage balance; the fanout
+clones of 9c1caa2, which are not placed yet; clock tree, routing, GDS, hand-off views and
 the full sign-off. Every open item stands in `signoff/pending` with its
 figure.
 
