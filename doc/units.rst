@@ -105,8 +105,9 @@ high with the loader's address. A bank read by the fetch has ``ce`` high and
 ``ccm_warp_interp`` registers W11 and W12: ``pixel`` holds the slot in cycle
 ``c + 4`` for an issue in cycle ``c``. ``ccm_ref_read`` drives the reference
 banks (loader writes and issue reads alike) and gives ``chk_pixel[s]`` in the
-same cycle as ``pixel[s]``. ``ccm_gradient`` registers ``corr`` one cycle
-later, with both views' gradients. ``corr`` carries zero values and gradients on
+same cycle as ``pixel[s]``. ``ccm_gradient`` registers ``corr`` two cycles
+later, with both views' gradients, the differences and their sums in a cycle
+each. ``corr`` carries zero values and gradients on
 slots that are idle or invalid, so the accumulator adds them without a select.
 
 7. Correlator and normalizer

@@ -89,7 +89,6 @@ module ccm_gradient
 
   logic [LANES-1:0][VIEWS-1:0][7:0] left_diff;
   logic [LANES-1:0][VIEWS-1:0][7:0] above_diff;
-  logic [LANES-1:0][VIEWS-1:0][8:0] gradient;
 
   function automatic logic [7:0] abs_diff(input logic [7:0] x, input logic [7:0] y);
     return (x > y) ? x - y : y - x;
@@ -107,32 +106,65 @@ module ccm_gradient
 
       assign left_diff[slot][view]  = (pixel[slot].u == '0) ? 8'd0 : abs_diff(value[slot][view], left_value);
       assign above_diff[slot][view] = (pixel[slot].v == '0) ? 8'd0 : abs_diff(value[slot][view], above_pixel[slot][view]);
-      assign gradient[slot][view]   = 9'(left_diff[slot][view]) + 9'(above_diff[slot][view]);
+    end
+  end
+
+  // ----- difference register ------------------------------------------
+
+  // The differences are registered before their sum to keep the
+  // line-buffer read and both subtractions in a cycle of their own.
+  // Slots that are idle or invalid give zero values and differences, so the
+  // correlator can use them in its products without a select
+
+  logic [LANES-1:0]                 diff_valid;
+  logic [LANES-1:0]                 diff_last;
+  logic [LANES-1:0][5:0]            diff_u;
+  logic [LANES-1:0][4:0]            diff_v;
+  logic [LANES-1:0]                 diff_invalid;
+  logic [LANES-1:0][VIEWS-1:0][7:0] diff_value;
+  logic [LANES-1:0][VIEWS-1:0][7:0] diff_left;
+  logic [LANES-1:0][VIEWS-1:0][7:0] diff_above;
+
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_diff_reg
+    always_ff @(posedge clk) begin
+      if (rst)
+        diff_valid[slot] <= 1'b0;
+      else
+        diff_valid[slot] <= slot_valid[slot];
+    end
+
+    always_ff @(posedge clk) begin
+      diff_last[slot]    <= pixel[slot].last;
+      diff_u[slot]       <= pixel[slot].u;
+      diff_v[slot]       <= pixel[slot].v;
+      diff_invalid[slot] <= pixel[slot].invalid;
+      for (int view = 0; view < VIEWS; view++) begin
+        diff_value[slot][view] <= slot_used[slot] ? value[slot][view] : 8'd0;
+        diff_left[slot][view]  <= slot_used[slot] ? left_diff[slot][view] : 8'd0;
+        diff_above[slot][view] <= slot_used[slot] ? above_diff[slot][view] : 8'd0;
+      end
     end
   end
 
   // ----- output register ----------------------------------------------
-
-  // Slots that are idle or invalid give zero values and gradients, so the
-  // correlator can use them in its products without a select
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_out
     always_ff @(posedge clk) begin
       if (rst)
         corr[slot].valid <= 1'b0;
       else
-        corr[slot].valid <= slot_valid[slot];
+        corr[slot].valid <= diff_valid[slot];
     end
 
     always_ff @(posedge clk) begin
-      corr[slot].last    <= pixel[slot].last;
-      corr[slot].u       <= pixel[slot].u;
-      corr[slot].v       <= pixel[slot].v;
-      corr[slot].invalid <= pixel[slot].invalid;
-      corr[slot].a       <= slot_used[slot] ? value[slot][0] : 8'd0;
-      corr[slot].b       <= slot_used[slot] ? value[slot][1] : 8'd0;
-      corr[slot].ga      <= slot_used[slot] ? gradient[slot][0] : 9'd0;
-      corr[slot].gb      <= slot_used[slot] ? gradient[slot][1] : 9'd0;
+      corr[slot].last    <= diff_last[slot];
+      corr[slot].u       <= diff_u[slot];
+      corr[slot].v       <= diff_v[slot];
+      corr[slot].invalid <= diff_invalid[slot];
+      corr[slot].a       <= diff_value[slot][0];
+      corr[slot].b       <= diff_value[slot][1];
+      corr[slot].ga      <= 9'(diff_left[slot][0]) + 9'(diff_above[slot][0]);
+      corr[slot].gb      <= 9'(diff_left[slot][1]) + 9'(diff_above[slot][1]);
     end
   end
 
