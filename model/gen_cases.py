@@ -24,6 +24,7 @@ ERR_NONE, ERR_CAMERA, ERR_LINE, ERR_EARLY_TLAST, ERR_NO_TLAST = range(5)
 FLAG_FRAME, FLAG_MID_WRITES, FLAG_WAIT_GO = 1, 2, 4
 
 COMMIT_TILES = 17
+MAX_REPEATS = 1 << 14
 
 # setup entry kinds
 SETUP_BEFORE, SETUP_MID, SETUP_TIMED = 0, 1, 2
@@ -219,22 +220,30 @@ class Case:
     # ----- pixel stream ------------------------------------------------
 
     def tile(self, kind, base, tid, frame=False, error=ERR_NONE, beat=0,
-             wrong=0, mid=False, wait_go=False, model=None):
+             wrong=0, mid=False, wait_go=False, model=None, repeats=1):
         flags = ((FLAG_FRAME if frame else 0) | (FLAG_MID_WRITES if mid else 0)
                  | (FLAG_WAIT_GO if wait_go else 0))
         command = dict(section=self.section, flags=flags, error=error, kind=kind,
-                       tid=tid, wrong=wrong, beat=beat, base=base)
+                       tid=tid, wrong=wrong, beat=beat, base=base, repeats=repeats)
         if model is None:
             self.tiles.append(command)
             model = self.model
-        for index, (data, beat_tid, tuser, last) in enumerate(
-                expand(command, self.pool.words)):
-            model.beat(data, beat_tid, tuser, last)
-            if mid and index == 0:
-                for addr, value in self.pending_mid:
-                    model.write(addr, value)
+        for _ in range(repeats):
+            for index, (data, beat_tid, tuser, last) in enumerate(
+                    expand(command, self.pool.words)):
+                model.beat(data, beat_tid, tuser, last)
+                if mid and index == 0:
+                    for addr, value in self.pending_mid:
+                        model.write(addr, value)
         if mid and model is self.model:
             self.pending_mid = []
+
+    def burst(self, base, tid, count):
+        """Single-beat tiles, each closed by tlast on its only beat."""
+        while count > 0:
+            repeats = min(count, MAX_REPEATS)
+            self.tile(KIND_SHORT, base, tid, beat=0, repeats=repeats)
+            count -= repeats
 
     def source(self, pair, tid, frame=True, **options):
         self.tile(KIND_SOURCE, pair.window, tid, frame, **options)
@@ -273,9 +282,10 @@ class Case:
 
 
 def tile_word(t):
+    assert t["base"] < 1 << 16 and 1 <= t["repeats"] <= MAX_REPEATS
     word = (t["section"] << 56) | (t["flags"] << 52) | (t["error"] << 48)
     word |= (t["kind"] << 46) | (t["tid"] << 44) | (t["wrong"] << 42)
-    word |= (t["beat"] << 30) | t["base"]
+    word |= (t["beat"] << 30) | ((t["repeats"] - 1) << 16) | t["base"]
     return "%016X" % word
 
 
@@ -399,6 +409,18 @@ def run_protocol(pool, pairs):
         case.source(pairs[3][round_index], 3, error=ERR_LINE, beat=31)
     case.read(ccm.REG_PROTO_ERRORS)
     case.read(ccm.REG_RECORDS)
+
+    # error counter past bit 10, then into saturation
+    case.next_section()
+    case.job(3, 3, 0, enable=False)
+    case.burst(p[3].check, 3, 1100)
+    case.job_tile(p[0], 0, 1)
+    case.read(ccm.REG_PROTO_ERRORS)
+    case.next_section()
+    case.burst(p[3].check + 1, 3, 0x10000)
+    case.job_tile(p[1], 1, 2)
+    case.read(ccm.REG_PROTO_ERRORS)
+    case.read(ccm.REG_RECORDS)
     return case
 
 
@@ -495,6 +517,17 @@ def run_frozen(pool, pairs):
         case.read(ccm.reg_frozen_count(camera))
     case.read(ccm.REG_PROTO_ERRORS)
     case.read(ccm.REG_FROZEN_LIMIT)
+
+    # camera 3 after its first frame: a change, then a repeat
+    case.next_section()
+    case.write(ccm.REG_FROZEN_LIMIT, 1)
+    for base in (fixed.window + 8, fixed.window, fixed.window):
+        case.tile(KIND_SHORT, base, 3, frame=True, beat=5)
+        case.tile(KIND_SHORT, fixed.check, 0, frame=True, beat=2)
+    case.tile(KIND_SHORT, fixed.window, 3, frame=True, beat=0)
+    for camera in range(4):
+        case.read(ccm.reg_frame_sig(camera))
+        case.read(ccm.reg_frozen_count(camera))
     return case
 
 
@@ -556,7 +589,262 @@ def run_known(pool, pairs):
                  ccm.REG_LAST_LUMA_MASK, ccm.REG_LAST_GRAD_MASK, ccm.REG_RECORDS,
                  ccm.reg_frame_sig(0), ccm.reg_frame_sig(1)):
         case.read(addr)
+
+    # Thresholds repeat every four tiles and flip to their complements on
+    # every other round, so each bit is tested both ways at every position
+    pair = boundary_pair(pool, random.Random(7), LUMA_THRESHOLDS
+                         + tuple(0xFFFF - t for t in LUMA_THRESHOLDS))
+    case.next_section()
+    for job in range(4):
+        case.commit(job, SHIFT_ONE)
+        case.job(job, job, (job + 1) % 4)
+    for tile in range(1, 17):
+        turn, place = divmod(tile, 4)
+        luma = LUMA_THRESHOLDS[place]
+        grad = GRAD_THRESHOLDS[place]
+        if turn % 2:
+            luma, grad = 0xFFFF - luma, 0xFFFF - grad
+        job = (place + turn) % 4
+        if tile > 1:
+            case.next_section()
+        case.write(ccm.REG_TEXTURE_THR, BOUNDARY_TEXTURE)
+        case.write(ccm.REG_MIN_VALID, MIN_VALIDS[turn % 4])
+        case.write(ccm.REG_CORR_THR_LUMA, luma)
+        case.write(ccm.REG_CORR_THR_GRAD, grad)
+        fail_luma, fail_grad = flag_counts(case, pair, job)
+        # limits on the count alternate between exactly met and one above
+        extra = turn % 2
+        case.write(ccm.REG_FLAG_LIMITS, (fail_luma + extra) | ((fail_grad + extra) << 8))
+        case.job_tile(pair, job, (job + 1) % 4)
+        case.read(ccm.REG_LAST_RECORD)
+        case.read(ccm.REG_LAST_KEPT_MASK)
+        case.read(ccm.REG_LAST_LUMA_MASK)
+        case.read(ccm.REG_LAST_GRAD_MASK)
+
+    # coordinates next to rounding ties on both sides, in both lanes
+    rng = random.Random(11)
+    for classes in ((False, True, False), (True, False, True)):
+        tie, _ = tie_pair(pool, rng, classes)
+        case.next_section()
+        case.commit(0, tie.homography)
+        case.job_tile(tie, 0, 1)
+        case.read(ccm.REG_LAST_RECORD)
+        case.read(ccm.REG_LAST_WARP_SIG)
+    case.read(ccm.REG_RECORDS)
     return case
+
+
+# ----- exact-boundary blocks -------------------------------------------
+
+SHIFT_ONE = Homography(1, 0, -1, 0, 1, -1)
+LUMA_THRESHOLDS = (0x5A3C, 0xC3A5, 0x96E1, 0x3B8D)
+GRAD_THRESHOLDS = (0x6D2B, 0xA4C6, 0x3E97, 0xD158)
+MIN_VALIDS = (56, 57, 52, 66)
+BOUNDARY_TEXTURE = 1 << 23
+RATIO_ONE = 1 << 16
+
+
+def four_squares(total, limit):
+    for a in range(min(math.isqrt(total), limit), -1, -1):
+        for b in range(min(math.isqrt(total - a * a), a), -1, -1):
+            rest = total - a * a - b * b
+            for c in range(min(math.isqrt(rest), b), -1, -1):
+                d = math.isqrt(rest - c * c)
+                if d * d == rest - c * c and d <= c:
+                    return [a, b, c, d]
+    return None
+
+
+def squares(total, count, rng, limit=120):
+    """count integers up to limit whose squares sum to total."""
+    while True:
+        mean = math.isqrt(total // count)
+        values = [max(0, mean - rng.randrange(0, mean // 2 + 2)) for _ in range(count - 4)]
+        rest = total - sum(v * v for v in values)
+        if rest < 0:
+            continue
+        last = four_squares(rest, limit)
+        if last is not None:
+            values += last
+            rng.shuffle(values)
+            return values
+
+
+def ratio_block(rng, numerator):
+    """8 x 8 luma of both views with cov^2 / (va vb) = numerator / 2^16 exactly.
+
+    The check view is the warped view plus a part orthogonal to it, each part
+    built from +x, -x pixel pairs, so cov = va = 2^7 sum(x^2) and vb = 2^23."""
+    places = list(range(64))
+    rng.shuffle(places)
+    warped = [128] * 64
+    check = [128] * 64
+    for values, first in ((squares(numerator, 16, rng), 0),
+                          (squares(RATIO_ONE - numerator, 16, rng), 32)):
+        for pair, x in enumerate(values):
+            plus, minus = places[first + 2 * pair], places[first + 2 * pair + 1]
+            check[plus] += x
+            check[minus] -= x
+            if first == 0:
+                warped[plus] += x
+                warped[minus] -= x
+    return warped, check
+
+
+def boundary_pair(pool, rng, thresholds):
+    """Source and check tile whose interior blocks sit exactly on the luma
+    test's boundary for each threshold and one below it. The source is the
+    check tile's frame moved by one pixel, so column 0 and row 0 are invalid
+    and edge blocks hold 56 or 49 valid pixels."""
+    scene = Scene(rng)
+    window = [[scene.value(x, y) for x in range(ccm.SRC_WIDTH)]
+              for y in range(ccm.SRC_HEIGHT)]
+    warped = [[window[max(v - 1, 0)][max(u - 1, 0)] for u in range(ccm.CHK_WIDTH)]
+              for v in range(ccm.CHK_HEIGHT)]
+    check = [[min(max(warped[v][u] + rng.randrange(-6, 7), 0), 255)
+              for u in range(ccm.CHK_WIDTH)] for v in range(ccm.CHK_HEIGHT)]
+
+    interior = [k for k in range(32) if k >= 8 and k % 8]
+    rng.shuffle(interior)
+    plans = {}
+    for index, threshold in enumerate(thresholds):
+        plans[interior[2 * index]] = threshold
+        plans[interior[2 * index + 1]] = threshold - 1
+    contrast = [k for k in range(32) if k < 8 or k % 8 == 0] + interior[2 * len(thresholds):][:2]
+
+    for k in range(32):
+        if k in plans:
+            block_a, block_b = ratio_block(rng, plans[k])
+        elif k in contrast:
+            block_a = [rng.randrange(256) for _ in range(64)]
+            block_b = block_a
+        else:
+            continue
+        for index in range(64):
+            u = 8 * (k % 8) + index % 8
+            v = 8 * (k // 8) + index // 8
+            warped[v][u] = block_a[index]
+            check[v][u] = block_b[index]
+            if u and v:
+                window[v - 1][u - 1] = block_a[index]
+
+    result = ccm.warp(SHIFT_ONE.raw(), window)
+    sums = ccm.block_sums(result, check)
+    for k, numerator in plans.items():
+        s = sums[k]
+        va, vb, cov = ccm.moments(s.n, s.saa, s.sa, s.sbb, s.sb, s.sab)
+        assert s.n == 64 and vb == BOUNDARY_TEXTURE
+        assert cov * cov * RATIO_ONE == numerator * va * vb, k
+    assert [s.n for s in sums[:2]] == [49, 56]
+
+    pair = Pair.__new__(Pair)
+    pair.homography = SHIFT_ONE
+    pair.window = pool.add(ccm.beats_from_window(window))
+    pair.check = pool.add(ccm.beats_from_window(check))
+    return pair
+
+
+def flag_counts(case, pair, job):
+    shadow = copy.deepcopy(case.model)
+    case.source(pair, job, model=shadow)
+    case.check(pair, (job + 1) % 4, frame=True, model=shadow)
+    word = shadow.take_records()[-1].word
+    return (word >> 10) & 63, (word >> 4) & 63
+
+
+# ----- rounding ties ---------------------------------------------------
+
+TIE_PIXELS = ((20, 12), (20, 13), (21, 12))
+
+
+def tie_distance(value, r1, shift):
+    """Distance of the rounding in 5.4 from its tie: (at, below)."""
+    rest = (((value * r1) << shift) + (1 << 27)) & ((1 << 28) - 1)
+    return rest, (1 << 28) - rest if rest else 1 << 28
+
+
+def tie_candidates(low, high, r1, shift, below):
+    step = r1 << shift
+    first = ((low * step + (1 << 27)) >> 28) + 1
+    last = ((high * step + (1 << 27)) >> 28) + 1
+    best = None
+    for k in range(first, last + 1):
+        value = -(-((k << 28) - (1 << 27)) // step)
+        if below:
+            value -= 1
+        if not low <= value <= high:
+            continue
+        distance = tie_distance(value, r1, shift)[int(below)]
+        if best is None or distance < best[0]:
+            best = (distance, value)
+    return best
+
+
+def tie_axis(r1, shift, centre, classes):
+    """Coefficients (step in u, step in v, offset) that put the three tie
+    pixels on the given sides of their rounding ties."""
+    unit = 1 << 16
+    first = tie_candidates(centre - 4 * unit, centre + 4 * unit, r1, shift, classes[0])
+    if first is None:
+        return None
+    down = tie_candidates(first[1] - unit // 2, first[1] + unit // 2, r1, shift, classes[1])
+    right = tie_candidates(first[1] + unit // 2, first[1] + 5 * unit // 2, r1, shift,
+                           classes[2])
+    if down is None or right is None:
+        return None
+    step_u = right[1] - first[1]
+    step_v = down[1] - first[1]
+    u, v = TIE_PIXELS[0]
+    offset = first[1] - step_u * u - step_v * v
+    return max(first[0], down[0], right[0]), (step_u, step_v, offset)
+
+
+def tie_homography(rng, classes):
+    best = None
+    for _ in range(5000):
+        h8 = rng.randrange(1 << 23, 3 << 23)
+        r1, shift = ccm.reciprocal(h8)
+        x_axis = tie_axis(r1, shift, 40 * h8 >> 8, classes)
+        y_axis = tie_axis(r1, shift, 20 * h8 >> 8, classes)
+        if x_axis is None or y_axis is None:
+            continue
+        score = max(x_axis[0], y_axis[0])
+        if best is None or score < best[0]:
+            best = (score, x_axis[1] + y_axis[1] + (0, 0, h8))
+    return best
+
+
+def tie_pair(pool, rng, classes):
+    """Source window with contrast at the tie pixels' footprints, so a
+    coordinate one step off changes the warped pixel."""
+    score, values = tie_homography(rng, classes)
+    raw = ccm.raw_coefficients(values)
+    h = ccm.coefficients(raw)
+    scene = Scene(rng)
+    window = [[scene.value(x, y) for x in range(ccm.SRC_WIDTH)]
+              for y in range(ccm.SRC_HEIGHT)]
+    coords = [ccm.map_pixel(h, u, v) for u, v in TIE_PIXELS]
+    moves = []
+    for c, below in zip(coords, classes):
+        assert not c.invalid
+        step = 1 if below else -1
+        for x16, y16 in ((c.x16 + step, c.y16), (c.x16, c.y16 + step)):
+            moves.append((c, ccm.Coord(x16 >> 4, y16 >> 4, x16 & 15, y16 & 15, False)))
+    while True:
+        for c in coords:
+            for y in range(c.y0 - 1, c.y0 + 3):
+                for x in range(c.x0 - 1, c.x0 + 3):
+                    window[y][x] = rng.choice((0, 255))
+        if all(ccm.interpolate(window, moved) != ccm.interpolate(window, c)
+               for c, moved in moves):
+            break
+    warped = ccm.warp(raw, window)
+    check = [[pixel for _, pixel in row] for row in warped]
+    pair = Pair.__new__(Pair)
+    pair.homography = raw
+    pair.window = pool.add(ccm.beats_from_window(window))
+    pair.check = pool.add(ccm.beats_from_window(check))
+    return pair, score
 
 
 def register_addresses():

@@ -408,6 +408,13 @@ module gavia_ccm_tb;
   endtask
 
   task automatic send_tile(input logic [63:0] command);
+    int repeats;
+    repeats = int'(command[29:16]) + 1;
+    for (int copy = 0; copy < repeats && !stream_abort; copy++)
+      send_one_tile(command);
+  endtask
+
+  task automatic send_one_tile(input logic [63:0] command);
     int          flags;
     int          error;
     int          kind;
@@ -423,7 +430,7 @@ module gavia_ccm_tb;
     error = int'(command[51:48]);
     kind = int'(command[47:46]);
     at = int'(command[41:30]);
-    base = int'(command[29:0]);
+    base = int'(command[15:0]);
     count = (kind == KIND_SOURCE) ? 1024 : (kind == KIND_CHECK) ? 256 : at + 1;
     per_line = (kind == KIND_SOURCE) ? 16 : (kind == KIND_CHECK) ? 8 : 0;
 
@@ -926,13 +933,13 @@ module gavia_ccm_tb;
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "resets":       test_resets();
-      "protocol":     test_sections(3, 40000);
+      "protocol":     test_sections(5, 40000);
       "backpressure": test_backpressure();
       "clamp":        test_sections(4, 30000);
       "lanes":        test_lanes();
-      "frozen":       test_sections(3, 30000);
+      "frozen":       test_sections(4, 30000);
       "commit":       test_commit();
-      "known":        test_sections(1, 30000);
+      "known":        test_sections(19, 30000);
       "regmap":       test_sections(6, 1000);
       default:        fail({"unknown test ", test});
     endcase
