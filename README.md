@@ -32,7 +32,7 @@ compares each target with what was measured.
 | Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | WNS -28.0 ps, TNS -0.31 ns (placed, ideal clocks) | R04 | open |
 | Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`) | bench `workload` | met |
 | Bench, 12 runs on the RTL | all pass | 12 of 12 | `make function` | met |
-| Mutants | 26 of 30, 14 of 20 | passed, 4 and 2 survivors | `make function` | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 on the default draw; 25 of 30 and 18 of 20 on a second draw (`--seed 2`) | `make function` | met on the default draw |
 | Cells | about 49,000 planned (98,000 in the locked limits) | 88,451 synthesized, 83,092 placed | R04 | over the plan |
 | Warp latency, issue to correlator | fixed, W0 to correlator <= 17 | 4 cycles from issue for all 50,468 pixels, 14 from W0 without waits | `scripts/warp_latency` on the bench's `lanes` run | met |
 | Warp stage spread | 141 ps | 278.5 ps | `scripts/stage_spread`, R04 | open |
