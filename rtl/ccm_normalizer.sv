@@ -127,7 +127,24 @@ module ccm_normalizer
       tile_last <= row_last;
   end
 
-  assign block_sel = period[2:0];
+  // The holding set is read through a register, so the read that the
+  // accumulator's 8:1 select makes has a cycle of its own. The index moves to
+  // the next block one phase before its period starts.
+  logic [2:0]  block_index;
+  block_sums_t block_held;
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      block_index <= '0;
+    else if (busy && phase == 5'd18)
+      block_index <= period[2:0] + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    block_held <= block;
+  end
+
+  assign block_sel = block_index;
   assign row_done  = finish;
 
   // ----- operand select -----------------------------------------------
@@ -144,18 +161,18 @@ module ccm_normalizer
 
   always_comb begin
     unique case (phase)
-      5'd0:    begin operand_a = 30'(block.n);        operand_b = 30'(block.saa); end
-      5'd1:    begin operand_a = 30'(block.sa);       operand_b = 30'(block.sa);  end
-      5'd2:    begin operand_a = 30'(block.n);        operand_b = 30'(block.sbb); end
-      5'd3:    begin operand_a = 30'(block.sb);       operand_b = 30'(block.sb);  end
-      5'd4:    begin operand_a = 30'(block.n);        operand_b = 30'(block.sab); end
-      5'd5:    begin operand_a = 30'(block.sa);       operand_b = 30'(block.sb);  end
-      5'd6:    begin operand_a = 30'(block.n);        operand_b = 30'(block.gaa); end
-      5'd7:    begin operand_a = 30'(block.ga);       operand_b = 30'(block.ga);  end
-      5'd8:    begin operand_a = 30'(block.n);        operand_b = 30'(block.gbb); end
-      5'd9:    begin operand_a = 30'(block.gb);       operand_b = 30'(block.gb);  end
-      5'd10:   begin operand_a = 30'(block.n);        operand_b = 30'(block.gab); end
-      5'd11:   begin operand_a = 30'(block.ga);       operand_b = 30'(block.gb);  end
+      5'd0:    begin operand_a = 30'(block_held.n);        operand_b = 30'(block_held.saa); end
+      5'd1:    begin operand_a = 30'(block_held.sa);       operand_b = 30'(block_held.sa);  end
+      5'd2:    begin operand_a = 30'(block_held.n);        operand_b = 30'(block_held.sbb); end
+      5'd3:    begin operand_a = 30'(block_held.sb);       operand_b = 30'(block_held.sb);  end
+      5'd4:    begin operand_a = 30'(block_held.n);        operand_b = 30'(block_held.sab); end
+      5'd5:    begin operand_a = 30'(block_held.sa);       operand_b = 30'(block_held.sb);  end
+      5'd6:    begin operand_a = 30'(block_held.n);        operand_b = 30'(block_held.gaa); end
+      5'd7:    begin operand_a = 30'(block_held.ga);       operand_b = 30'(block_held.ga);  end
+      5'd8:    begin operand_a = 30'(block_held.n);        operand_b = 30'(block_held.gbb); end
+      5'd9:    begin operand_a = 30'(block_held.gb);       operand_b = 30'(block_held.gb);  end
+      5'd10:   begin operand_a = 30'(block_held.n);        operand_b = 30'(block_held.gab); end
+      5'd11:   begin operand_a = 30'(block_held.ga);       operand_b = 30'(block_held.gb);  end
       5'd12:   begin operand_a = var_a_luma;          operand_b = var_b_luma;     end
       5'd13:   begin operand_a = cov_luma;            operand_b = cov_luma;       end
       5'd14:   begin operand_a = var_a_grad;          operand_b = var_b_grad;     end
@@ -278,7 +295,7 @@ module ccm_normalizer
       end
       5'd7: begin
         held <= product[45:0];
-        kept <= (block.n >= head.min_valid) && (32'(var_b_luma) >= head.texture_thr);
+        kept <= (block_held.n >= head.min_valid) && (32'(var_b_luma) >= head.texture_thr);
       end
       5'd8: begin
         cov_luma     <= difference[29:0];
