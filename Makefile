@@ -26,6 +26,8 @@ SDC        := constraints/flow.sdc constraints/func.sdc
 FLOW_SETUP := flow/config.mk flow/outline.mk
 
 .PHONY: all synth floorplan place cts route gds signoff early
+
+.PHONY: lanes latency
 .PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
 
 all: gds
@@ -110,6 +112,13 @@ ci-flow: $(BUILD)/placed.odb
 ci: function ci-flow early floorplan-check
 
 test: ci
+
+# Project regressions outside CI
+lanes:
+	scripts/lanes_regression
+
+latency:
+	scripts/warp_latency
 
 clean:
 	rm -rf $(BUILD)

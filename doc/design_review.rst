@@ -75,15 +75,16 @@ that covers it. Bench runs are named by their ``+test=`` plusarg.
      - serious
      - The interval is specified against the row step (section 6.6). The issue
        rule of R-12 widens the range that meets it.
-     - ``waits``: tile cycles at 0, 15, 20 and 30 degrees.
+     - ``lanes``: tile cycles at 0, 15, 20 and 30 degrees.
    * - R-7
      - Three lanes issue pixels 6, 7 and 8 together across two blocks, and
        pixels across a row end.
      - serious if three lanes are chosen
      - With three lanes each block segment is issued as 3, 3 and 2 pixels
        (section 6.1).
-     - The reference-model comparison with ``WARP_LANES`` at 1, 2 and 3
-       (project regression ``make lanes``).
+     - The reference-model comparison with ``WARP_LANES`` at 1 and 3 in
+       ``scripts/lanes_regression`` (``make lanes``), beside the sign-off
+       bench at 2.
    * - R-8
      - Synthesis over the estimate leaves one lane, at about 2,060 cycles a
        tile.
@@ -97,8 +98,8 @@ that covers it. Bench runs are named by their ``+test=`` plusarg.
      - serious
      - Latency is fixed per pixel from its coordinate issue, and every slot
        carries its own valid bit to the correlator (section 6.2).
-     - ``waits``: alternating three-row pairs; the latency check on the same
-       design.
+     - ``lanes``: alternating three-row pairs; ``scripts/warp_latency`` on
+       the same run.
    * - R-10
      - The first stage cut left a spread of over 400 ps between stages.
      - serious
