@@ -34,6 +34,7 @@ compares each target with what was measured.
 | Bench, 12 runs on the RTL | all pass | 12 of 12 | `make function` | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 on the default draw; 25 of 30 and 18 of 20 on a second draw (`--seed 2`) | `make function` | met on the default draw |
 | Cells | about 49,000 planned (98,000 in the locked limits) | 88,451 synthesized, 83,092 placed | R04 | over the plan |
+| Lane counts 1 and 3 | records bit-exact | 12 of 12 runs pass; tile_cycles 2,049 at one lane, 1,282 at three | `scripts/lanes_regression` | met |
 | Warp latency, issue to correlator | fixed, W0 to correlator <= 17 | 4 cycles from issue for all 50,468 pixels, 14 from W0 without waits | `scripts/warp_latency` on the bench's `lanes` run | met |
 | Warp stage spread | 141 ps | 278.5 ps | `scripts/stage_spread`, R04 | open |
 | Warp-lane register fanout | 24 loads | 85 loads on R04; none over 24 after synthesis of 9c1caa2 | `scripts/fanout_check` | open until placed |
