@@ -9,40 +9,41 @@ per tile to the safety manager. Frame signatures flag frozen feeds. The block
 is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
 `fakeram_256x64` SRAMs.
 
-![Placed layout, run R04](doc/img/layout.png)
+![Placed layout, run R06](doc/img/layout.png)
 
-The picture is the placed database of run R04, drawn by
+The picture is the placed database of run R06, drawn by
 `scripts/layout_picture.py` from its DEF: source banks and one reference bank
 along the north and south edges, the warp between them, input on the west and
 correlation and records on the east.
 
 **Status: not signed off.** The design is at full size and placed at the
-specification's clock. Placed setup timing misses by 28.0 ps on 21 endpoints
-of the gradient, and no clock tree, routing, GDS or full `signoff run`
-exists yet.
+specification's clock, and placed setup timing is met at the slow corner
+with ideal clocks (WNS +38.8 ps). The clock tree is not yet designed: a first
+trial gave 524 ps of insertion delay and thousands of hold misses. No routing,
+GDS or full `signoff run` exists yet.
 
 ## Targets and results
 
-The figures below come from commit 09ac5a8 and run R04 (`runs/`), except the
+The figures below come from commit a991682 and run R06 (`runs/`), except the
 bench, mutant and latency figures, which come from the current commit. The table
 compares each target with what was measured.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | WNS -28.0 ps, TNS -0.31 ns (placed, ideal clocks) | R04 | open |
+| Core clock at SS, 5% OCV | 941 ps, WNS >= 0 | WNS +38.8 ps, hold +12.2 ps (placed, ideal clocks) | R06 | met at placement only |
 | Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`) | bench `workload` | met |
 | Bench, 12 runs on the RTL | all pass | 12 of 12 | `make function` | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 on the default draw; 25 of 30 and 18 of 20 on a second draw (`--seed 2`) | `make function` | met on the default draw |
-| Cells | about 49,000 planned (98,000 in the locked limits) | 88,451 synthesized, 83,092 placed | R04 | over the plan |
+| Cells | about 49,000 planned (98,000 in the locked limits) | 88,808 synthesized, 83,163 placed | R06 | over the plan |
 | Lane counts 1 and 3 | records bit-exact | 12 of 12 runs pass; tile_cycles 2,049 at one lane, 1,282 at three | `scripts/lanes_regression` | met |
 | Warp latency, issue to correlator | fixed, W0 to correlator <= 17 | 4 cycles from issue for all 50,468 pixels, 14 from W0 without waits | `scripts/warp_latency` on the bench's `lanes` run | met |
-| Warp stage spread | 141 ps | 278.5 ps | `scripts/stage_spread`, R04 | open |
-| Warp-lane register fanout | 24 loads | 85 loads on R04; none over 24 after synthesis of 9c1caa2 | `scripts/fanout_check` | open until placed |
-| SLVT share | 35% | 16.3% | `scripts/slvt_check`, R04 | met |
-| Utilization at floorplan | 53% | 53.0% | `scripts/floorplan_check`, R04 | met |
-| Outline | near 1.5:1 | 238.356 x 159.57 um die, 1.50 | R04 | met |
-| Scan | 16 chains | 16 chains of 831 or 832 flops, stitched | `scripts/floorplan_check`, R04 | flush not simulated |
-| Clock insertion delay, SS and FF | 350 ps | not built | | open |
+| Warp stage spread | 141 ps | 363.9 ps | `scripts/stage_spread`, R06 | open |
+| Warp-lane register fanout | 24 loads | none over 24 of 3,654 registers | `scripts/fanout_check`, R06 | met |
+| SLVT share | 35% | 17.4% | `scripts/slvt_check`, R06 | met |
+| Utilization at floorplan | 53% | 53.6% | `scripts/floorplan_check`, R06 | met |
+| Outline | near 1.5:1 | 238.356 x 159.57 um die, 1.50 | R06 | met |
+| Scan | 16 chains | 16 chains of 869 or 870 flops, stitched | `scripts/floorplan_check`, R06 | flush not simulated |
+| Clock insertion delay, SS and FF | 350 ps | 353 to 524 ps at SS in a stock-tree trial | R05 trial | open |
 | Static IR drop | 3% per rail | not run | | open |
 | Hold at FF, DRC, LVS | clean | not run | | open |
 
@@ -52,8 +53,8 @@ Closed: the specification, interface and review documents; the complete RTL
 at two lanes; the reference model and the testbench, whose twelve runs pass;
 mutants; the floorplan, power grid, pins, scan stitching and placement flow.
 
-Open: placed setup timing in the gradient; warp stage balance; the fanout
-clones of 9c1caa2, which are not placed yet; clock tree, routing, GDS, hand-off views and
+Open: warp stage balance; the clock tree (SRAM and clock-gate sinks, insertion
+delay, hold); clock tree, routing, GDS, hand-off views and
 the full sign-off. Every open item stands in `signoff/pending` with its
 figure.
 
