@@ -110,7 +110,7 @@ scan_out            out   16      both       scan chain outputs
 =================== ===== ======= ========== ===============================================
 
 In the RTL the scan outputs are tied low. Scan flops, chains and their
-connections are inserted after synthesis (section 15).
+connections are inserted after synthesis (section 15.5).
 
 4. Pixel input and job walk
 ===========================
@@ -626,3 +626,87 @@ ccm_clock_gate    clock gate with test enable
 ccm_sync          two-flop synchronizer
 ccm_reset_sync    reset synchronizer
 ================= ==================================================================
+
+15. Physical plan
+=================
+
+15.1 Outline
+------------
+
+The block is flat, with a rectangular core near 1.5 to 1 sized at 53%
+utilization from the scan netlist. The first synthesis (run R01) gave
+11,584 um2 of standard cells. Scan flops add 0.0729 um2 each over the plain
+flops (918 um2 for 12,593 flops), taps about 190 um2, and the ten SRAMs
+7,022 um2 (16.72 x 42.0 um each), so
+
+    core area = (12,502 + 190 + 7,022) / 0.53 = 37,196 um2
+
+which at 1.5 to 1 and on whole sites and rows gives a core of
+236.196 x 157.41 um in a die of 238.356 x 159.57 um. The outline is fixed
+in ``flow/outline.mk``.
+
+15.2 Macros and pins
+--------------------
+
+The SRAMs stand in two rows flush with the north and south core edges, with
+their 42 um side vertical, as listed below. Banks ``q`` and ``q + 4`` face
+each other across a 12 um pin channel, ``q`` in MY with its pins east and
+``q + 4`` in R0 with its pins west, so the buffer select of W9 and W10 sits at
+the channel's mouth. The channel leaves room for about five hold buffers on
+every macro input. The source block is centred at 42% of the core width, under
+the warp, and the reference banks stand 20 um east of it, facing east toward
+the correlator.
+
+=========== ==================================== ===========
+Row         Banks, west to east                  Orientation
+=========== ==================================== ===========
+north       0, 4, 1, 5, reference 0              MY, R0, MY, R0, MY
+south       2, 6, 3, 7, reference 1              MY, R0, MY, R0, MY
+=========== ==================================== ===========
+
+Pins are placed by script in the band between the macro rows, with 3 um kept
+clear of them: the pixel input, ``core_clk`` and ``core_rst_n`` on the west
+edge on M4, the records, the register port, ``cfg_clk`` and ``cfg_rst_n`` on
+the east edge on M4, and the scan ports on the south edge on M5.
+
+15.3 Power grid
+---------------
+
+Signals route on M2 to M7. The grid uses the layers below, and its M9 straps
+are the block's supply pins. The SRAMs' M4 supply pins are reached by the M5
+straps through a macro grid.
+
+======= ============ ========= ======================================
+Layer   Width (um)   Pitch     Use
+======= ============ ========= ======================================
+M1, M2  0.018        0.54      rails along the rows
+M5      0.12         5.4       vertical straps, also over the SRAMs
+M6      0.288        5.4       horizontal straps
+M7      0.544        21.6      vertical straps
+M8      1.6          21.6      horizontal mesh
+M9      1.6          21.6      vertical mesh and supply pins
+======= ============ ========= ======================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 0.114 um, to keep the via spacing rules. Static IR drop must stay
+within 3% of the supply on each rail at 1.5 mW a macro.
+
+15.4 Clock tree
+---------------
+
+The ``core_clk`` tree must keep its insertion delay at 350 ps or less at
+every corner, since the pyramid engine and the safety manager exchange data
+with the block unretimed. It is to be built from the west pin to a root in the
+middle band, with LVT buffers and clock wiring on M5, clock gates at the
+leaves and the SRAM clock pins on the register tree. Port registers are
+clocked near the mean arrival.
+
+15.5 Scan
+---------
+
+Full scan uses the kit's SDFH flops, swapped in after the floorplan. They have
+only an inverted output, so the chains invert. The 16 chains are stitched by
+placement after global placement and balanced to within one flop, and a
+lockup latch (DLLx1) stands where a chain passes from one clock to the other.
+No chain ends on a synchronizer's first stage. ``scan_en`` drives the test
+enable of every clock gate and disables the SRAMs.
