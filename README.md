@@ -42,7 +42,7 @@ compares each target with what was measured.
 | SLVT share | 35% | 17.4% | `scripts/slvt_check`, R06 | met |
 | Utilization at floorplan | 53% | 53.6% | `scripts/floorplan_check`, R06 | met |
 | Outline | near 1.5:1 | 238.356 x 159.57 um die, 1.50 | R06 | met |
-| Scan | 16 chains | 16 chains of 869 or 870 flops, stitched | `scripts/floorplan_check`, R06 | flush not simulated |
+| Scan | 16 chains, each shifted end to end | 16 of 16 chains shift a random pattern end to end, 869 or 870 flops | `scripts/scan_flush` (Icarus, netlist of R06) | met |
 | Clock insertion delay, SS and FF | 350 ps | 353 to 524 ps at SS in a stock-tree trial | R05 trial | open |
 | Static IR drop | 3% per rail | not run | | open |
 | Hold at FF, DRC, LVS | clean | not run | | open |
