@@ -320,21 +320,26 @@ So the pixels of one group always share a row and a block.
 
 The stages and their registers are listed below. Stage W0 holds the
 incremental sums of each lane, and each later stage of W1 to W8 also carries
-the pixel's ``u``, ``v`` and valid bit. Each multiply ends a stage as two
-carry-save rows, and the next stage finishes it with one fast add.
+the pixel's ``u``, ``v`` and valid bit. The multiplies of r1 and of the
+coordinates end a stage as two carry-save rows and the next stage finishes
+them with one fast add. The product m16 * r0 starts in W1 and is finished in
+W2, and the coordinate adds are split between W7 and W8, so that W1 and W8
+carry work of their own.
 
 ====== ====================================================== ===================================
 Stage  Work                                                   Registers at its end
 ====== ====================================================== ===================================
 W0     group issue, one add per sum of each lane              ``sum_reg``, ``increment``, ``row_step``
-W1     range check, normalization, seed table                 ``w1_m16``, ``w1_r0``, ``w1_e``
-W2     partial products of m16 * r0, two carry-save rows      ``w2_t``, ``w2_r0``
-W3     c = 2^17 - (t >> 16)                                   ``w3_c``, ``w3_r0``
+W1     range check, normalization, seed table, partial        ``w1_t``, ``w1_r0``, ``w1_e``
+       products of m16 * r0 and their first 3:2 level
+W2     rest of the m16 * r0 tree, carry-save rows of c and    ``w2_c``, ``w2_c_carry``, ``w2_r0``
+       the carry into bit 16
+W3     c = 2^17 - (t >> 16), a 17-bit add with that carry     ``w3_c``, ``w3_r0``
 W4     partial products of r0 * c, two carry-save rows        ``w4_product``
 W5     r1 = (r0 * c) >> 16                                    ``w5_r1``, ``w5_nx``, ``w5_ny``
 W6     partial products of NX * r1 and NY * r1                ``w6_px``, ``w6_py``, ``w6_e``
-W7     PX and PY                                              ``w7_px``, ``w7_py``, ``w7_e``
-W8     shift by e, rounding, clamp, invalid mark              ``coord``
+W7     top 18 bits of PX and PY, carries into bit 27          ``w7_px``, ``w7_py``, ``w7_*_carry``
+W8     carry add, shift by e, rounding, clamp, invalid mark   ``coord``
 W9     coordinate issue: queue, window rule, bank addressing  SRAM pins, ``w9_*``
 W10    SRAM read data, row swap, 16-pixel select              ``slot`` (2 x 2 footprint)
 W11    horizontal interpolation                               ``w11_h0``, ``w11_h1``, ``w11_fy``

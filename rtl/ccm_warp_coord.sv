@@ -104,15 +104,16 @@ module ccm_warp_coord
     return levels;
   endfunction
 
-  // Trees: t = m16 * r0, r0 * c, NX * r1, NY * r1
+  // Trees: t = m16 * r0 (first level), r0 * c, NX * r1, NY * r1
   localparam int TREES    = 4;
   localparam int MAX_ROWS = 17;
+  localparam int T_ROWS   = 11;
 
   localparam int TREE_ROWS   [TREES] = '{16, 16, 17, 17};
-  localparam int TREE_TARGET [TREES] = '{2, 2, 2, 2};
+  localparam int TREE_TARGET [TREES] = '{T_ROWS, 2, 2, 2};
 
   wide_t [TREES-1:0][MAX_ROWS-1:0] tree_in;
-  wide_t [TREES-1:0][1:0]          tree_out;
+  wide_t [TREES-1:0][MAX_ROWS-1:0] tree_out;
 
   for (genvar tree = 0; tree < TREES; tree++) begin : g_tree
     localparam int LEVELS = levels_to(TREE_ROWS[tree], TREE_TARGET[tree]);
@@ -141,7 +142,7 @@ module ccm_warp_coord
       end
     end
 
-    assign tree_out[tree] = level_row[LEVELS][1:0];
+    assign tree_out[tree] = level_row[LEVELS];
   end
 
   // ----- stage clocks -------------------------------------------------
@@ -281,23 +282,23 @@ module ccm_warp_coord
 
   // Running sums; one add of registered operands per sum in the loop
   logic  [2:0][27:0] sum_reg;
-  wide_t [2:0]       addend_a;
-  wide_t [2:0]       addend_b;
+  wide_t [2:0]       sum_operand_a;
+  wide_t [2:0]       sum_operand_b;
   wide_t [2:0]       sum_next;
 
   for (genvar sum = 0; sum < 3; sum++) begin : g_sum
     for (genvar bit_index = 0; bit_index < 28; bit_index++) begin : g_bit
       localparam int S = bit_index / SLICE;
 
-      assign addend_a[sum][bit_index] = (select[sum][S].tile & coef_base[sum][bit_index])
-                                      | (select[sum][S].step & sum_reg[sum][bit_index]);
-      assign addend_b[sum][bit_index] = (select[sum][S].tile & coef_first[sum][bit_index])
-                                      | increment[sum][bit_index];
+      assign sum_operand_a[sum][bit_index] = (select[sum][S].tile & coef_base[sum][bit_index])
+                                           | (select[sum][S].step & sum_reg[sum][bit_index]);
+      assign sum_operand_b[sum][bit_index] = (select[sum][S].tile & coef_first[sum][bit_index])
+                                           | increment[sum][bit_index];
     end
 
-    assign addend_a[sum][WIDE-1:28] = '0;
-    assign addend_b[sum][WIDE-1:28] = '0;
-    assign sum_next[sum]            = fast_add(addend_a[sum], addend_b[sum]);
+    assign sum_operand_a[sum][WIDE-1:28] = '0;
+    assign sum_operand_b[sum][WIDE-1:28] = '0;
+    assign sum_next[sum]                 = fast_add(sum_operand_a[sum], sum_operand_b[sum]);
   end
 
   // Seed table indexes for both normalizations, one copy per quarter of
@@ -364,12 +365,10 @@ module ccm_warp_coord
   logic [26:0] w1_ny;
   logic        w1_e;
   logic        w1_den_ok;
-  logic [15:0]      seed;
-
-  // Operands of the partial products, m16 copied per half of r0 and r0
-  // per third of m16
-  logic [1:0][15:0] w1_m16;
-  logic [2:0][15:0] w1_r0;
+  logic [15:0]        seed;
+  logic [1:0][15:0]   m16;
+  logic [15:0]        w1_r0;
+  wide_t [T_ROWS-1:0] w1_t;
 
   // Table as logic, so that synthesis does not fold it into W0 as a ROM
   always_comb begin
@@ -405,22 +404,33 @@ module ccm_warp_coord
     w1_e      <= !w0_den[24];
   end
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_w1_copy
-    (* keep *)
-    always_ff @(posedge stage_clk[1]) begin
-      w1_m16[copy][15:8] <= den_select[16+2*copy] ? w0_den[23:16] : w0_den[22:15];
-      w1_m16[copy][7:0]  <= den_select[17+2*copy] ? w0_den[15:8] : w0_den[14:7];
-    end
+  // m16 per half of the partial product rows
+  for (genvar copy = 0; copy < 2; copy++) begin : g_m16
+    assign m16[copy][15:8] = den_select[16+2*copy] ? w0_den[23:16] : w0_den[22:15];
+    assign m16[copy][7:0]  = den_select[17+2*copy] ? w0_den[15:8] : w0_den[14:7];
   end
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_w1_r0
-    (* keep *)
-    always_ff @(posedge stage_clk[1]) begin
-      w1_r0[copy] <= seed;
+  // Partial products of r0 * m16, first level of the tree
+  for (genvar row = 0; row < 16; row++) begin : g_t_row
+    logic [16:0] product_row;
+
+    for (genvar column = 0; column < 16; column++) begin : g_column
+      assign product_row[column] = seed[row] & m16[row / 8][column];
     end
+
+    assign product_row[16] = seed[row];
+    assign tree_in[0][row] = WIDE'(product_row) << row;
   end
 
-  // ----- W2 partial products of t = m16 * r0 --------------------------
+  assign tree_in[0][MAX_ROWS-1:16] = '0;
+
+  always_ff @(posedge stage_clk[1]) begin
+    w1_r0 <= seed;
+    for (int row = 0; row < T_ROWS; row++)
+      w1_t[row] <= {14'd0, tree_out[0][row][33:0]};
+  end
+
+  // ----- W2 rest of t = m16 * r0, rows of c ---------------------------
 
   logic        w2_valid;
   tag_t        w2_tag;
@@ -429,21 +439,55 @@ module ccm_warp_coord
   logic        w2_e;
   logic        w2_den_ok;
   logic [15:0] w2_r0;
-  wide_t [1:0] w2_t;
+  logic [1:0][16:0] w2_c;
+  logic        w2_c_carry;
+  wide_t [7:0] w2_eight;
+  wide_t [5:0] w2_six;
+  wide_t [3:0] w2_four;
+  wide_t [2:0] w2_three;
+  wide_t [1:0] w2_t_rows;
+  wide_t [1:0] w2_c_rows;
+  wide_t       w2_c_low;
 
-  // Bit (row, column) of the partial products of r0 * m16
-  for (genvar row = 0; row < 16; row++) begin : g_t_row
-    logic [16:0] product_row;
+  // Last five levels of the tree. Wires here carry the w2_ prefix, so that
+  // the W1 rows keep their register name where a bit passes unchanged.
+  assign w2_eight[0] = carry_save_sum(w1_t[0], w1_t[1], w1_t[2]);
+  assign w2_eight[1] = carry_save_carry(w1_t[0], w1_t[1], w1_t[2]);
+  assign w2_eight[2] = carry_save_sum(w1_t[3], w1_t[4], w1_t[5]);
+  assign w2_eight[3] = carry_save_carry(w1_t[3], w1_t[4], w1_t[5]);
+  assign w2_eight[4] = carry_save_sum(w1_t[6], w1_t[7], w1_t[8]);
+  assign w2_eight[5] = carry_save_carry(w1_t[6], w1_t[7], w1_t[8]);
+  assign w2_eight[6] = w1_t[9];
+  assign w2_eight[7] = w1_t[10];
 
-    for (genvar column = 0; column < 16; column++) begin : g_column
-      assign product_row[column] = w1_r0[column / 6][row] & w1_m16[row / 8][column];
-    end
+  assign w2_six[0]   = carry_save_sum(w2_eight[0], w2_eight[1], w2_eight[2]);
+  assign w2_six[1]   = carry_save_carry(w2_eight[0], w2_eight[1], w2_eight[2]);
+  assign w2_six[2]   = carry_save_sum(w2_eight[3], w2_eight[4], w2_eight[5]);
+  assign w2_six[3]   = carry_save_carry(w2_eight[3], w2_eight[4], w2_eight[5]);
+  assign w2_six[4]   = w2_eight[6];
+  assign w2_six[5]   = w2_eight[7];
 
-    assign product_row[16] = w1_r0[2][row];
-    assign tree_in[0][row] = WIDE'(product_row) << row;
-  end
+  assign w2_four[0]  = carry_save_sum(w2_six[0], w2_six[1], w2_six[2]);
+  assign w2_four[1]  = carry_save_carry(w2_six[0], w2_six[1], w2_six[2]);
+  assign w2_four[2]  = carry_save_sum(w2_six[3], w2_six[4], w2_six[5]);
+  assign w2_four[3]  = carry_save_carry(w2_six[3], w2_six[4], w2_six[5]);
+  assign w2_three[0] = carry_save_sum(w2_four[0], w2_four[1], w2_four[2]);
+  assign w2_three[1] = carry_save_carry(w2_four[0], w2_four[1], w2_four[2]);
+  assign w2_three[2] = w2_four[3];
 
-  assign tree_in[0][MAX_ROWS-1:16] = '0;
+  assign w2_t_rows[0] = carry_save_sum(w2_three[0], w2_three[1], w2_three[2]);
+  assign w2_t_rows[1] = carry_save_carry(w2_three[0], w2_three[1], w2_three[2]);
+
+  // c is the top of 2^33 + 2^16 - 1 - t, with -t taken as the sum of the
+  // inverted carry-save rows plus 2. Only the carry into bit 16 is kept
+  // from the low bits.
+  localparam wide_t C_BIAS = WIDE'(34'h2_0000_FFFF) + WIDE'(2);
+
+  assign w2_c_rows[0] = carry_save_sum(~{14'd0, w2_t_rows[0][33:0]}, ~{14'd0, w2_t_rows[1][33:0]},
+                                       C_BIAS);
+  assign w2_c_rows[1] = carry_save_carry(~{14'd0, w2_t_rows[0][33:0]}, ~{14'd0, w2_t_rows[1][33:0]},
+                                         C_BIAS);
+  assign w2_c_low     = fast_add(WIDE'(w2_c_rows[0][15:0]), WIDE'(w2_c_rows[1][15:0]));
 
   always_ff @(posedge stage_clk[2]) begin
     if (rst)
@@ -453,14 +497,15 @@ module ccm_warp_coord
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    w2_tag    <= w1_tag;
-    w2_nx     <= w1_nx;
-    w2_ny     <= w1_ny;
-    w2_e      <= w1_e;
-    w2_den_ok <= w1_den_ok;
-    w2_r0     <= w1_r0[0];
-    w2_t[0]   <= {14'd0, tree_out[0][0][33:0]};
-    w2_t[1]   <= {14'd0, tree_out[0][1][33:0]};
+    w2_tag     <= w1_tag;
+    w2_nx      <= w1_nx;
+    w2_ny      <= w1_ny;
+    w2_e       <= w1_e;
+    w2_den_ok  <= w1_den_ok;
+    w2_r0      <= w1_r0;
+    w2_c_carry <= w2_c_low[16];
+    w2_c[0]    <= w2_c_rows[0][32:16];
+    w2_c[1]    <= w2_c_rows[1][32:16];
   end
 
   // ----- W3 c = 2^17 - (t >> 16) --------------------------------------
@@ -475,12 +520,7 @@ module ccm_warp_coord
   logic [1:0][16:0] w3_c;
   wide_t       c_wide;
 
-  // The top of 2^33 + 2^16 - 1 - t, with -t taken as the sum of the
-  // inverted carry-save rows plus 2
-  localparam wide_t C_BIAS = WIDE'(34'h2_0000_FFFF) + WIDE'(2);
-
-  assign c_wide = fast_add(carry_save_sum(~w2_t[0], ~w2_t[1], C_BIAS),
-                           carry_save_carry(~w2_t[0], ~w2_t[1], C_BIAS));
+  assign c_wide = fast_add(WIDE'({w2_c[0], 1'b1}), WIDE'({w2_c[1], w2_c_carry})) >> 1;
 
   always_ff @(posedge stage_clk[3]) begin
     if (rst)
@@ -508,7 +548,7 @@ module ccm_warp_coord
   for (genvar copy = 0; copy < 2; copy++) begin : g_w3_c
     (* keep *)
     always_ff @(posedge stage_clk[3]) begin
-      w3_c[copy] <= c_wide[32:16];
+      w3_c[copy] <= c_wide[16:0];
     end
   end
 
@@ -656,7 +696,7 @@ module ccm_warp_coord
     w6_e <= w5_e;
   end
 
-  // ----- W7 PX and PY ------------------------------------------------
+  // ----- W7 PX and PY without the low carries -------------------------
 
   logic        w7_valid;
   tag_t        w7_tag;
@@ -664,11 +704,19 @@ module ccm_warp_coord
   logic [5:0]  w7_e;
   logic [17:0] w7_px;
   logic [17:0] w7_py;
-  wide_t       px_rounded;
-  wide_t       py_rounded;
+  logic        w7_px_carry;
+  logic        w7_py_carry;
+  wide_t       px_low;
+  wide_t       py_low;
+  wide_t       px_high;
+  wide_t       py_high;
 
-  assign px_rounded = fast_add(w6_px[0], w6_px[1]);
-  assign py_rounded = fast_add(w6_py[0], w6_py[1]);
+  // The top 18 bits and the carry into them are added separately; the
+  // carry is added in W8
+  assign px_low  = fast_add(WIDE'(w6_px[0][26:0]), WIDE'(w6_px[1][26:0]));
+  assign py_low  = fast_add(WIDE'(w6_py[0][26:0]), WIDE'(w6_py[1][26:0]));
+  assign px_high = fast_add(WIDE'(w6_px[0][44:27]), WIDE'(w6_px[1][44:27]));
+  assign py_high = fast_add(WIDE'(w6_py[0][44:27]), WIDE'(w6_py[1][44:27]));
 
   always_ff @(posedge stage_clk[7]) begin
     if (rst)
@@ -678,13 +726,18 @@ module ccm_warp_coord
   end
 
   always_ff @(posedge stage_clk[7]) begin
-    w7_tag    <= w6_tag;
-    w7_den_ok <= w6_den_ok;
-    w7_px     <= px_rounded[44:27];
-    w7_py     <= py_rounded[44:27];
+    w7_tag      <= w6_tag;
+    w7_den_ok   <= w6_den_ok;
+    w7_px_carry <= px_low[27];
+    w7_py_carry <= py_low[27];
+    w7_px       <= px_high[17:0];
+    w7_py       <= py_high[17:0];
   end
 
-  // ----- W8 shift by e, clamp and invalid mark -----------------------
+  // ----- W8 carries, shift by e, clamp and invalid mark ---------------
+
+  wide_t       px_rounded;
+  wide_t       py_rounded;
 
   logic [17:0] w7_x16;
   logic [17:0] w7_y16;
@@ -695,6 +748,9 @@ module ccm_warp_coord
   logic [10:0] x16_clamped;
   logic [9:0]  y16_clamped;
   lane_coord_t w8_coord;
+
+  assign px_rounded = fast_add(WIDE'(w7_px), WIDE'(w7_px_carry));
+  assign py_rounded = fast_add(WIDE'(w7_py), WIDE'(w7_py_carry));
 
   // One copy of e per third of PX and of PY
   for (genvar copy = 0; copy < 6; copy++) begin : g_e
@@ -707,8 +763,8 @@ module ccm_warp_coord
   for (genvar bit_index = 0; bit_index < 18; bit_index++) begin : g_shift
     localparam int HIGH = (bit_index == 17) ? 17 : bit_index + 1;
 
-    assign w7_x16[bit_index] = w7_e[bit_index / 6] ? w7_px[bit_index] : w7_px[HIGH];
-    assign w7_y16[bit_index] = w7_e[3 + bit_index / 6] ? w7_py[bit_index] : w7_py[HIGH];
+    assign w7_x16[bit_index] = w7_e[bit_index / 6] ? px_rounded[bit_index] : px_rounded[HIGH];
+    assign w7_y16[bit_index] = w7_e[3 + bit_index / 6] ? py_rounded[bit_index] : py_rounded[HIGH];
   end
 
   // Upper limits 2031 and 1007 are one short of a whole 16-pixel step

@@ -22,10 +22,11 @@ R04 09ac5a8           placement    -28.0     -0.3       +6.1     --       --    
 R05 0086d53           placement    -32.6     -0.06      +2.8     --       --    82,966        19,306
 R05 0086d53           clock tree   -110.9    -0.11      -57.1    --       --    --            --
 R06 a991682           placement    +38.8     0.0        +12.2    --       --    83,163        19,384
+R07 stage rebalance   placement    +34.9     0.0        +0.5     --       --    83,543        19,462
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
 R03 in ``r03_synthesis_target.rst``, R04 in
 ``r04_accumulator_loop.rst``, R05 in ``r05_clock_tree_trial.rst``, R06 in
-``r06_placement_met.rst``. The clock-tree row of R05 is timed with the
+``r06_placement_met.rst``, R07 in ``r07_stage_balance.rst``. The clock-tree row of R05 is timed with the
 sign-off constraints of the functional mode and propagated clocks.

@@ -25,7 +25,8 @@ GDS or full `signoff run` exists yet.
 ## Targets and results
 
 The figures below come from commit a991682 and run R06 (`runs/`), except the
-bench, mutant and latency figures, which come from the current commit. The table
+stage spread, which comes from run R07 on the current warp RTL, and the bench,
+mutant, latency and lane figures, which come from the current commit. The table
 compares each target with what was measured.
 
 | Target | Limit | Measured | Where | State |
@@ -37,7 +38,7 @@ compares each target with what was measured.
 | Cells | about 49,000 planned (98,000 in the locked limits) | 88,808 synthesized, 83,163 placed | R06 | over the plan |
 | Lane counts 1 and 3 | records bit-exact | 12 of 12 runs pass; tile_cycles 2,049 at one lane, 1,282 at three | `scripts/lanes_regression` | met |
 | Warp latency, issue to correlator | fixed, W0 to correlator <= 17 | 4 cycles from issue for all 50,468 pixels, 14 from W0 without waits | `scripts/warp_latency` on the bench's `lanes` run | met |
-| Warp stage spread | 141 ps | 363.9 ps | `scripts/stage_spread`, R06 | open |
+| Warp stage spread | 141 ps | 314.4 ps (W1 to W8 within 146 ps) | `scripts/stage_spread`, R07 | open |
 | Warp-lane register fanout | 24 loads | none over 24 of 3,654 registers | `scripts/fanout_check`, R06 | met |
 | SLVT share | 35% | 17.4% | `scripts/slvt_check`, R06 | met |
 | Utilization at floorplan | 53% | 53.6% | `scripts/floorplan_check`, R06 | met |
