@@ -36,7 +36,7 @@ WNS                        +38.8 ps     +34.9 ps
 worst hold                 +12.2 ps     +0.5 ps
 SLVT share                 17.4%        16.3%
 stage spread               363.9 ps     314.4 ps
-spread of W1 to W8         over 250 ps  146 ps
+spread of W1 to W8         355.2 ps     146.0 ps
 ========================== ============ ============
 
 ``scripts/stage_spread`` on R07::
