@@ -59,6 +59,23 @@ delay, hold); clock tree, routing, GDS, hand-off views and
 the full sign-off. Every open item stands in `signoff/pending` with its
 figure.
 
+## Project checks
+
+The project's own scripts cover only what `signoff` does not measure. Each
+prints one PASS or FAIL line, fails when it cannot run, and was seen to fail
+on the bad input given in the table below.
+
+| Script | Measures | Seen to fail on |
+|---|---|---|
+| `scripts/floorplan_check` | utilization, outline, macro rows and orientation, keep-outs, pin sides, layers, scan chains | an SRAM turned to R180 in a copy of R06 |
+| `scripts/fanout_check` | warp-lane register loads, limit 24 | R03 and R04 (queue_valid with 86 loads) |
+| `scripts/slvt_check` | SLVT share, limit 35% | a copy of R06 with half the cells swapped to SLVT (58.7%) |
+| `scripts/stage_spread` | worst arrival per warp stage, limit 141 ps | every run so far (R07: 314.4 ps) |
+| `scripts/warp_latency` | latency from coordinate issue and from W0 | a run that yields no pixels |
+| `scripts/lanes_regression` | bench runs at 1 and 3 lanes | an unknown run name |
+| `scripts/scan_flush` | shift through all 16 chains of the netlist | chain 5 cut at its input buffer |
+| `flow/place_checks.tcl` (in the flow) | legal placement, macros, supply connections | two overlapping SRAMs, and 138 loose supply pins of repair buffers |
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
