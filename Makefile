@@ -69,6 +69,7 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb
 
 $(BUILD)/final.gds: $(BUILD)/route.odb flow/layer_rc.tcl
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $@
 

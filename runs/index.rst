@@ -23,10 +23,13 @@ R05 0086d53           placement    -32.6     -0.06      +2.8     --       --    
 R05 0086d53           clock tree   -110.9    -0.11      -57.1    --       --    --            --
 R06 a991682           placement    +38.8     0.0        +12.2    --       --    83,163        19,384
 R07 stage rebalance   placement    +34.9     0.0        +0.5     --       --    83,543        19,462
+R08 a991682           GDS          -104.4    -0.10      +28.2    0        0     see R08       36,084
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
 R03 in ``r03_synthesis_target.rst``, R04 in
 ``r04_accumulator_loop.rst``, R05 in ``r05_clock_tree_trial.rst``, R06 in
-``r06_placement_met.rst``, R07 in ``r07_stage_balance.rst``. The clock-tree row of R05 is timed with the
+``r06_placement_met.rst``, R07 in ``r07_stage_balance.rst``, R08 in ``r08_first_route.rst``. R08's
+timing uses placement-estimated parasitics on the routed database and
+propagated clocks, and its area includes fill. The clock-tree row of R05 is timed with the
 sign-off constraints of the functional mode and propagated clocks.

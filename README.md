@@ -18,9 +18,10 @@ correlation and records on the east.
 
 **Status: not signed off.** The design is at full size and placed at the
 specification's clock, and placed setup timing is met at the slow corner
-with ideal clocks (WNS +38.8 ps). The clock tree is not yet designed: a first
-trial gave 524 ps of insertion delay and thousands of hold misses. No routing,
-GDS or full `signoff run` exists yet.
+with ideal clocks (WNS +38.8 ps). A first pass with the flow's stock clock
+tree was routed to GDS with no router violations (R08), but its insertion
+delay is 481 ps against 350 and one scan path misses setup by 104 ps. The
+clock tree is not yet designed, and no full `signoff run` exists yet.
 
 ## Targets and results
 
@@ -44,9 +45,10 @@ compares each target with what was measured.
 | Utilization at floorplan | 53% | 53.6% | `scripts/floorplan_check`, R06 | met |
 | Outline | near 1.5:1 | 238.356 x 159.57 um die, 1.50 | R06 | met |
 | Scan | 16 chains, each shifted end to end | 16 of 16 chains shift a random pattern end to end, 869 or 870 flops | `scripts/scan_flush` (Icarus, netlist of R06) | met |
-| Clock insertion delay, SS and FF | 350 ps | 353 to 524 ps at SS in a stock-tree trial | R05 trial | open |
+| Clock insertion delay, SS and FF | 350 ps | 335 to 481 ps at SS with the stock tree (FF not read) | R08 | open |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, 534,058 um | R08 | met on the first route |
 | Static IR drop | 3% per rail | not run | | open |
-| Hold at FF, DRC, LVS | clean | not run | | open |
+| Hold at FF, DRC, LVS | clean | hold +28.2 ps at SS (estimated parasitics); FF, DRC, LVS not run | R08 | open |
 
 ## What is closed and what is open
 
