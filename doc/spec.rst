@@ -635,8 +635,83 @@ ccm_reset_sync    reset synchronizer
 15. Physical plan
 =================
 
-15.1 Outline
-------------
+15.1 Size and outline
+---------------------
+
+The synthesized cells of each unit at one, two and three warp lanes are
+listed below.
+
+===================== ========= ============= ============== ==============
+Unit                  Instances Cells, 1 lane Cells, 2 lanes Cells, 3 lanes
+===================== ========= ============= ============== ==============
+ccm_warp_coord        1 / 2 / 3        11,845         24,485         38,204
+ccm_corr_accum                1        11,321         13,488         15,807
+ccm_regs                      1        11,608         11,523         11,584
+ccm_normalizer                1        11,282         11,373         11,371
+ccm_gradient                  1         5,945          6,907          8,097
+ccm_loader                    1         6,374          6,374          6,374
+ccm_warp_fetch                1         1,769          3,550          6,253
+ccm_warp_interp       1 / 2 / 3         1,526          3,300          4,812
+ccm_frame_sig                 1         3,366          3,366          3,366
+ccm_record                    1         2,157          2,396          2,778
+ccm_warp_seq                  1         1,189          1,222          1,300
+ccm_ref_read                  1           295            480            666
+ccm_cfg_bridge                1           627            627            627
+gavia_ccm (top level)         1            19             20             21
+ccm_sram                     10            20             20             20
+ccm_reset_sync                2            10             10             10
+--------------------- --------- ------------- -------------- --------------
+Total                                  69,353         89,141        111,290
+===================== ========= ============= ============== ==============
+
+The two-lane column is run R09. The one- and three-lane columns are
+syntheses of the same RTL (frozen at 9231aed) with the same settings, in
+which only ``WARP_LANES`` in ``rtl/gavia_ccm.sv`` was changed. A fresh
+two-lane synthesis of that RTL repeats R09 cell for cell. The table is
+printed by ``scripts/size_by_unit`` from the ``synth_stat.txt`` of each
+synthesis (for example ``2=build/gavia_ccm/synth_stat.txt``). A unit's count
+contains every cell below its instance, so the clock gates are counted in
+``ccm_corr_accum`` (3) and ``ccm_warp_coord`` (9 a lane), and the two
+``ccm_sync`` synchronizers (12 cells) in ``ccm_cfg_bridge``. The reset
+synchronizers and the top level's own cells have rows of their own. The
+``ccm_sram`` row is the wrapper logic of two cells for each SRAM, and the ten
+macros are not counted.
+
+A lane adds 19,788 cells from one lane to two and 22,149 from two to three,
+mostly in ``ccm_warp_coord``, ``ccm_warp_fetch``, ``ccm_warp_interp``,
+``ccm_corr_accum`` and ``ccm_gradient``.
+
+The requirements estimate about 49,000 placed cells, and the two-lane block
+synthesizes to 89,141, 1.8 times as many. Most of the difference lies in
+units that do not scale with the lanes. ``ccm_regs``, ``ccm_normalizer``,
+``ccm_loader`` and ``ccm_frame_sig`` change by less than 1% between the
+columns, and with ``ccm_cfg_bridge`` and the last three rows they hold
+33,313 cells, 37% of the two-lane total. The correlation accumulators and the
+gradient grow by only about 2,200 and 1,100 cells a lane. Taking one lane
+step (19,788) from the one-lane total leaves 49,565 cells that do not depend
+on the lane count, about the whole estimate by itself. Against the plan's
+unit estimates (run R01), the register file with its bridge, the normalizer,
+the loader and the frame signatures exceed theirs by 21,263 cells, about half
+of the 40,141 by which the block exceeds 49,000.
+
+Flops are 14,149 of the two-lane cells (``scripts/size_by_unit --flops``).
+Scan adds area to them but no cells, because every flop is swapped one for
+one for its scan twin (section 15.5). The placed block of run R09 has 100,175
+cells, the synthesized count with the clock tree, hold buffers and repair
+added.
+
+Two lanes are the fewest that keep the tile interval of section 6.6. With one
+lane a group is one pixel, so a 64 x 32 tile takes 2,048 issues, far over the
+1,300-cycle interval that the 64-bit input sets. Two lanes take 1,024 issues
+without waits and at most 1,280 with them while ``7b < 2``, no more than the
+1,280 input beats of a tile, so the input sets the interval at 1,300 cycles or
+less. Three lanes issue a tile in as few as 768 cycles, but the input still
+takes 1,280 beats a tile, so the third lane would add 22,149 cells without
+shortening the interval.
+
+No logic was added to reach a count, and none was removed to lower one. The
+size setting of the sign-off limits is 98,000 cells, twice the estimate,
+because synthesis settings alone can move a count by half.
 
 The block is flat, with a rectangular core near 1.5 to 1 sized at 53%
 utilization from the scan netlist. The first synthesis (run R01) gave

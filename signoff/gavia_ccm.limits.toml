@@ -73,3 +73,13 @@ output_ns = [0.0, 2.25]
 [[goal]]
 figure = "bench_tile_cycles"
 max    = 1300
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 238.356 x 159.57 um die: the scan netlist's cells and SRAMs at 53%
+# utilization, 1.5 to 1
+[[goal]]
+figure = "die_area_um2"
+max    = 38035
