@@ -80,8 +80,10 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_checks.tcl
 # Clock tree and repair
 # ---------------------------------------------------------------------
 
-# The SRAM inputs need 50 ps of hold and read 2 ps worse once extracted
-export HOLD_SLACK_MARGIN      = 20
+# Hold margin of every endpoint. Scan hops are bare QN to SI wires with
+# about 15 ps of hold slack, so a larger margin buffers most of them.
+# The SRAM inputs, port paths and the crossing get 10 ps more (flow.sdc).
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl

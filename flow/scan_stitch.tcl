@@ -44,18 +44,33 @@ proc clock_port {net} {
   return ""
 }
 
+# A gated register's clock arrives a clock gate's delay after a plain
+# one's, so a hop from a plain register into a gated one needs hold
+# buffers
+proc behind_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops {}
 set domain [dict create]
+set gated [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set port [clock_port $clock_net]
   if {$port eq ""} {
     utl::error FLW 930 "no clock port found for [$inst getName]"
   }
   lappend flops $inst
   dict set domain $inst $port
+  dict set gated $inst [behind_gate $clock_net]
 }
 
 # ---------------------------------------------------------------------
@@ -94,14 +109,16 @@ utl::info FLW 931 "[dict size $partner] synchronizer first stages kept ahead of 
 # Order by placement
 # ---------------------------------------------------------------------
 
-# Serpentine over vertical strips from east to west, with the cfg_clk
-# flops first, so each chain covers one compact region and changes
-# clock at most once.
-proc serpentine_key {inst} {
+# Vertical strips from east to west, with the cfg_clk flops first, so
+# each chain covers one compact region and changes clock at most once.
+# Each strip is walked up through its gated flops and down through its
+# plain ones, so a chain enters gated flops from a plain one only where
+# it starts a new strip.
+proc strip_key {inst gated} {
   lassign [$inst getLocation] x y
   set column [expr {int((1.0e9 - $x) / ($::strip * 1000))}]
-  set along  [expr {$column % 2 ? -$y : $y}]
-  return [list $column $along]
+  set along  [expr {$gated ? $y : -$y}]
+  return [list $column [expr {$gated ? 0 : 1}] $along]
 }
 
 set units {}
@@ -114,15 +131,16 @@ foreach inst $flops {
     lappend members [dict get $partner $inst]
   }
   set first_domain [expr {[dict get $domain $inst] eq "core_clk" ? 1 : 0}]
-  lappend units [list $first_domain {*}[serpentine_key $inst] $members]
+  lappend units [list $first_domain {*}[strip_key $inst [dict get $gated $inst]] $members]
 }
+set units [lsort -integer -index 3 $units]
 set units [lsort -integer -index 2 $units]
 set units [lsort -integer -index 1 $units]
 set units [lsort -integer -index 0 $units]
 
 set order {}
 foreach unit $units {
-  lappend order {*}[lindex $unit 3]
+  lappend order {*}[lindex $unit 4]
 }
 
 # ---------------------------------------------------------------------
@@ -278,4 +296,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 global_connect
+set plain_to_gated 0
+set previous ""
+foreach inst $order {
+  if {$previous ne "" && ![dict get $gated $previous] && [dict get $gated $inst]} {
+    incr plain_to_gated
+  }
+  set previous $inst
+}
 utl::info FLW 932 "stitched $total flops into $chains chains ([join $sizes { }]) with $latches lockup latches"
+utl::info FLW 934 "[dict size [dict filter $gated value 1]] gated flops, $plain_to_gated hops from a plain flop into a gated one"

@@ -12,7 +12,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
 export ADDER_MAP_FILE          =
-# ABC sees no wire, derate, uncertainty or scan flop, and relaxes adders
-# into ripple chains while they meet its target, so it aims 190 ps short
-export ABC_CLOCK_PERIOD_IN_PS  = 750
+# The speed script maps each module for its best delay and then trades
+# area back on every path shorter than the module's longest, so short
+# stages come out slower than their logic needs. It takes no delay
+# target. The warp stages are brought back together by repair (flow.sdc).
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_canonicalize.tcl
