@@ -21,8 +21,7 @@ source $::env(GAVIA_ROOT)/constraints/func.sdc
 # clocks' common edge.
 #
 # A pin's own uncertainty replaces the clock's for both checks, so every
-# pin gets its setup and hold figure. The warp stage registers get a
-# setup figure of their own (below).
+# pin gets its setup and hold figure.
 set flow_setup_uncertainty 28
 set flow_hold_uncertainty  10
 set flow_hold_extra        10
@@ -96,29 +95,22 @@ set_clock_uncertainty -hold [expr {$flow_hold_uncertainty + $flow_hold_extra}] $
 # ---------------------------------------------------------------------
 
 # Repair works only on paths that miss, so each warp stage would keep the
-# arrival that mapping and placement happen to give it, up to 250 ps apart.
-# The stage registers of the coordinate lanes and interpolators are timed
-# here with more setup uncertainty, so that repair brings their logic down
-# near the issue and select stages. Sign-off times them with the functional
-# constraints alone.
-set warp_balance 230
+# arrival that mapping and placement happen to give it, up to 300 ps apart.
+# Paths into the stage registers of the coordinate lanes and interpolators
+# are bound here to 650 ps from the launching clock pin, so that repair
+# brings their logic down near the issue and select stages, which are short
+# by their logic. The bound replaces the period check of these paths in the
+# flow only. It is the tighter one while the tree's skew stays under 200 ps,
+# and sign-off times them with the functional constraints alone.
+set warp_stage_bound 650
 set warp_lane   {g_lane*.u_warp_coord}
 set warp_interp {g_interp*.u_warp_interp}
-set warp_stage_clocks {}
+set warp_stage_pins {}
 foreach pattern [list $warp_lane/sum_reg* $warp_lane/increment* $warp_lane/row_step* \
                       $warp_lane/select* $warp_lane/den_index* $warp_lane/den_select* \
                       $warp_lane/w0_* $warp_lane/w1_* $warp_lane/w2_* $warp_lane/w3_* \
                       $warp_lane/w4_* $warp_lane/w5_* $warp_lane/w6_* $warp_lane/w7_* \
                       $warp_lane/coord* $warp_interp/w11_* $warp_interp/pixel*] {
-  set warp_stage_clocks [concat $warp_stage_clocks [get_pins -hierarchical $pattern/CLK]]
+  set warp_stage_pins [concat $warp_stage_pins [get_pins -hierarchical $pattern/D]]
 }
-set_clock_uncertainty -setup [expr {$flow_setup_uncertainty + $warp_balance}] $warp_stage_clocks
-set warp_hold_list {}
-foreach pin $warp_stage_clocks {
-  if {![dict exists $flow_hold_pins [get_full_name $pin]]} {
-    lappend warp_hold_list $pin
-  }
-}
-if {[llength $warp_hold_list] > 0} {
-  set_clock_uncertainty -hold $flow_hold_uncertainty $warp_hold_list
-}
+set_max_delay $warp_stage_bound -ignore_clock_latency -to $warp_stage_pins

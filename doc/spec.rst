@@ -814,3 +814,44 @@ placement after global placement and balanced to within one flop, and a
 lockup latch (DLLx1) stands where a chain passes from one clock to the other.
 No chain ends on a synchronizer's first stage. ``scan_en`` drives the test
 enable of every clock gate and disables the SRAMs.
+
+The flops are taken in vertical strips of 12 um from east to west, with the
+``cfg_clk`` flops first. Each strip is walked up through its gated flops and
+down through its plain ones. A gated register is clocked one gate delay
+(about 19 ps at FF) after a plain one, so a shift hop from a plain flop into
+a gated one needs hold buffers, and this order leaves such a hop only where a
+chain enters a new strip.
+
+15.6 Timing repair
+------------------
+
+Repair in the flow works to ``constraints/flow.sdc``, which is the functional
+constraint set with the scan enable free and the two changes below. The
+sign-off modes do not contain them.
+
+Paths into the warp stage registers of the coordinate lanes and
+interpolators are bound to 650 ps from the launching clock pin
+(``set_max_delay -ignore_clock_latency``). Repair only works on paths that
+miss, so without the bound every stage keeps the arrival that mapping and
+placement give it, and the stages lie up to 300 ps apart. With it, repair
+brings each stage's logic to about 650 ps, near the issue (W9) and select
+(W10) stages, which are short by their logic. The bound replaces the period
+check of these paths in the flow, and is the tighter of the two while the
+tree's skew stays under 200 ps.
+
+Hold is repaired with a margin that depends on the endpoint, as listed
+below. Scan hops are bare wires from QN to SI with about 15 ps of hold slack
+at FF, so a margin above that buffers nearly every hop.
+
+====================================================== ============================
+Endpoint                                               Hold margin over sign-off
+====================================================== ============================
+registers, general                                     10 ps
+SRAM inputs (50 ps hold, typical-only view)            20 ps
+registers behind data input ports                      20 ps
+``cfg_clk`` registers and the register-port crossing   20 ps
+====================================================== ============================
+
+The last three classes were measured up to 14 ps worse at sign-off than at
+repair in run R10. Their extra 10 ps is hold uncertainty on their clock
+pins, and the general 10 ps is the flow's ``HOLD_SLACK_MARGIN``.
