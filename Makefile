@@ -29,7 +29,7 @@ FLOW_SETUP := flow/config.mk flow/outline.mk
 
 .PHONY: lanes latency
 .PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
-.PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck
+.PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers
 
 all: gds
 
@@ -125,7 +125,7 @@ signoff: signoff-run checks routed-checks views
 signoff-run: $(BUILD)/final.gds
 	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES)
 
-routed-checks: insertion-delay scan-flush stage-spread reset-xcheck latency
+routed-checks: insertion-delay scan-flush stage-spread hold-buffers reset-xcheck latency
 
 insertion-delay: $(BUILD)/final.odb
 	scripts/insertion_delay --out $(BUILD)/insertion_delay $<
@@ -134,7 +134,11 @@ scan-flush: $(BUILD)/final.odb
 	scripts/scan_flush $<
 
 stage-spread: $(BUILD)/final.odb
-	scripts/stage_spread $<
+	scripts/stage_spread --spef $(ECO_RESULTS)/6_final.spef $<
+
+# Hold buffers by path class, from the tree and the routed database
+hold-buffers: $(BUILD)/routed.gds
+	scripts/hold_buffers --tree $(BUILD)/cts.odb --out $(BUILD)/hold_buffers $(BUILD)/routed.odb
 
 reset-xcheck:
 	scripts/reset_xcheck
