@@ -1,48 +1,116 @@
 # =====================================================================
 # layout_picture.py
-# PNG picture of a placed or routed block
+# Floorplan picture of the routed block from its GDS
 # =====================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-definition = sys.argv[1]
-picture = sys.argv[2]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+if len(sys.argv) != 3:
+    sys.exit("usage: layout_picture.py FINAL_GDS PICTURE_PNG")
+stream, picture = sys.argv[1:]
+if not os.path.isfile(stream):
+    sys.exit(f"layout_picture: no GDS at {stream}")
+kit_lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
-# Technology and cell views for the DEF reader
-options = db.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.lef_files = [
-    os.path.join(platform, "asap7_tech_1x_201209.lef"),
-    os.path.join(platform, "asap7sc7p5t_28_L_1x_220121a.lef"),
-    os.path.join(platform, "asap7sc7p5t_28_R_1x_220121a.lef"),
-    os.path.join(platform, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    os.path.join(platform, "fakeram_256x64.lef"),
+source = db.Layout()
+try:
+    source.read(stream)
+except RuntimeError as error:
+    sys.exit(f"layout_picture: cannot read {stream}: {error}")
+top = source.top_cell()
+outline = db.Region(top.shapes(source.layer(235, 0))).bbox()
+if outline.empty():
+    sys.exit(f"layout_picture: {stream} has no die area (235/0)")
+
+# ---------------------------------------------------------------------
+# Macros and standard cells
+# ---------------------------------------------------------------------
+
+# The SRAMs are empty cells in the GDS, so their boxes are drawn at the
+# size given in the kit's LEF
+def macro_box(name):
+    path = os.path.join(kit_lef, name + ".lef")
+    if not os.path.isfile(path):
+        sys.exit(f"layout_picture: empty cell {name} has no LEF at {path}")
+    with open(path) as lef:
+        size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read())
+    if not size:
+        sys.exit(f"layout_picture: no SIZE in {path}")
+    return db.DBox(0, 0, float(size.group(1)), float(size.group(2))).to_itype(source.dbu)
+
+macros = db.Region()
+cells = db.Region()
+boxes = {}
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(("VIA", "FILLER", "DECAP", "TAPCELL")):
+        continue
+    if instance.cell.bbox().empty():
+        if name not in boxes:
+            boxes[name] = macro_box(name)
+        macros.insert(boxes[name].transformed(instance.cplx_trans))
+    else:
+        cells.insert(instance.bbox())
+if macros.is_empty() or cells.is_empty():
+    sys.exit(f"layout_picture: no macros or no standard cells in {stream}")
+
+# ---------------------------------------------------------------------
+# Signal pins as ticks on their edge
+# ---------------------------------------------------------------------
+
+tick = round(3.0 / source.dbu)
+pins = db.Region()
+for layer in (source.layer(40, 251), source.layer(50, 251)):
+    for shape in top.shapes(layer).each():
+        pin = shape.bbox()
+        if pin.left <= outline.left:
+            pins.insert(db.Box(outline.left, pin.bottom, outline.left + tick, pin.top))
+        elif pin.right >= outline.right:
+            pins.insert(db.Box(outline.right - tick, pin.bottom, outline.right, pin.top))
+        elif pin.bottom <= outline.bottom:
+            pins.insert(db.Box(pin.left, outline.bottom, pin.right, outline.bottom + tick))
+        else:
+            pins.insert(db.Box(pin.left, outline.top - tick, pin.right, outline.top))
+
+# ---------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------
+
+# Name, shapes, fill, frame, hollow, frame width
+drawing = [
+    ("cells",  cells.merged(),     0x8db4e2, 0x8db4e2, False, 0),
+    ("macros", macros,             0xc0504d, 0x1f1f1f, False, 2),
+    ("pins",   pins,               0x1f1f1f, 0x1f1f1f, False, 0),
+    ("die",    db.Region(outline), 0x000000, 0x000000, True,  2),
 ]
-lefdef.macro_resolution_mode = 1
 
+plan = db.Layout()
+plan.dbu = source.dbu
+sheet = plan.create_cell(top.name)
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(definition, options, True)
+view.show_layout(plan, False)
 view.max_hier()
-view.add_missing_layers()
+view.clear_layers()
+for number, (name, shapes, fill, frame, hollow, width) in enumerate(drawing, start=1):
+    sheet.shapes(plan.layer(number, 0, name)).insert(shapes)
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{number}/0@1"
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = 1 if hollow else 0
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
 
-# Routing layers only, since fill and the M8 and M9 mesh cover the die
-shown = {"M2", "M3", "M4", "M5", "M6", "M7", "M4.OBS"}
-layout = view.cellview(0).layout()
-numbers = {(info.layer, info.datatype) for info in layout.layer_infos() if info.name in shown}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    properties.visible = (properties.source_layer, properties.source_datatype) in numbers
-    view.set_layer_properties(layer, properties)
-    layer.next()
-view.zoom_fit()
-view.save_image(picture, 900, 600)
-print(f"wrote {picture}")
+area = outline.to_dtype(source.dbu).enlarged(4.0, 4.0)
+view.zoom_box(area)
+width = 750
+height = round(width * area.height() / area.width())
+view.save_image(picture, width, height)
+print(f"wrote {picture} ({width} x {height})")

@@ -1,0 +1,341 @@
+.. =====================================================================
+.. integration.rst
+.. Placement, supply, clocks and test of Gavia-CCM in the chip
+.. =====================================================================
+
+###########################
+Gavia-CCM integration notes
+###########################
+
+Gavia-CCM is one flat ASAP7 block, ``gavia_ccm``, of 238.356 x 159.57 um. It
+contains ten ``fakeram_256x64`` SRAMs in two rows along its north and south
+edges, runs on ``core_clk`` (941 ps) and ``cfg_clk`` (200 MHz, asynchronous),
+and has full scan in 16 chains. It takes pixels from the pyramid engine on its
+west edge, and sends tile records to the safety manager and serves the
+register port on its east edge. Port behaviour is specified in
+``doc/interface.rst``.
+
+The measured figures below are those of run R10 (the R09 build followed by the
+timing ECO stage, SIGNOFF PASS). Each is marked R10 where it appears, and a
+later release run will replace them.
+
+1. Hand-off views
+=================
+
+``make views`` writes the views below into ``build/gavia_ccm/views/`` from the
+final database.
+
+======================================== ==============================================================
+File                                     Content
+======================================== ==============================================================
+gavia_ccm.gds                            layout of the routed block after the timing ECO stage
+gavia_ccm.lef                            abstract: outline, signal pins, M9 supply straps, obstructions
+gavia_ccm.v                              netlist with scan chains, clock tree and hold buffers, without
+                                         taps, fillers and decaps
+gavia_ccm_ss.lib, _tt.lib, _ff.lib       timing model of the functional mode at SS (0.63 V, 100 C),
+                                         TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+gavia_ccm_ss.spef, _tt.spef, _ff.spef    parasitics of the block
+gavia_ccm_func.sdc, gavia_ccm_shift.sdc  mode constraints, with each port delay referred to a register
+                                         clock pin (section 4)
+======================================== ==============================================================
+
+The timing models are written without the port drivers of
+``constraints/func.sdc``, so the chip times its own drivers. There is no
+model of the shift mode. The parasitics are extracted once with the kit's
+rules, so the three SPEF files hold the same values. The SRAM cells in the
+GDS are empty (section 7).
+
+2. Placement
+============
+
+2.1 Outline and pins
+--------------------
+
+The outline is a whole number of 0.054 um sites and 0.27 um rows. The core is
+inset 1.08 um on every side, and the block places no cell outside it. The
+signal pins lie in the band between the SRAM rows on the west and east edges
+(M4, 0.192 x 0.024 um) and at the west end of the south edge (M5,
+0.024 x 0.192 um). The north edge has no pins.
+
+The table below is printed from the LEF by ``scripts/pin_table`` (R10). A bus
+whose bits follow each other along an edge takes one row, and its position
+runs from the first bit named to the last.
+
+=================== === ===== ===== ================ =================
+Port                Dir Edge  Layer x (um)           y (um)
+=================== === ===== ===== ================ =================
+s_axis_tdata[63:32] in  west  M4    0.096            112.572 to 84.348
+s_axis_tvalid       in  west  M4    0.096            83.436
+s_axis_tready       out west  M4    0.096            82.524
+core_clk            in  west  M4    0.096            81.612
+core_rst_n          in  west  M4    0.096            80.700
+s_axis_tlast        in  west  M4    0.096            79.788
+s_axis_tuser[1:0]   in  west  M4    0.096            78.876 to 77.964
+s_axis_tid[1:0]     in  west  M4    0.096            77.052 to 76.140
+s_axis_tdata[31:0]  in  west  M4    0.096            75.228 to 47.004
+rec_data[31:0]      out east  M4    238.260          112.908 to 95.532
+rec_valid           out east  M4    238.260          94.956
+rec_ready           in  east  M4    238.260          94.380
+reg_req             in  east  M4    238.260          93.852
+reg_we              in  east  M4    238.260          93.276
+reg_ack             out east  M4    238.260          92.700
+reg_addr[15:0]      in  east  M4    238.260          92.124 to 83.724
+cfg_clk             in  east  M4    238.260          83.148
+cfg_rst_n           in  east  M4    238.260          82.572
+reg_wdata[31:0]     in  east  M4    238.260          82.044 to 64.620
+reg_rdata[31:0]     out east  M4    238.260          64.044 to 46.620
+scan_en             in  south M5    4.284            0.096
+scan_in[15:0]       in  south M5    5.484 to 23.484  0.096
+scan_out[15:0]      out south M5    24.684 to 42.636 0.096
+=================== === ===== ===== ================ =================
+
+2.2 Halo and routing over the block
+-----------------------------------
+
+The chip should keep a placement halo of 1 um around the outline, as the block
+keeps around its own SRAMs (``flow/config.mk``). A wider one is not needed,
+because the block's cells and rails stop 1.08 um inside the outline and its
+pins are on M4 and M5, above the layers of the chip's standard cells. The
+chip's cells that drive or receive the port signals belong close to the pin
+bands, since the port budgets of section 4 include the chip's wiring.
+
+The chip routes no wire over the block. Signals of the block use M2 to M7, and
+M8 and M9 carry only its power grid (29 M8 and 44 M9 straps, no signal wire,
+R10). The LEF obstructs every layer from M1 to M9 over the whole outline up to
+y = 158.963 um, where the block's highest shape ends, so chip signals pass
+around the block on M1 to M7.
+
+3. Power
+========
+
+3.1 Supply pins
+---------------
+
+The block's supply pins are its M9 straps, which run north and south over the
+whole core. The table below is printed from the LEF by ``scripts/pin_table``
+(R10). Each VDD strap stands 3.2 um east of a VSS strap.
+
+=== ===== ===== ====== ========== ========== ================ ================
+Net Dir   Layer Straps Width (um) Pitch (um) x centres (um)   y (um)
+=== ===== ===== ====== ========== ========== ================ ================
+VSS inout M9    22     1.600      10.800     5.080 to 231.880 1.071 to 158.499
+VDD inout M9    22     1.600      10.800     8.280 to 235.080 1.071 to 158.499
+=== ===== ===== ====== ========== ========== ================ ================
+
+3.2 Bump model
+--------------
+
+The static drop was analysed with the block fed from bumps directly on its M9
+straps, on a 43.2 x 50 um array in the block's own coordinates. Rows stand at
+y = 30, 80 and 130 um. Along each row VDD bumps sit at x = 8.28 + 43.2 k um
+(k = 0 to 5) and VSS bumps at x = 26.68 + 43.2 k um (k = 0 to 4), which
+makes 18 VDD and 15 VSS bumps. Each bump's 16 um pad feeds 16 um of the strap
+under it. The sites are listed in ``signoff/layout.toml`` and described in
+``doc/spec.rst`` (section 15.3).
+
+The chip must place the block so that its bumps fall on these sites. Sites
+that differ in pitch or position, or a feed through a grid of the chip instead
+of bumps, change the block's own drop, and the analysis must then be run again
+with the chip's sources.
+
+3.3 Static drop and the chip's part of the limit
+------------------------------------------------
+
+The limit is 3% of the supply per rail (21.0 mV at 0.70 V). The block's drop
+and the chip's drop add, so the chip gets what the block leaves of the limit
+on each rail. The table below gives both, at the workload's power at TT with
+1.5 mW for each SRAM.
+
+====== ========================= ==================== =======================
+Rail   Block's drop (R10)        Limit                Left for the chip (R10)
+====== ========================= ==================== =======================
+VDD    1.76% (12.3 mV)           3% (21.0 mV)         1.24% (8.7 mV)
+VSS    1.49% (10.4 mV)           3% (21.0 mV)         1.51% (10.6 mV)
+====== ========================= ==================== =======================
+
+The chip's part covers every drop ahead of the bump sites, in the bumps, the
+package and any grid of the chip.
+
+3.4 Power
+---------
+
+The block takes 84.4 mW at TT over the bench's workload (R10), about 121 mA
+at 0.70 V. Of this, 45.1 mW is in the SRAMs (1.5 mW each plus their Liberty
+power), 12.9 mW in the clock network and 1.5 mW is leakage. The SRAM share is
+an estimate (section 7).
+
+4. Clocks
+=========
+
+4.1 Insertion delay
+-------------------
+
+The insertion delays of both trees at SS and FF are given below (R10). The
+minimum and maximum are measured by ``scripts/insertion_delay`` at every
+register and SRAM clock pin of the extracted database. The mean is the
+sign-off's own figure, over the register clock pins and midway between early
+and late arrival, and it is the reference of the port budgets. The limit is
+350 ps at every corner.
+
+========= ====== ============ ============= ============
+Clock     Corner Minimum (ps) Mean (ps)     Maximum (ps)
+========= ====== ============ ============= ============
+core_clk  SS     214.6        260.9         320.6
+core_clk  FF     139.1        167.7         206.9
+cfg_clk   SS     285.4        307.0         327.8
+cfg_clk   FF     166.9        179.5         191.9
+========= ====== ============ ============= ============
+
+At TT the means are 201.0 ps for ``core_clk`` and 226.8 ps for ``cfg_clk``
+(R10). The Liberty views give each clock pin's spread as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+4.2 Balancing the neighbours
+----------------------------
+
+The pyramid engine and the safety manager exchange data with the block
+unretimed. The port delays in ``constraints/func.sdc`` are set with
+``at_mean_arrival``, which refers each budget to the clock pin of the block's
+register nearest the mean arrival at every corner. In the views' SDC these are
+``u_corr_accum/segment[127]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_cfg_bridge/acc_wdata[8]$_SDFFE_PP0P_/CLK`` for ``cfg_clk``. The budgets
+therefore hold when the registers at the other end of each port are clocked at
+that mean. The chip's tree must deliver ``core_clk`` to the pyramid engine's
+and safety manager's port registers at its arrival at the block's
+``core_clk`` pin plus the block's mean insertion delay (260.9 ps at SS and
+167.7 ps at FF, R10).
+
+With that balance, the chip's part of a path is the input or output delay of
+its port group (``doc/interface.rst``, section 1), 380 ps for the pixel
+stream, 470 ps for the tile records and 2.25 ns for the register port. It
+covers the neighbour's register (clock to output, or setup) and the wiring
+between it and the pin. The minimum delays are 0. A neighbour register clocked
+later than the mean therefore uses up hold margin of the block's outputs, and
+one clocked earlier uses up hold margin of its inputs, so the balance matters
+in both directions.
+
+4.3 Configuration clock and shift
+---------------------------------
+
+``cfg_clk`` is asynchronous to ``core_clk`` in the functional mode, and the
+block carries every signal between them through its own synchronizers. The
+chip may take ``cfg_clk`` from any 200 MHz source. The register-port master is
+balanced to the ``cfg_clk`` mean in the same way as the other neighbours.
+
+In shift both clock pins are driven at 100 MHz from one tester source, and the
+shift constraints put both edges at the pins at the same instant. The block's
+``cfg_clk`` tree is delayed at its root to the mean ``core_clk`` arrival, and
+its hold repair between the clocks assumes those equal edges. The chip must
+therefore bring the tester clock to ``core_clk`` and ``cfg_clk`` with matched
+delay.
+
+5. Resets
+=========
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+Each passes a two-stage synchronizer of its own domain, so both clocks must
+run while their resets are asserted. The table below gives the minimum
+assertion, what each reset clears when asserted alone and what its ports do
+meanwhile (``doc/spec.rst`` section 2.2, ``doc/interface.rst`` section 5).
+
+=========== ================== ====================================== ======================================
+Reset       Minimum assertion  Clears                                 Ports while in reset
+=========== ================== ====================================== ======================================
+core_rst_n  16 core_clk cycles configuration registers, tile buffer   ``s_axis_tready`` and ``rec_valid``
+                               states, loader, warp, correlator,      low, ``reg_ack`` only for an access
+                               normalizer, record queue, frame        the core completed before entry
+                               signatures, core side of the bridge
+                               (not its read-data hold)
+cfg_rst_n   8 cfg_clk cycles   register-port front end only           ``reg_ack`` low, ``reg_rdata`` 0
+=========== ================== ====================================== ======================================
+
+A domain enters reset at the third rising edge of its clock after the pin
+falls and leaves it at the third rising edge after the pin rises. No port
+accepts a transfer while the logic behind it is in reset. Up to three
+transfers that complete between the pin falling and reset entry are lost.
+Neither reset disturbs the other domain. Either may be asserted alone or with
+the other at any time, and the first beat or access after its end is served
+normally. A register access that meets a configuration reset is not
+acknowledged, so the master issues it again (``doc/interface.rst``,
+section 6).
+
+6. Scan
+=======
+
+The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
+They are listed below as stitched by the flow (``FLW-0932`` in the placement
+log) and as followed from pin to pin through the SI and QN pins of the final
+database (R10). Every flop has only an inverted output, so a chain of 883
+flops returns its bits inverted and one of 884 returns them true.
+
+=========== ============== ======================================================= ============
+Chains      Flops each     Clocks                                                  Output
+=========== ============== ======================================================= ============
+0           884            89 ``cfg_clk`` flops, lockup latch, 795 ``core_clk``    true
+1 to 6      884            ``core_clk``                                            true
+7 to 15     883            ``core_clk``                                            inverted
+=========== ============== ======================================================= ============
+
+The chains hold 14,135 scan flops and one lockup latch (``scan_lockup_0``,
+R10). The latch is a DLLx1 on the launching clock, open while that clock is
+low, so the ``core_clk`` flop after it still sees the bit while its own clock
+is high (``flow/scan_stitch.tcl``). No chain ends on a synchronizer's first
+stage. ``scripts/scan_flush`` shifts a random pattern through all 16 chains
+end to end in the R10 netlist.
+
+``scan_en`` high selects the shift path of every flop, opens every clock gate
+through its test enable and holds the SRAMs disabled (``ce_in`` low). It is
+held by case analysis in both modes (low in the functional mode, high in
+shift) and is not timed, so it must settle before the first shift edge and
+stay steady through the shift. Shift runs at 100 MHz with both clocks from one
+tester source (section 4.3). In shift every data port has 2.0 ns of its 10 ns
+period outside the block, counted from the mean arrival of its clock. In the
+functional mode ``scan_in`` and ``scan_out`` have the pixel stream's 380 ps
+against ``core_clk``.
+
+7. Estimates and limits of use
+==============================
+
+7.1 SRAM model
+--------------
+
+``fakeram_256x64`` is the kit's abstract memory. It has a LEF, one typical
+Liberty view and no layout, so its cells in the GDS are empty
+(``GDS_ALLOW_EMPTY`` in ``flow/config.mk``). The flow, ``flow/views.tcl`` and
+the sign-off read that one view at every corner. To cover the missing
+corners, both mode constraints derate its cell delays by 0.90 early and 1.10
+late.
+
+The figures that rest on this view are estimates, namely every slack of a
+path to or from an SRAM at SS, TT and FF, the SRAM arcs inside the Liberty
+views, the SRAM power of section 3.4 and so the total power and the static
+drop of section 3.3. DRC and LVS (clean, R10) saw the SRAMs as empty cells.
+The chip must replace ``fakeram_256x64`` by a memory with layout and corner
+views, and the block must then be timed, checked and analysed again with
+them.
+
+7.2 Tile interval
+-----------------
+
+The sustained interval of 1,300 cycles a tile holds while the 8 pixels of
+every block segment span at most three source rows, that is for a row step
+``b`` between adjacent check pixels with ``7b < 2`` (``doc/spec.rst``,
+section 6.6). For a larger row step the records stay exact, but the interval
+is set by the issue cycles and can exceed 1,300 cycles, with
+``s_axis_tready`` low for longer. The table below gives the intervals
+measured by the bench on the RTL (R10), with the largest magnitude of the row
+step of each homography.
+
+===================================== ======= =============== ==================
+Homography                            b       Within domain   Interval (cycles)
+===================================== ======= =============== ==================
+workload (four overlaps)              0.19    yes             1,277
+rotation 0 degrees                    0       yes             1,280
+rotation 15 degrees                   0.259   yes             1,280
+alternate rows                        0.25    yes             1,286
+rotation 20 degrees                   0.342   no              1,356
+rotation 30 degrees                   0.5     no              1,280
+===================================== ======= =============== ==================
+
+The software that programs the homographies keeps them within the domain
+wherever the chip counts on the 1,300-cycle interval.
