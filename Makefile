@@ -33,7 +33,8 @@ FLOW_SETUP := flow/config.mk flow/outline.mk
 
 all: gds
 
-# Hand-off views (LEF, Liberty and SPEF at three corners, netlist, SDC, GDS)
+# Hand-off views (LEF, Liberty at three corners, SPEF, netlist, SDC, GDS,
+# insertion delay)
 include flow/views.mk
 
 # ---------------------------------------------------------------------
@@ -122,8 +123,11 @@ early: $(BUILD)/placed.odb
 # Run with make -k, so that every check reports
 signoff: signoff-run checks routed-checks views
 
+# SIGNOFF_ARGS="--record --release" for a release run
+SIGNOFF_ARGS ?=
+
 signoff-run: $(BUILD)/final.gds
-	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES)
+	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 routed-checks: insertion-delay scan-flush stage-spread hold-buffers reset-xcheck latency
 

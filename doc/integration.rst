@@ -34,15 +34,17 @@ gavia_ccm.v                              netlist with scan chains, clock tree an
                                          taps, fillers and decaps
 gavia_ccm_ss.lib, _tt.lib, _ff.lib       timing model of the functional mode at SS (0.63 V, 100 C),
                                          TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-gavia_ccm_ss.spef, _tt.spef, _ff.spef    parasitics of the block
+gavia_ccm.spef                           parasitics of the block, for every corner
+gavia_ccm_insertion.txt                  clock insertion delay of each clock at SS and FF (minimum,
+                                         mean, maximum) at register and SRAM clock pins
 gavia_ccm_func.sdc, gavia_ccm_shift.sdc  mode constraints, with each port delay referred to a register
                                          clock pin (section 4)
 ======================================== ==============================================================
 
 The timing models are written without the port drivers of
 ``constraints/func.sdc``, so the chip times its own drivers. There is no
-model of the shift mode. The parasitics are extracted once with the kit's
-rules, so the three SPEF files hold the same values. The SRAM cells in the
+model of the shift mode. The kit has one set of extraction rules, so one
+SPEF file serves every corner. The SRAM cells in the
 GDS are empty (section 7).
 
 2. Placement
