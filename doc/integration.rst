@@ -101,11 +101,12 @@ pins are on M4 and M5, above the layers of the chip's standard cells. The
 chip's cells that drive or receive the port signals belong close to the pin
 bands, since the port budgets of section 4 include the chip's wiring.
 
-The chip routes no wire over the block. Signals of the block use M2 to M7, and
-M8 and M9 carry only its power grid (29 M8 and 44 M9 straps, no signal wire,
-R10). The LEF obstructs every layer from M1 to M9 over the whole outline up to
-y = 158.963 um, where the block's highest shape ends, so chip signals pass
-around the block on M1 to M7.
+Signals of the block use M2 to M7, and M8 and M9 carry only its power grid
+(29 M8 and 44 M9 straps, no signal wire). The LEF obstructs M1 to M7 over the
+whole core, leaving one spacing beside each pin for access, and obstructs each
+M8 strap. The M9 straps are the supply pins (section 3.1). The chip may
+therefore route over the block only on M8 between the straps and on M9
+between the supply pins, and chip signals otherwise pass around the block.
 
 3. Power
 ========
@@ -172,11 +173,11 @@ an estimate (section 7).
 4.1 Insertion delay
 -------------------
 
-The insertion delays of both trees at SS and FF are given below (R10). The
-minimum and maximum are measured by ``scripts/insertion_delay`` at every
-register and SRAM clock pin of the extracted database. The mean is the
-sign-off's own figure, over the register clock pins and midway between early
-and late arrival, and it is the reference of the port budgets. The limit is
+The insertion delays of both trees at SS and FF are given below (R10). They
+are measured at every register and SRAM clock pin of the extracted database,
+and ``gavia_ccm_insertion.txt`` among the views gives them for register and
+SRAM pins apart. The mean is over the register clock pins, and it is the
+reference of the port budgets. The limit is
 350 ps at every corner.
 
 ========= ====== ============ ============= ============

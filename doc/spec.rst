@@ -122,12 +122,12 @@ A transfer is a beat of eight 8-bit pixels. Pixel ``k`` of a beat is
 ``s_axis_tdata[8k+7:8k]``. A tile is the sequence of beats up to and including
 a beat with ``s_axis_tlast`` high. Two tile shapes are expected.
 
-=============== ========= =================== ================== ===========
-Tile            Beats     Lines x beats       tuser[1] high on   tlast on
-=============== ========= =================== ================== ===========
-source window   1,024     64 x 16             beat i, i mod 16 = 15   beat 1,023
-check tile      256       32 x 8              beat i, i mod 8 = 7     beat 255
-=============== ========= =================== ================== ===========
+=============== ========= =================== ====================== ===========
+Tile            Beats     Lines x beats       tuser[1] high on       tlast on
+=============== ========= =================== ====================== ===========
+source window   1,024     64 x 16             beat i, i mod 16 = 15  beat 1,023
+check tile      256       32 x 8              beat i, i mod 8 = 7    beat 255
+=============== ========= =================== ====================== ===========
 
 Source window pixel ``(x, y)``, ``x`` in 0..127 and ``y`` in 0..63, is pixel
 ``x mod 8`` of beat ``16y + x/8``. Check tile pixel ``(u, v)``, ``u`` in 0..63
@@ -425,7 +425,7 @@ cycle and delivers each slot's check pixel beside its warped pixel.
 
 For each view (``a`` warped, ``b`` check) and pixel ``(u, v)``
 
-    g(u, v) = |p(u, v) - p(u - 1, v)| + |p(u, v) - p(u, v - 1)|
+    g(u, v) = abs(p(u, v) - p(u - 1, v)) + abs(p(u, v) - p(u, v - 1))
 
 where a difference whose neighbour lies outside the tile (``u = 0`` or
 ``v = 0``) is 0. The warped view's differences use the interpolated values of

@@ -3,9 +3,9 @@
 .. Unit interfaces and cycle contracts
 .. =====================================================================
 
-######################
+#########################
 Gavia-CCM unit interfaces
-######################
+#########################
 
 The units of the block and their connections are fixed by ``rtl/gavia_ccm.sv``
 and the types of ``rtl/ccm_pkg.sv``. This document gives the cycle contract of
