@@ -91,8 +91,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # Repair keeps clear of the 320 ps slew limit, which extraction and the
-# fast corner's steeper tables otherwise break by a few ps
-export SLEW_MARGIN = 15
+# fast corner's steeper tables otherwise break. With 15 ps a 106-load net
+# in the register file read 326.5 ps at FF once extracted (run R11).
+export SLEW_MARGIN = 30
 export CAP_MARGIN  = 10
 
 # ---------------------------------------------------------------------
