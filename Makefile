@@ -29,7 +29,7 @@ FLOW_SETUP := flow/config.mk flow/outline.mk
 
 .PHONY: lanes latency
 .PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
-.PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers
+.PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers rtl-cosim
 
 all: gds
 
@@ -129,7 +129,7 @@ SIGNOFF_ARGS ?=
 signoff-run: $(BUILD)/final.gds
 	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-routed-checks: insertion-delay scan-flush stage-spread hold-buffers reset-xcheck latency
+routed-checks: insertion-delay scan-flush stage-spread hold-buffers rtl-cosim reset-xcheck latency
 
 insertion-delay: $(BUILD)/final.odb
 	scripts/insertion_delay --out $(BUILD)/insertion_delay $<
@@ -146,6 +146,10 @@ hold-buffers: $(BUILD)/routed.gds
 
 reset-xcheck:
 	scripts/reset_xcheck
+
+# The RTL and the final netlist side by side on random traffic
+rtl-cosim: $(BUILD)/final.odb
+	WORK=$(abspath $(BUILD))/rtl_cosim scripts/rtl_cosim $<
 
 # ---------------------------------------------------------------------
 # Continuous integration
