@@ -109,66 +109,6 @@ for {set round 0} {$round < 8} {incr round} {
 }
 utl::info FLW 961 "ECO: $swapped cells swapped to SLVT"
 
-# ---------------------------------------------------------------------
-# Hold by threshold swaps to slower cells
-# ---------------------------------------------------------------------
-
-# Detailed routing can shorten a port or scan path below the hold that
-# repair left on its estimate (R12: scan_in[10] to its chain's first SI
-# pin, 3.6 ps short at FF). The cells on such a path go one threshold
-# slower (SLVT to LVT, LVT to RVT), in footprint, where their setup slack
-# leaves room for it.
-set hold_margin  5.0
-set setup_floor  100.0
-set slowed 0
-for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-              -slack_max $hold_margin -sort_by_slack]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set changed 0
-  foreach path_end $ends {
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      if {[get_property $pin slack_max] < $setup_floor} {
-        continue
-      }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-        continue
-      }
-      set on_clock 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set on_clock 1
-        }
-      }
-      if {$on_clock} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
-        continue
-      }
-      set slower [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
-      if {$slower eq "NULL"} {
-        continue
-      }
-      $inst swapMaster $slower
-      incr changed
-    }
-  }
-  incr slowed $changed
-  utl::info FLW 962 "hold round $round: [llength $ends] endpoints within $hold_margin ps, $changed cells slowed"
-  if {$changed == 0} {
-    break
-  }
-}
-utl::info FLW 963 "ECO: $slowed cells swapped to a slower threshold for hold"
-
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
