@@ -27,6 +27,7 @@ R08 a991682           GDS          -104.4    -0.10      +28.2    0        0     
 R09 9231aed           GDS          -0.15     -0.0002    +5.7     0        0     100,175       20,997
 R10 9231aed           ECO, GDS     +18.2     0.0        +5.7     0        0     100,175       20,997
 R11 9231aed           ECO, GDS     +10.2     0.0        +5.7     0        0     92,134        20,445
+R12 9231aed           ECO, GDS     --        --         -3.6     0        --    --            --
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
@@ -34,7 +35,8 @@ R03 in ``r03_synthesis_target.rst``, R04 in
 ``r04_accumulator_loop.rst``, R05 in ``r05_clock_tree_trial.rst``, R06 in
 ``r06_placement_met.rst``, R07 in ``r07_stage_balance.rst``, R08 in
 ``r08_first_route.rst``, R09 in ``r09_full_pass.rst``, R10 in
-``r10_timing_eco.rst``, R11 in ``r11_clean_rebuild.rst``. R09 to R11 are timed by ``signoff`` from its own
+``r10_timing_eco.rst``, R11 in ``r11_clean_rebuild.rst``, R12 in ``r12_second_rebuild.rst`` (its
+sign-off was stopped after the slack check). R09 to R12 are timed by ``signoff`` from its own
 extraction, worst over both modes and SS, TT and FF, and their area is cells
 and macros without fill. R08's
 timing uses placement-estimated parasitics on the routed database and
