@@ -90,6 +90,17 @@ set flow_hold_list [dict values $flow_hold_pins]
 set_clock_uncertainty -setup $flow_setup_uncertainty $flow_hold_list
 set_clock_uncertainty -hold [expr {$flow_hold_uncertainty + $flow_hold_extra}] $flow_hold_list
 
+# The first register of each scan chain takes scan_in through its port
+# buffer and one long wire. In run R12 that path read 23.6 ps worse at
+# sign-off than at repair, which the class's 10 ps did not cover, so the
+# sixteen chain heads get 30 ps over the clock's hold uncertainty.
+set flow_hold_scan_head 30
+set flow_scan_heads {}
+foreach register [flow_port_registers {scan_in*}] {
+  set flow_scan_heads [concat $flow_scan_heads [get_pins -quiet $register/CLK]]
+}
+set_clock_uncertainty -hold [expr {$flow_hold_uncertainty + $flow_hold_scan_head}] $flow_scan_heads
+
 # ---------------------------------------------------------------------
 # Warp stage balance
 # ---------------------------------------------------------------------

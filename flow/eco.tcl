@@ -109,6 +109,99 @@ for {set round 0} {$round < 8} {incr round} {
 }
 utl::info FLW 961 "ECO: $swapped cells swapped to SLVT"
 
+# ---------------------------------------------------------------------
+# Hold by buffers on the routed block
+# ---------------------------------------------------------------------
+
+# Detailed routing can shorten a path below the hold that repair left on
+# its global-route estimate (run R12: scan_in[10] to its chain's first SI
+# pin, 3.6 ps short at FF). Where this session, with the extracted wires
+# and the flow's margins, sees any endpoint short of hold, repair adds
+# buffers, legalizes them with every other cell locked, and routes again
+# only the nets whose pins changed. Otherwise the routing stays as it is.
+# The target is 3 ps, not the flow's margin, so that only the endpoints
+# that would miss are touched; this session reads the class margins of
+# flow.sdc and so stands 10 ps below sign-off on the port, SRAM and
+# crossing classes.
+set eco_hold_margin 3.0
+proc flow_worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+set hold_worst [flow_worst_hold]
+utl::info FLW 964 [format "ECO: worst hold %.1f ps before hold repair" $hold_worst]
+if {$hold_worst < $eco_hold_margin} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+
+  remove_fillers
+  if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+  # Only the new buffers move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every net on a new buffer is routed again
+  set added 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 965 "ECO: $added hold buffers, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  check_placement -verbose
+
+  # The final report extracts the new wires and times them
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
