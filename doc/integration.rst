@@ -15,9 +15,10 @@ west edge, and sends tile records to the safety manager and serves the
 register port on its east edge. Port behaviour is specified in
 ``doc/interface.rst``.
 
-The measured figures below are those of run R10 (the R09 build followed by the
-timing ECO stage, SIGNOFF PASS). Each is marked R10 where it appears, and a
-later release run will replace them.
+The measured figures below are those of run R13, the release 1.0 build: a
+clean checkout of commit b834297 built to GDS with its ECO stage and signed
+off by ``make signoff`` (``runs/r13_release.rst``). Each is marked R13 where
+it appears.
 
 1. Hand-off views
 =================
@@ -59,7 +60,7 @@ signal pins lie in the band between the SRAM rows on the west and east edges
 (M4, 0.192 x 0.024 um) and at the west end of the south edge (M5,
 0.024 x 0.192 um). The north edge has no pins.
 
-The table below is printed from the LEF by ``scripts/pin_table`` (R10). A bus
+The table below is printed from the LEF by ``scripts/pin_table`` (R13). A bus
 whose bits follow each other along an edge takes one row, and its position
 runs from the first bit named to the last.
 
@@ -116,7 +117,7 @@ between the supply pins, and chip signals otherwise pass around the block.
 
 The block's supply pins are its M9 straps, which run north and south over the
 whole core. The table below is printed from the LEF by ``scripts/pin_table``
-(R10). Each VDD strap stands 3.2 um east of a VSS strap.
+(R13). Each VDD strap stands 3.2 um east of a VSS strap.
 
 === ===== ===== ====== ========== ========== ================ ================
 Net Dir   Layer Straps Width (um) Pitch (um) x centres (um)   y (um)
@@ -150,10 +151,10 @@ on each rail. The table below gives both, at the workload's power at TT with
 1.5 mW for each SRAM.
 
 ====== ========================= ==================== =======================
-Rail   Block's drop (R10)        Limit                Left for the chip (R10)
+Rail   Block's drop (R13)        Limit                Left for the chip (R13)
 ====== ========================= ==================== =======================
 VDD    1.76% (12.3 mV)           3% (21.0 mV)         1.24% (8.7 mV)
-VSS    1.49% (10.4 mV)           3% (21.0 mV)         1.51% (10.6 mV)
+VSS    1.59% (11.1 mV)           3% (21.0 mV)         1.41% (9.9 mV)
 ====== ========================= ==================== =======================
 
 The chip's part covers every drop ahead of the bump sites, in the bumps, the
@@ -162,9 +163,9 @@ package and any grid of the chip.
 3.4 Power
 ---------
 
-The block takes 84.4 mW at TT over the bench's workload (R10), about 121 mA
+The block takes 84.2 mW at TT over the bench's workload (R13), about 120 mA
 at 0.70 V. Of this, 45.1 mW is in the SRAMs (1.5 mW each plus their Liberty
-power), 12.9 mW in the clock network and 1.5 mW is leakage. The SRAM share is
+power), 12.8 mW in the clock network and 1.5 mW is leakage. The SRAM share is
 an estimate (section 7).
 
 4. Clocks
@@ -173,7 +174,7 @@ an estimate (section 7).
 4.1 Insertion delay
 -------------------
 
-The insertion delays of both trees at SS and FF are given below (R10). They
+The insertion delays of both trees at SS and FF are given below (R13). They
 are measured at every register and SRAM clock pin of the extracted database,
 and ``gavia_ccm_insertion.txt`` among the views gives them for register and
 SRAM pins apart. The mean is over the register clock pins, and it is the
@@ -183,14 +184,14 @@ reference of the port budgets. The limit is
 ========= ====== ============ ============= ============
 Clock     Corner Minimum (ps) Mean (ps)     Maximum (ps)
 ========= ====== ============ ============= ============
-core_clk  SS     214.6        260.9         320.6
-core_clk  FF     139.1        167.7         206.9
-cfg_clk   SS     285.4        307.0         327.8
-cfg_clk   FF     166.9        179.5         191.9
+core_clk  SS     219.4        268.2         330.7
+core_clk  FF     142.0        174.0         216.6
+cfg_clk   SS     285.0        306.0         327.1
+cfg_clk   FF     166.6        179.2         191.7
 ========= ====== ============ ============= ============
 
-At TT the means are 201.0 ps for ``core_clk`` and 226.8 ps for ``cfg_clk``
-(R10). The Liberty views give each clock pin's spread as
+At TT the means are 207.8 ps for ``core_clk`` and 226.4 ps for ``cfg_clk``
+(R13). The Liberty views give each clock pin's spread as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 4.2 Balancing the neighbours
@@ -200,13 +201,13 @@ The pyramid engine and the safety manager exchange data with the block
 unretimed. The port delays in ``constraints/func.sdc`` are set with
 ``at_mean_arrival``, which refers each budget to the clock pin of the block's
 register nearest the mean arrival at every corner. In the views' SDC these are
-``u_corr_accum/segment[127]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_cfg_bridge/acc_wdata[8]$_SDFFE_PP0P_/CLK`` for ``cfg_clk``. The budgets
+``u_loader/entry[224]$_SDFFE_PP0P_/CLK`` for ``core_clk`` and
+``u_cfg_bridge/reg_rdata[25]$_SDFFE_PP0P_/CLK`` for ``cfg_clk`` (R13). The budgets
 therefore hold when the registers at the other end of each port are clocked at
 that mean. The chip's tree must deliver ``core_clk`` to the pyramid engine's
 and safety manager's port registers at its arrival at the block's
-``core_clk`` pin plus the block's mean insertion delay (260.9 ps at SS and
-167.7 ps at FF, R10).
+``core_clk`` pin plus the block's mean insertion delay (268.2 ps at SS and
+174.0 ps at FF, R13).
 
 With that balance, the chip's part of a path is the input or output delay of
 its port group (``doc/interface.rst``, section 1), 380 ps for the pixel
@@ -268,7 +269,7 @@ section 6).
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
 They are listed below as stitched by the flow (``FLW-0932`` in the placement
 log) and as followed from pin to pin through the SI and QN pins of the final
-database (R10). Every flop has only an inverted output, so a chain of 883
+database (R13). Every flop has only an inverted output, so a chain of 883
 flops returns its bits inverted and one of 884 returns them true.
 
 =========== ============== ======================================================= ============
@@ -280,11 +281,11 @@ Chains      Flops each     Clocks                                               
 =========== ============== ======================================================= ============
 
 The chains hold 14,135 scan flops and one lockup latch (``scan_lockup_0``,
-R10). The latch is a DLLx1 on the launching clock, open while that clock is
+R13). The latch is a DLLx1 on the launching clock, open while that clock is
 low, so the ``core_clk`` flop after it still sees the bit while its own clock
 is high (``flow/scan_stitch.tcl``). No chain ends on a synchronizer's first
 stage. ``scripts/scan_flush`` shifts a random pattern through all 16 chains
-end to end in the R10 netlist.
+end to end in the R13 netlist.
 
 ``scan_en`` high selects the shift path of every flop, opens every clock gate
 through its test enable and holds the SRAMs disabled (``ce_in`` low). It is
@@ -312,7 +313,7 @@ late.
 The figures that rest on this view are estimates, namely every slack of a
 path to or from an SRAM at SS, TT and FF, the SRAM arcs inside the Liberty
 views, the SRAM power of section 3.4 and so the total power and the static
-drop of section 3.3. DRC and LVS (clean, R10) saw the SRAMs as empty cells.
+drop of section 3.3. DRC and LVS (clean, R13) saw the SRAMs as empty cells.
 The chip must replace ``fakeram_256x64`` by a memory with layout and corner
 views, and the block must then be timed, checked and analysed again with
 them.
@@ -326,7 +327,7 @@ every block segment span at most three source rows, that is for a row step
 section 6.6). For a larger row step the records stay exact, but the interval
 is set by the issue cycles and can exceed 1,300 cycles, with
 ``s_axis_tready`` low for longer. The table below gives the intervals
-measured by the bench on the RTL (R10), with the largest magnitude of the row
+measured by the bench on the RTL (R13), with the largest magnitude of the row
 step of each homography.
 
 ===================================== ======= =============== ==================

@@ -850,8 +850,18 @@ registers, general                                     10 ps
 SRAM inputs (50 ps hold, typical-only view)            20 ps
 registers behind data input ports                      20 ps
 ``cfg_clk`` registers and the register-port crossing   20 ps
+first register of each scan chain (behind ``scan_in``) 40 ps
 ====================================================== ============================
 
-The last three classes were measured up to 14 ps worse at sign-off than at
-repair in run R10. Their extra 10 ps is hold uncertainty on their clock
-pins, and the general 10 ps is the flow's ``HOLD_SLACK_MARGIN``.
+The SRAM, port and crossing classes were measured up to 14 ps worse at
+sign-off than at repair in run R10. Their extra 10 ps is hold uncertainty on
+their clock pins, and the general 10 ps is the flow's ``HOLD_SLACK_MARGIN``.
+The sixteen chain heads take ``scan_in`` through a port buffer and one long
+wire; in run R12 that path read 23.6 ps worse at sign-off than at repair, and
+missed hold by 3.6 ps at FF, so they carry 30 ps over the clock's hold
+uncertainty.
+
+The ECO stage (``flow/eco.tcl``) extracts the routed block and times it with
+these constraints. Where any endpoint has less than 3 ps of hold there, it
+adds hold buffers, legalizes them with every other cell locked, and routes
+again only the nets on them. In run R13 it added 11.

@@ -28,6 +28,7 @@ R09 9231aed           GDS          -0.15     -0.0002    +5.7     0        0     
 R10 9231aed           ECO, GDS     +18.2     0.0        +5.7     0        0     100,175       20,997
 R11 9231aed           ECO, GDS     +10.2     0.0        +5.7     0        0     92,134        20,445
 R12 9231aed           ECO, GDS     --        --         -3.6     0        --    --            --
+R13 9231aed           ECO, GDS     +15.2     0.0        +5.4     0        0     92,059        20,442
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
@@ -36,10 +37,10 @@ R03 in ``r03_synthesis_target.rst``, R04 in
 ``r06_placement_met.rst``, R07 in ``r07_stage_balance.rst``, R08 in
 ``r08_first_route.rst``, R09 in ``r09_full_pass.rst``, R10 in
 ``r10_timing_eco.rst``, R11 in ``r11_clean_rebuild.rst``, R12 in ``r12_second_rebuild.rst`` (its
-sign-off was stopped after the slack check). R09 to R12 are timed by ``signoff`` from its own
+sign-off was stopped after the slack check), R13, the release 1.0 build, in ``r13_release.rst``. R09 to R13 are timed by ``signoff`` from its own
 extraction, worst over both modes and SS, TT and FF, and their area is cells
 and macros without fill. R08's
 timing uses placement-estimated parasitics on the routed database and
 propagated clocks, and its area includes fill. The clock-tree row of R05 is timed with the
 sign-off constraints of the functional mode and propagated clocks.
-Excerpts of the R10 sign-off output and insertion-delay report are kept in ``runs/excerpts/``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R10.
+Excerpts of the R10 and R13 sign-off output, R13's project checks and the insertion-delay reports are kept in ``runs/excerpts/``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R13.
