@@ -15,7 +15,11 @@ RTL     := $(wildcard rtl/*.sv)
 # command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's make runs serially (-j1), whatever -j this make has: its
+# stage goals (do-floorplan and the rest) name their steps together on one
+# command line, and each step assumes that the one before it ended. For the
+# same reason each goal here has a call of its own.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          WORK_HOME=$(WORK) \
          GAVIA_ROOT=$(CURDIR) \
@@ -51,7 +55,9 @@ gds:       $(BUILD)/final.gds
 $(BUILD)/synth.v: $(RTL) $(SDC) flow/synth.mk flow/synth_canonicalize.tcl flow/clock_gate_map.v
 	mkdir -p $(BUILD)
 	$(ORFS) clean_synth
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize
+	$(ORFS) do-yosys
+	$(ORFS) do-1_synth
 	cp $(RESULTS)/1_2_yosys.v $@
 	cp $(WORK)/reports/asap7/gavia_ccm/base/synth_stat.txt $(BUILD)/synth_stat.txt
 
@@ -92,7 +98,9 @@ $(BUILD)/final.gds: $(BUILD)/routed.gds flow/eco.tcl
 	test -s $(ECO_RESULTS)/6_0_routed.spef
 	ECO_STEP=swap $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $@
 
@@ -140,9 +148,11 @@ scan-flush: $(BUILD)/final.odb
 stage-spread: $(BUILD)/final.odb
 	scripts/stage_spread --spef $(ECO_RESULTS)/6_final.spef $<
 
-# Hold buffers by path class, from the tree and the routed database
-hold-buffers: $(BUILD)/routed.gds
-	scripts/hold_buffers --tree $(BUILD)/cts.odb --out $(BUILD)/hold_buffers $(BUILD)/routed.odb
+# Hold buffers of the final database by path class and by the stage that
+# added them (tree, routing, ECO)
+hold-buffers: $(BUILD)/final.odb
+	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
+	  --out $(BUILD)/hold_buffers $(BUILD)/final.odb
 
 reset-xcheck:
 	scripts/reset_xcheck

@@ -183,6 +183,13 @@ if {$hold_worst < $eco_hold_margin} {
   }
   utl::info FLW 965 "ECO: $added hold buffers, [dict size $nets] nets routed again"
   global_route -end_incremental
+  # The global router routes only the nets whose wires were taken off.
+  # OpenROAD's detailed router has no mode that routes a given list of
+  # nets: it starts from the routed block, but still builds pin access
+  # for every cell and runs its search and repair passes over every window
+  # of the block. That sweep, not the few new nets, costs the 20 minutes
+  # and the memory of a full route (run R13: 22.5 minutes, 34 GB for 11
+  # buffers), so the step runs only when an endpoint is short of hold.
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
   filler_placement $::env(FILL_CELLS)

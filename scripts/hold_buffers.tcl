@@ -77,15 +77,27 @@ if {[llength $buffers] == 0} {
   fail "no hold buffers in $::env(CHECK_DB)"
 }
 
-set tree_names [dict create]
-if {$::env(CHECK_NAMES) ne ""} {
-  set handle [open $::env(CHECK_NAMES)]
+proc read_names {file} {
+  set names [dict create]
+  set handle [open $file]
   foreach name [split [read $handle] "\n"] {
     if {$name ne ""} {
-      dict set tree_names $name 1
+      dict set names $name 1
     }
   }
   close $handle
+  return $names
+}
+set tree_names [read_names $::env(CHECK_NAMES)]
+
+# Hold buffers of the routed database before the ECO stage: those that
+# only the final database has came from the ECO stage's hold step
+set eco_split [expr {[info exists ::env(CHECK_ROUTED_NAMES)] && $::env(CHECK_ROUTED_NAMES) ne ""}]
+if {$eco_split} {
+  set routed_names [read_names $::env(CHECK_ROUTED_NAMES)]
+  if {[dict size $routed_names] == 0} {
+    fail "no hold buffers listed in $::env(CHECK_ROUTED_NAMES)"
+  }
 }
 set missing 0
 foreach name [dict keys $tree_names] {
@@ -313,6 +325,7 @@ set classes {scan core sram crossing reset other mixed}
 foreach class $classes {
   set count($class) 0
   set count($class,tree) 0
+  set count($class,eco) 0
   set ends($class) [dict create]
   set starts($class) [dict create]
 }
@@ -367,6 +380,9 @@ foreach inst $buffers {
     dict incr others [join [lsort [dict keys $reasons]] ", "]
   }
   incr count($class)
+  if {$eco_split && ![dict exists $routed_names [$inst getName]]} {
+    incr count($class,eco)
+  }
   if {[dict exists $tree_names [$inst getName]]} {
     incr count($class,tree)
   }
@@ -597,14 +613,18 @@ set total 0
 set used 0
 puts "  Hold buffers by class, with hold slack at FF in ps (before: buffers removed, after: as built)."
 puts "  Endpoints and slack cover every path of the class, through buffers of the class or mixed ones."
-puts [format "  %-20s %7s %6s %6s %9s %9s %7s %7s %9s" \
-        class buffers tree route endpoints "before ps" "< 0" "< 20" "after ps"]
+puts "  Added by: tree = the tree stage's repair, route = later repair up to the routed database,"
+puts "  eco = the ECO stage's hold step (final database only)."
+puts [format "  %-20s %7s %6s %6s %6s %9s %9s %7s %7s %9s" \
+        class buffers tree route eco endpoints "before ps" "< 0" "< 20" "after ps"]
 foreach class $classes {
   set tree $count($class,tree)
-  set route [expr {$count($class) - $tree}]
+  set eco $count($class,eco)
+  set route [expr {$count($class) - $tree - $eco}]
   lassign $before($class) worst below_zero below_margin
-  puts [format "  %-20s %7d %6d %6d %9d %9s %7d %7d %9s" [dict get $labels $class] $count($class) \
-          $tree $route [dict size $ends($class)] [ps $worst] $below_zero $below_margin \
+  puts [format "  %-20s %7d %6d %6d %6s %9d %9s %7d %7d %9s" [dict get $labels $class] $count($class) \
+          $tree $route [expr {$eco_split ? $eco : "-"}] [dict size $ends($class)] [ps $worst] \
+          $below_zero $below_margin \
           [ps [lindex $after($class) 0]]]
   incr total $count($class)
   incr used [expr {$count($class) > 0}]

@@ -3,9 +3,14 @@
 # Sign-off settings that follow the implementation
 # ------------------------------------------------------------------
 
+# The database under judgement; -D database=... names an earlier stage's
+# (floorplan.odb, placed.odb, cts.odb, routed.odb) for a single check
+[vars]
+database = "final.odb"
+
 [files]
 synth = "build/gavia_ccm/synth.v"
-odb   = "build/gavia_ccm/final.odb"
+odb   = "build/gavia_ccm/$database"
 gds   = "build/gavia_ccm/final.gds"
 
 # ------------------------------------------------------------------
