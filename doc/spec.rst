@@ -700,6 +700,17 @@ one for its scan twin (section 15.5). The placed block of run R09 has 100,175
 cells, the synthesized count with the clock tree, hold buffers and repair
 added.
 
+From release 1.1 on, synthesis keeps every register apart under its RTL
+name: ``flow/synth_canonicalize.tcl`` sets ``keep`` on each register cell,
+so Yosys joins no two registers of the same inputs, and an fsm encoding of
+``none`` on every wire, so no state register is recoded. Sign-off's rtl
+check pairs the netlist with the RTL by these names (run R14). The two-lane
+block then synthesizes to 88,296 cells with 14,240 flops, 91 flops more
+(copies of one value that the RTL keeps apart, such as the sign bits of
+``w5_r1`` and ``w1_r0[15]`` beside ``w1_t[511]``) and 845 cells fewer. The
+table above and the other counts of this section are those of the earlier
+synthesis.
+
 Two lanes are the fewest that keep the tile interval of section 6.6. With one
 lane a group is one pixel, so a 64 x 32 tile takes 2,048 issues, far over the
 1,300-cycle interval that the 64-bit input sets. Two lanes take 1,024 issues

@@ -68,8 +68,11 @@ foreach inst [$block getInsts] {
   if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     continue
   }
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    fail "[$inst getName] is a [[$inst getMaster] getName], not a buffer"
+  # The flow's repair uses buffers (BUF*); the ECO stage's may also take
+  # the kit's hold delay cells (HB*)
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match HB* $master]} {
+    fail "[$inst getName] is a $master, not a buffer"
   }
   lappend buffers $inst
 }
@@ -529,7 +532,7 @@ foreach inst [$block getInsts] {
       break
     }
     set source [$from getInst]
-    if {[string match BUF* [[$source getMaster] getName]]} {
+    if {[string match BUF* [[$source getMaster] getName]] || [string match HB* [[$source getMaster] getName]]} {
       set net [[$source findITerm A] getNet]
       continue
     }
