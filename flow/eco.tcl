@@ -144,7 +144,20 @@ if {$hold_worst < $eco_hold_margin} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-  # Only the new buffers move
+  # Only the new buffers move, and each keeps two sites clear on either
+  # side. On run R16 (15 new buffers) the router's last pass found no
+  # access point for the SI pin of a scan flop, u_gradient/line[131], and
+  # the stage stopped (DRT-1231); a new cell abutting a routed one can take
+  # the access that the router had planned for the old cell's pin.
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_cells [sta::find_instance [$inst getName]]
+    }
+  }
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances $new_cells -left 2 -right 2
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
