@@ -119,11 +119,13 @@ utl::info FLW 961 "ECO: $swapped cells swapped to SLVT"
 # and the flow's margins, sees any endpoint short of hold, repair adds
 # buffers, legalizes them with every other cell locked, and routes again
 # only the nets whose pins changed. Otherwise the routing stays as it is.
-# The target is 3 ps, not the flow's margin, so that only the endpoints
-# that would miss are touched; this session reads the class margins of
+# The target is 1 ps, not the flow's margin, so that only the endpoints
+# that would miss are touched (R13: sign-off read the worst hold 2.3 ps
+# better than this session); this session reads the class margins of
 # flow.sdc and so stands 10 ps below sign-off on the port, SRAM and
-# crossing classes.
-set eco_hold_margin 3.0
+# crossing classes. With 3 ps, R16 took 15 buffers, and its detailed route
+# stopped on a scan flop's pin (below).
+set eco_hold_margin 1.0
 proc flow_worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
@@ -203,7 +205,15 @@ if {$hold_worst < $eco_hold_margin} {
   # of the block. That sweep, not the few new nets, costs the 20 minutes
   # and the memory of a full route (run R13: 22.5 minutes, 34 GB for 11
   # buffers), so the step runs only when an endpoint is short of hold.
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  # On R16 the router's stubborn-tile pass stopped with DRT-1231 (no access
+  # point for u_gradient/line[131]/SI) on the last violation, twice, with
+  # and without the padding above. A stop is taken once more from the
+  # routing it left, with another seed for the router's search; a second
+  # stop ends the stage.
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1} message]} {
+    utl::warn FLW 966 "ECO: detailed route stopped ($message), routing once more with another seed"
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -or_seed 7
+  }
 
   filler_placement $::env(FILL_CELLS)
   set held {}
