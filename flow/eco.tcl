@@ -1,6 +1,6 @@
 # =====================================================================
 # eco.tcl
-# Timing ECO on the routed block by threshold swaps
+# Timing ECO on the routed block: hold buffers, then threshold swaps
 # =====================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -52,64 +52,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---------------------------------------------------------------------
-# Setup by threshold swaps on the worst paths
-# ---------------------------------------------------------------------
-
-# An SLVT cell has the LVT and RVT cell's footprint and pins, so the swap
-# needs no placement or routing change and keeps the extracted wires.
-# Sign-off's extraction reads a few ps worse than this session, hence the
-# margin.
-set margin 10.0
-set swapped 0
-for {set round 0} {$round < 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-              -slack_max $margin -sort_by_slack]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set changed 0
-  foreach path_end $ends {
-    foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-
-      # Clock tree cells keep their threshold
-      set on_clock 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set on_clock 1
-        }
-      }
-      if {$on_clock} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} {
-        continue
-      }
-      set faster [[ord::get_db] findMaster ${stem}SL]
-      if {$faster eq "NULL" || [$inst isDoNotTouch]} {
-        continue
-      }
-      $inst swapMaster $faster
-      incr changed
-    }
-  }
-  incr swapped $changed
-  utl::info FLW 960 "ECO round $round: [llength $ends] endpoints within $margin ps, $changed cells to SLVT"
-  if {$changed == 0} {
-    break
-  }
-}
-utl::info FLW 961 "ECO: $swapped cells swapped to SLVT"
-
-# ---------------------------------------------------------------------
 # Hold by buffers on the routed block
 # ---------------------------------------------------------------------
 
@@ -119,13 +61,11 @@ utl::info FLW 961 "ECO: $swapped cells swapped to SLVT"
 # and the flow's margins, sees any endpoint short of hold, repair adds
 # buffers, legalizes them with every other cell locked, and routes again
 # only the nets whose pins changed. Otherwise the routing stays as it is.
-# The target is 1 ps, not the flow's margin, so that only the endpoints
-# that would miss are touched (R13: sign-off read the worst hold 2.3 ps
-# better than this session); this session reads the class margins of
+# The target is 3 ps, not the flow's margin, so that only the endpoints
+# that would miss are touched; this session reads the class margins of
 # flow.sdc and so stands 10 ps below sign-off on the port, SRAM and
-# crossing classes. With 3 ps, R16 took 15 buffers, and its detailed route
-# stopped on a scan flop's pin (below).
-set eco_hold_margin 1.0
+# crossing classes. The threshold swaps come after this step (below).
+set eco_hold_margin 3.0
 proc flow_worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
@@ -205,11 +145,12 @@ if {$hold_worst < $eco_hold_margin} {
   # of the block. That sweep, not the few new nets, costs the 20 minutes
   # and the memory of a full route (run R13: 22.5 minutes, 34 GB for 11
   # buffers), so the step runs only when an endpoint is short of hold.
-  # On R16 the router's stubborn-tile pass stopped with DRT-1231 (no access
-  # point for u_gradient/line[131]/SI) on the last violation, twice, with
-  # and without the padding above. A stop is taken once more from the
-  # routing it left, with another seed for the router's search; a second
-  # stop ends the stage.
+  # On R16, with the threshold swaps made before this step, the router's
+  # stubborn-tile pass stopped with DRT-1231 (no access point for
+  # u_gradient/line[131]/SI) on its last violation three times: with 15
+  # buffers, with the padding above, and with 7 buffers. A stop is taken
+  # once more from the routing it left, with another seed for the router's
+  # search; a second stop ends the stage.
   if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1} message]} {
     utl::warn FLW 966 "ECO: detailed route stopped ($message), routing once more with another seed"
     detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -or_seed 7
@@ -231,6 +172,70 @@ if {$hold_worst < $eco_hold_margin} {
 
   # The final report extracts the new wires and times them
 }
+# ---------------------------------------------------------------------
+# Setup by threshold swaps on the worst paths
+# ---------------------------------------------------------------------
+
+# The swaps come after the hold step and its routing: a swap between
+# flavors of one cell moves no pin and needs no router pass, and on R16
+# the router stopped whenever it ran after them (above). Swapping speeds
+# paths up, so the hold step's 3 ps target leaves room for it, and the
+# last report below gives the hold after both.
+
+# An SLVT cell has the LVT and RVT cell's footprint and pins, so the swap
+# needs no placement or routing change and keeps the extracted wires.
+# Sign-off's extraction reads a few ps worse than this session, hence the
+# margin.
+set margin 10.0
+set swapped 0
+for {set round 0} {$round < 8} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+              -slack_max $margin -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set changed 0
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+
+      # Clock tree cells keep their threshold
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {$on_clock} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      $inst swapMaster $faster
+      incr changed
+    }
+  }
+  incr swapped $changed
+  utl::info FLW 960 "ECO round $round: [llength $ends] endpoints within $margin ps, $changed cells to SLVT"
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 961 "ECO: $swapped cells swapped to SLVT"
+
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
