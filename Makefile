@@ -84,7 +84,13 @@ $(BUILD)/routed.gds: $(BUILD)/route.odb flow/layer_rc.tcl
 	cp $(RESULTS)/6_final.odb $(BUILD)/routed.odb
 	cp $(RESULTS)/6_final.gds $@
 
-# Timing ECO on the routed block, from its own extraction
+# Timing ECO on the routed block, from its own extraction. Its hold step
+# (ECO_HOLD=1) is off: on run R16 its detailed route stopped four times
+# with DRT-1231 on the SI pin of u_gradient/line[131], whatever the number
+# and place of its buffers and whether the threshold swaps came before or
+# after it, while sign-off passed hold in both modes at SS, TT and FF on
+# the routed database without it (FF +4.3 ps).
+ECO_HOLD ?= 0
 ECO_RESULTS := $(WORK)/results/asap7/gavia_ccm/eco
 
 $(BUILD)/final.gds: $(BUILD)/routed.gds flow/eco.tcl
@@ -96,7 +102,7 @@ $(BUILD)/final.gds: $(BUILD)/routed.gds flow/eco.tcl
 	rm -f $(ECO_RESULTS)/6_0_routed.spef
 	ECO_STEP=extract $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_extract
 	test -s $(ECO_RESULTS)/6_0_routed.spef
-	ECO_STEP=swap $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_HOLD=$(ECO_HOLD) ECO_STEP=swap $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report

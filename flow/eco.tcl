@@ -71,7 +71,13 @@ proc flow_worst_hold {} {
 }
 set hold_worst [flow_worst_hold]
 utl::info FLW 964 [format "ECO: worst hold %.1f ps before hold repair" $hold_worst]
-if {$hold_worst < $eco_hold_margin} {
+# ECO_HOLD=0 leaves the hold step out (the Makefile's default since run
+# R16, whose hold-step route stopped; see there).
+set eco_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"}]
+if {!$eco_hold} {
+  utl::warn FLW 967 [format "ECO: hold step left out (ECO_HOLD=0), worst hold %.1f ps in this session" $hold_worst]
+}
+if {$eco_hold && $hold_worst < $eco_hold_margin} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
