@@ -15,10 +15,11 @@ west edge, and sends tile records to the safety manager and serves the
 register port on its east edge. Port behaviour is specified in
 ``doc/interface.rst``.
 
-The measured figures below are those of run R13, the release 1.0 build: a
-clean checkout of commit b834297 built to GDS with its ECO stage and signed
-off by ``make signoff`` (``runs/r13_release.rst``). Each is marked R13 where
-it appears.
+The measured figures below are those of run R16, the release 1.1 build,
+built and signed off by ``make -k -j3 signoff SIGNOFF_ARGS=--record``
+(``runs/r16_release.rst``, SIGNOFF PASS), and are marked R16. Figures still
+marked R13 come from release 1.0 and were not measured again; the pins,
+grid and outline that they describe did not change.
 
 1. Hand-off views
 =================
@@ -151,10 +152,10 @@ on each rail. The table below gives both, at the workload's power at TT with
 1.5 mW for each SRAM.
 
 ====== ========================= ==================== =======================
-Rail   Block's drop (R13)        Limit                Left for the chip (R13)
+Rail   Block's drop (R16)        Limit                Left for the chip (R16)
 ====== ========================= ==================== =======================
-VDD    1.76% (12.3 mV)           3% (21.0 mV)         1.24% (8.7 mV)
-VSS    1.59% (11.1 mV)           3% (21.0 mV)         1.41% (9.9 mV)
+VDD    1.74% (12.2 mV)           3% (21.0 mV)         1.26% (8.8 mV)
+VSS    1.49% (10.4 mV)           3% (21.0 mV)         1.51% (10.6 mV)
 ====== ========================= ==================== =======================
 
 The chip's part covers every drop ahead of the bump sites, in the bumps, the
@@ -163,7 +164,7 @@ package and any grid of the chip.
 3.4 Power
 ---------
 
-The block takes 84.2 mW at TT over the bench's workload (R13), about 120 mA
+The block takes 84.3 mW at TT over the bench's workload (R16), about 120 mA
 at 0.70 V. Of this, 45.1 mW is in the SRAMs (1.5 mW each plus their Liberty
 power), 12.8 mW in the clock network and 1.5 mW is leakage. The SRAM share is
 an estimate (section 7).
@@ -174,7 +175,7 @@ an estimate (section 7).
 4.1 Insertion delay
 -------------------
 
-The insertion delays of both trees at SS and FF are given below (R13). They
+The insertion delays of both trees at SS and FF are given below (R16). They
 are measured at every register and SRAM clock pin of the extracted database,
 and ``gavia_ccm_insertion.txt`` among the views gives them for register and
 SRAM pins apart. The mean is over the register clock pins, and it is the
@@ -184,14 +185,14 @@ reference of the port budgets. The limit is
 ========= ====== ============ ============= ============
 Clock     Corner Minimum (ps) Mean (ps)     Maximum (ps)
 ========= ====== ============ ============= ============
-core_clk  SS     219.4        268.2         330.7
-core_clk  FF     142.0        174.0         216.6
-cfg_clk   SS     285.0        306.0         327.1
-cfg_clk   FF     166.6        179.2         191.7
+core_clk  SS     212.8        261.2         321.5
+core_clk  FF     136.5        167.8         209.4
+cfg_clk   SS     288.1        309.5         331.0
+cfg_clk   FF     168.2        181.1         193.8
 ========= ====== ============ ============= ============
 
-At TT the means are 207.8 ps for ``core_clk`` and 226.4 ps for ``cfg_clk``
-(R13). The Liberty views give each clock pin's spread as
+At TT the means are 201.2 ps for ``core_clk`` and 228.9 ps for ``cfg_clk``
+(R16). The Liberty views give each clock pin's spread as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 4.2 Balancing the neighbours
@@ -201,13 +202,13 @@ The pyramid engine and the safety manager exchange data with the block
 unretimed. The port delays in ``constraints/func.sdc`` are set with
 ``at_mean_arrival``, which refers each budget to the clock pin of the block's
 register nearest the mean arrival at every corner. In the views' SDC these are
-``u_loader/entry[224]$_SDFFE_PP0P_/CLK`` for ``core_clk`` and
-``u_cfg_bridge/reg_rdata[25]$_SDFFE_PP0P_/CLK`` for ``cfg_clk`` (R13). The budgets
+``u_corr_accum/segment[106]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_cfg_bridge/acc_addr[13]$_SDFFE_PP0P_/CLK`` for ``cfg_clk`` (R16). The budgets
 therefore hold when the registers at the other end of each port are clocked at
 that mean. The chip's tree must deliver ``core_clk`` to the pyramid engine's
 and safety manager's port registers at its arrival at the block's
-``core_clk`` pin plus the block's mean insertion delay (268.2 ps at SS and
-174.0 ps at FF, R13).
+``core_clk`` pin plus the block's mean insertion delay (261.2 ps at SS and
+167.8 ps at FF, R16).
 
 With that balance, the chip's part of a path is the input or output delay of
 its port group (``doc/interface.rst``, section 1), 380 ps for the pixel
@@ -269,23 +270,22 @@ section 6).
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
 They are listed below as stitched by the flow (``FLW-0932`` in the placement
 log) and as followed from pin to pin through the SI and QN pins of the final
-database (R13). Every flop has only an inverted output, so a chain of 883
-flops returns its bits inverted and one of 884 returns them true.
+database (R16). Every flop has only an inverted output, so a chain of 885
+flops returns its bits inverted and one of 886 returns them true.
 
 =========== ============== ======================================================= ============
 Chains      Flops each     Clocks                                                  Output
 =========== ============== ======================================================= ============
-0           884            89 ``cfg_clk`` flops, lockup latch, 795 ``core_clk``    true
-1 to 6      884            ``core_clk``                                            true
-7 to 15     883            ``core_clk``                                            inverted
+0           886            ``cfg_clk`` flops, lockup latch, ``core_clk`` flops     true
+1 to 15     885            ``core_clk``                                            inverted
 =========== ============== ======================================================= ============
 
-The chains hold 14,135 scan flops and one lockup latch (``scan_lockup_0``,
-R13). The latch is a DLLx1 on the launching clock, open while that clock is
+The chains hold 14,161 scan flops and one lockup latch (``scan_lockup_0``,
+R16). The latch is a DLLx1 on the launching clock, open while that clock is
 low, so the ``core_clk`` flop after it still sees the bit while its own clock
 is high (``flow/scan_stitch.tcl``). No chain ends on a synchronizer's first
 stage. ``scripts/scan_flush`` shifts a random pattern through all 16 chains
-end to end in the R13 netlist.
+end to end in the R16 netlist.
 
 ``scan_en`` high selects the shift path of every flop, opens every clock gate
 through its test enable and holds the SRAMs disabled (``ce_in`` low). It is
@@ -313,7 +313,7 @@ late.
 The figures that rest on this view are estimates, namely every slack of a
 path to or from an SRAM at SS, TT and FF, the SRAM arcs inside the Liberty
 views, the SRAM power of section 3.4 and so the total power and the static
-drop of section 3.3. DRC and LVS (clean, R13) saw the SRAMs as empty cells.
+drop of section 3.3. DRC and LVS (clean, R16) saw the SRAMs as empty cells.
 The chip must replace ``fakeram_256x64`` by a memory with layout and corner
 views, and the block must then be timed, checked and analysed again with
 them.

@@ -873,6 +873,10 @@ missed hold by 3.6 ps at FF, so they carry 30 ps over the clock's hold
 uncertainty.
 
 The ECO stage (``flow/eco.tcl``) extracts the routed block and times it with
-these constraints. Where any endpoint has less than 3 ps of hold there, it
-adds hold buffers, legalizes them with every other cell locked, and routes
-again only the nets on them. In run R13 it added 11.
+these constraints. Its hold step (``ECO_HOLD=1``), where any endpoint has
+less than 3 ps of hold there, adds hold buffers, legalizes them with every
+other cell locked, and routes the block again; in run R13 it added 11. Since
+run R16 the step is off by default: there the router stopped four times on
+one scan flop's pin (DRT-1231), and sign-off met hold without the step. The
+threshold swaps to SLVT on the worst setup paths follow; they move no pin
+and need no routing (72 cells in R16).

@@ -29,6 +29,9 @@ R10 9231aed           ECO, GDS     +18.2     0.0        +5.7     0        0     
 R11 9231aed           ECO, GDS     +10.2     0.0        +5.7     0        0     92,134        20,445
 R12 9231aed           ECO, GDS     --        --         -3.6     0        --    --            --
 R13 9231aed           ECO, GDS     +15.2     0.0        +5.4     0        0     92,059        20,442
+R14 9231aed           ECO, GDS     --        --         --       0        --    --            --
+R15 9231aed           route        --        --         --       --       --    --            --
+R16 9231aed           ECO, GDS     +10.3     0.0        +4.3     0        0     91,250        20,375
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
@@ -37,10 +40,16 @@ R03 in ``r03_synthesis_target.rst``, R04 in
 ``r06_placement_met.rst``, R07 in ``r07_stage_balance.rst``, R08 in
 ``r08_first_route.rst``, R09 in ``r09_full_pass.rst``, R10 in
 ``r10_timing_eco.rst``, R11 in ``r11_clean_rebuild.rst``, R12 in ``r12_second_rebuild.rst`` (its
-sign-off was stopped after the slack check), R13, the release 1.0 build, in ``r13_release.rst``. R09 to R13 are timed by ``signoff`` from its own
+sign-off was stopped after the slack check), R13, the release 1.0 build, in ``r13_release.rst``, R14 (the rtl check
+database by database, a rebuild of R13's commit 542f9d4) in
+``r14_rtl_diagnosis.rst``, and R15 and R16, the release 1.1 build, in
+``r16_release.rst``. R15, a clean clone of commit 892e2fe, was stopped in
+detailed routing so that the release build would carry a fix of
+``scripts/hold_buffers``; R16 repeats it from commit 89ef0c5, with its ECO
+stage and sign-off from commit 609fff2. R09 to R13 are timed by ``signoff`` from its own
 extraction, worst over both modes and SS, TT and FF, and their area is cells
 and macros without fill. R08's
 timing uses placement-estimated parasitics on the routed database and
 propagated clocks, and its area includes fill. The clock-tree row of R05 is timed with the
 sign-off constraints of the functional mode and propagated clocks.
-Excerpts of the R10 and R13 sign-off output, R13's project checks and the insertion-delay reports are kept in ``runs/excerpts/``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R13.
+Excerpts of the R10, R13 and R16 sign-off output, R13's and R16's project checks, the insertion-delay reports and R14's table of unpaired registers are kept in ``runs/excerpts/``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R16.

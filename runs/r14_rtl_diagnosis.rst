@@ -133,5 +133,5 @@ bits that synthesis used to join now load one adder output each, and the
 worst path into the warp stage registers reads 734.4 ps against the flow's
 650 ps bound (R14 on 542f9d4: 676.8 ps), while the worst slack of the
 functional constraints at that stage is +4.0 ps (542f9d4: +1.2 ps), on a
-clock gate's enable in both. The release run (R15) measures what is left of
+clock gate's enable in both. The release run (R16) measures what is left of
 that after routing and the ECO stage.

@@ -9,70 +9,89 @@ per tile to the safety manager. Frame signatures flag frozen feeds. The block
 is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
 `fakeram_256x64` SRAMs.
 
-![Floorplan, run R13](doc/img/layout.png)
+![Floorplan, run R16](doc/img/layout.png)
 
-The picture shows the final GDS of run R13, the release 1.0 build, drawn by
+The picture shows the final GDS of run R16, the release 1.1 build, drawn by
 `scripts/layout_picture.py`: the ten SRAMs (red) in rows along the north and
 south edges, source bank pairs facing across their pin channels and a
 reference bank at the east end of each row, the placed standard cells (blue,
 without fill and decaps) and the signal pins (black ticks), input on the west,
 records and register port on the east and scan on the south.
 
-**Status: not signed off.** Release 1.0 is run R13, a clean rebuild of commit
-b834297 with `make signoff`. Its verdict is SIGNOFF OPEN: 27 checks pass and
-one, `rtl`, fails and stands open under a `tool:` row of `signoff/pending`
-(on this netlist the check pairs no register with 79 RTL registers that
-synthesis merged or removed, and fails 682 next states; yet it passed R10's
-final netlist, made from the same synthesized netlist, and `equiv` proves
-R13's final netlist equal to that synthesized one). `scripts/rtl_cosim`, the RTL and the final
-netlist side by side over 200,000 cycles, stands in for it and passes. Every
-other sign-off check and every project check passes on R13. The `--release`
-run on the same database gives SIGNOFF FAIL (28 passed, `rtl` failed: the release bars fail on the listed item, as they must; `record` passed, 22 of 22 figures equal to `runs/signoff.csv`).
+**Status: signed off.** Release 1.1 is run R16: a clean clone with an empty
+build folder, built and signed off by `make -k -j3 signoff
+SIGNOFF_ARGS=--record` (layout to the routed database from commit 89ef0c5,
+ECO stage, sign-off, checks and views from commit 609fff2, tagged `v1.1`,
+after four failed ECO attempts rerun in the same clone; `runs/r16_release.rst`).
+Its verdict is SIGNOFF PASS (27 passed), every project check passes, and
+`signoff run signoff/gavia_ccm.toml --release` on the same database gives
+SIGNOFF PASS (28 passed, `record` 22 of 22 equal to `runs/signoff.csv`).
+`signoff/pending` is empty and removed: the `rtl` check, open in release 1.0,
+passes since synthesis keeps every register under its RTL name (run R14,
+`runs/r14_rtl_diagnosis.rst`).
 
 ## Targets and results
 
-All figures come from run R13: a clean clone of commit b834297 with an empty
-build folder, built by `make gds` and signed off in the same clone by
-`make -k -j3 signoff SIGNOFF_ARGS=--record` (`runs/r13_release.rst`;
-`runs/signoff.csv` is the file that run wrote). Timing is from sign-off's own
-extraction at SS (0.63 V, 100 C), TT and FF, with 5% OCV and 28 ps setup
-uncertainty.
+All figures come from run R16 (`runs/r16_release.rst`; `runs/signoff.csv` is
+the file that run wrote). Timing is from sign-off's own extraction at SS
+(0.63 V, 100 C), TT and FF, with 5% OCV and 28 ps setup uncertainty.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, `rtl` open (`tool:` row) | R13 sign-off | open |
-| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +15.2 / +152.1 / +200.3 ps, hold +26.9 / +13.1 / +5.4 ps (SS / TT / FF), TNS 0 | R13 sign-off | met |
-| Shift mode, 10 ns | slack >= 0 | setup +4,694.1 / +4,796.6 / +4,853.3 ps, hold +18.8 / +13.1 / +5.4 ps, TNS 0 | R13 sign-off | met |
-| RTL against final netlist | equal | sign-off `rtl`: 682 of 14,592 next states not proved (79 RTL registers unpaired); `equiv` to the synthesized netlist: 14,135 of 14,135 registers; `scripts/rtl_cosim`: 200,000 cycles, 1,724,960 output bits equal | R13 | open (`tool:` row) |
-| Slew, capacitance | 320 ps, Liberty | 287.7 ps worst at FF; 13.3 fF | R13 sign-off | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 27 passed (record run), 28 passed (`--release`) | R16 sign-off | met |
+| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +10.3 / +142.7 / +189.5 ps, hold +17.1 / +8.9 / +4.3 ps (SS / TT / FF), TNS 0 | R16 sign-off | met |
+| Shift mode, 10 ns | slack >= 0 | setup +4,696.2 / +4,797.8 / +4,853.3 ps, hold +14.4 / +8.9 / +4.3 ps, TNS 0 | R16 sign-off | met |
+| RTL against final netlist | equal | sign-off `rtl` PASS: 14,500 of 14,721 next states proved, 221 (frame signature and CRC) on 64 random runs of 20,000 cycles, 0 differences; `equiv` to the synthesized netlist 14,161 of 14,161; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R16 | met |
+| Slew, capacitance | 320 ps, Liberty | 275.8 ps worst (SS); 11.7 fF (FF) | R16 sign-off | met |
 | Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`) | bench `workload` | met |
-| Bench and gate simulation | all pass | 16 of 16 bench items; 24 of 24 gate-simulation items | R13 sign-off | met |
-| Coverage | 90% of lines and branches | 99.77% of lines, 99.55% of branches | R13 sign-off | met |
-| Mutants | 85% and 70% | 100% and 100% | R13 sign-off | met |
-| Cells | about 49,000 estimated; sign-off size setting 98,000 | 89,141 synthesized, 80,431 logic cells, 92,059 placed | R13 sign-off | met (size check) |
-| Warp stage spread | 141 ps | 84.4 ps (W9 598.1 to W0 682.5 ps) | `scripts/stage_spread`, R13 | met |
-| Hold buffers | counted by class | 4,891 by class (R10: 14,905), of which 4,082 on scan hops (R10: 12,190), and 11 from the ECO stage | `scripts/hold_buffers`, R13 | -- |
-| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 219.4 to 330.7 ps, FF 142.0 to 216.6 ps; `cfg_clk` SS 285.0 to 327.1 ps, FF 166.6 to 191.7 ps | `scripts/insertion_delay`, views, R13 | met |
-| Port skew, clock slew | 47.1 ps, 60 ps | 25.7 ps, 37.9 ps | R13 sign-off | met |
-| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.76% (12.3 mV), VSS 1.59% (11.1 mV) | R13 sign-off | met |
-| Power at the workload | reported | 84.2 mW at TT, of which 45.1 mW SRAMs, 12.8 mW clock, 1.5 mW leakage | R13 sign-off | -- |
-| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, 512,467 um | R13 sign-off | met |
-| Warp latency | fixed, W0 to correlator <= 17 | 4 cycles from issue for every pixel, 14 from W0 | `scripts/warp_latency`, R13 | met |
-| Warp-lane register fanout | 24 loads | none over 24 of 3,876 registers | `scripts/fanout_check`, R13 | met |
-| SLVT share | 35% | 16.5% | `scripts/slvt_check`, R13 | met |
-| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.8% at floorplan | R13 sign-off `goals`, `scripts/floorplan_check` | met |
-| Scan | 16 chains shifted end to end | 16 of 16, 883 or 884 flops | `scripts/scan_flush`, R13 | met |
-| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R13 | met |
-| Hand-off views | written and read back | PASS: LEF pins within 1 nm of the database, SS Liberty arcs within 0.001 ps of `report_checks`, SDC in bare `sta` | `make views`, R13 | met |
+| Bench and gate simulation | all pass | 16 of 16 bench items; 24 of 24 gate-simulation items | R16 sign-off | met |
+| Coverage | 90% of lines and branches | 99.77% of lines, 99.55% of branches | R16 sign-off | met |
+| Mutants | 85% and 70% | 100% and 100% | R16 sign-off | met |
+| Cells | about 49,000 estimated; sign-off size setting 98,000 | 88,296 synthesized (14,240 flops), 80,077 logic cells, 91,250 placed | R16 sign-off | met (size check) |
+| Warp stage spread | 141 ps | 128.7 ps (W3 599.6 to W5 728.3 ps) | `scripts/stage_spread`, R16 | met |
+| Hold buffers | counted by class | 5,089 on the final database (4,789 after the tree, 300 after routing, none from the ECO stage), of which 4,106 on scan hops | `scripts/hold_buffers`, R16 | -- |
+| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 212.8 to 321.5 ps, FF 136.5 to 209.4 ps; `cfg_clk` SS 288.1 to 331.0 ps, FF 168.2 to 193.8 ps | `scripts/insertion_delay`, views, R16 | met |
+| Port skew, clock slew | 47.1 ps, 60 ps | 29.8 ps, 37.1 ps | R16 sign-off | met |
+| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.74% (12.2 mV), VSS 1.49% (10.4 mV) | R16 sign-off | met |
+| Power at the workload | reported | 84.3 mW at TT, of which 45.1 mW SRAMs, 12.8 mW clock, 1.5 mW leakage | R16 sign-off | -- |
+| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, 504,689 um | R16 sign-off | met |
+| Warp latency | fixed, W0 to correlator <= 17 | 4 cycles from issue for every pixel, 14 from W0 | `scripts/warp_latency`, R16 | met |
+| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R16 | met |
+| SLVT share | 35% | 18.2% | `scripts/slvt_check`, R16 | met |
+| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.5% at floorplan | R16 sign-off `goals`, `scripts/floorplan_check` | met |
+| Scan | 16 chains shifted end to end | 16 of 16, 885 or 886 flops | `scripts/scan_flush`, R16 | met |
+| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R16 | met |
+| Hand-off views | written and read back | PASS: LEF pins within 1 nm of the database, SS Liberty arcs within 0.001 ps of `report_checks`, SDC in bare `sta` | `make views`, R16 | met |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit b834297 built as run R13 (`runs/r13_release.rst`). It
-is not signed off: `rtl` stands open under its `tool:` row, so the verdict is
-SIGNOFF OPEN, and `signoff run signoff/gavia_ccm.toml --release` on R13's
-database gives SIGNOFF FAIL on `rtl` alone, the release bars failing on the listed item. The tag `v1.0` marks b834297, the commit that
-R13 built; the commits after it add only run records, documents and the
-layout picture, and change no file that the flow or the sign-off reads.
+Release 1.1 is run R16 (`runs/r16_release.rst`), signed off: SIGNOFF PASS in
+the record run and in the `--release` run, every project check PASS. The
+tag `v1.1` marks commit 609fff2, from which R16's ECO stage, sign-off,
+checks and views were built; its synthesis, floorplan, placement, tree and
+routing were built in the same clean clone from commit 89ef0c5, and no
+commit in between changes their inputs. The commits after 609fff2 add only
+run records, documents and the layout picture.
+
+Changed since 1.0:
+
+- Synthesis keeps every register apart under its RTL name
+  (`flow/synth_canonicalize.tcl`: `keep` on each register cell, no fsm
+  recoding). Run R14 found that sign-off's `rtl` check failed only after the
+  tree stage's timing repair, through its search for the partners of merged
+  and recoded registers; with names kept it pairs every register by name and
+  passes. 91 flops more, 845 cells fewer; the warp stage spread grew from
+  84.4 to 128.7 ps (W5, limit 141).
+- The ECO stage's hold step is off by default (`ECO_HOLD ?= 0`): on R16 its
+  detailed route stopped four times (DRT-1231 on one scan flop's SI pin),
+  and sign-off passes hold without it. The threshold swaps follow the hold
+  step when it is on, and need no routing.
+- The flow's make runs serially under any `-j`, so the release command
+  `make -k -j3 signoff SIGNOFF_ARGS=--record` builds from a clean checkout.
+- `scripts/hold_buffers` counts the final database, with the ECO stage's
+  buffers and hold delay cells in a column of their own.
+- `signoff/layout.toml` takes the database as a variable
+  (`-D database=placed.odb`) for single checks on earlier stages.
 
 Delivered, all from `make signoff` (views in `build/gavia_ccm/views/`):
 
@@ -80,17 +99,16 @@ Delivered, all from `make signoff` (views in `build/gavia_ccm/views/`):
   kit has no layout for `fakeram_256x64`);
 - `gavia_ccm.lef`, the abstract: outline, 225 signal pins on the die edge, the
   M9 supply straps as pins, M1 to M7 obstructed with pin access kept;
-- `gavia_ccm.v`, the netlist with scan; `gavia_ccm.spef`, one SPEF for every
-  corner (the kit has one set of extraction rules);
+- `gavia_ccm.v`, the netlist with scan (14,161 scan flops); `gavia_ccm.spef`,
+  one SPEF for every corner (the kit has one set of extraction rules);
 - `gavia_ccm_ss.lib`, `gavia_ccm_tt.lib`, `gavia_ccm_ff.lib`, each written in
   a session with one corner loaded and without port drivers;
 - `gavia_ccm_func.sdc` and `gavia_ccm_shift.sdc`, the signed-off modes with
   the port delays resolved to numbers;
 - `gavia_ccm_insertion.txt`, the clock insertion delay at SS and FF;
-- the integration notes, `doc/integration.rst`, with R13's figures.
+- the integration notes, `doc/integration.rst`.
 
-Open in release 1.0: the `rtl` check (above), and the items under "What is
-closed and what is open".
+Release 1.0 (run R13, tag `v1.0`) was not signed off: `rtl` stood open.
 
 ## RTL freeze
 
@@ -112,20 +130,20 @@ Closed: the specification (with the size by unit at one, two and three
 lanes), interface, integration and review documents; the RTL at two lanes
 (frozen); the reference model, the testbench with coverage and mutants; the
 floorplan, power grid and bump model, scan, the designed clock tree, routing,
-GDS, the timing ECO stage with its hold step, and the hand-off views; the
+GDS, the timing ECO stage (threshold swaps), and the hand-off views; the
 warp stage spread (R11 to R13); the hold buffers, counted by class, with the
 largest class, the scan hops, cut from 12,190 to 4,082 buffers at its cause
 (a 20 ps margin on every endpoint, and chains that entered gated registers
 from plain ones); R12's hold miss at the chain heads, cured at its cause by a
-larger margin on the sixteen chain heads, with the ECO stage's hold step as
-the scripted repair of what routing still takes (R13: 11 buffers).
+larger margin on the sixteen chain heads; the `rtl` sign-off check (R14,
+R16), by register names kept through synthesis.
 
 Open:
-- `rtl` (sign-off): the check fails 682 register next states on R13's final
-  netlist, as it did on R11's and R12's, and passes R10's, built from the
-  same synthesized netlist. It stands in `signoff/pending` as a `tool:` row
-  with what was seen; `scripts/rtl_cosim` stands in and passes. The cause was
-  not found, so the block is not signed off.
+- The ECO stage's hold step: its detailed route stops on this block
+  (DRT-1231), so it is off; hold is met without it (+4.3 ps at FF, the
+  thinnest margin of the block).
+- The warp stage spread is 128.7 ps against 141 since registers keep their
+  names (W5).
 - The SRAM model is typical only, so paths through the SRAMs, their power and
   the IR drop rest on an estimate (`doc/integration.rst`, section 7).
 
@@ -171,7 +189,12 @@ early sign-off on the placed database and the floorplan check.
 
 The whole level is built from a clean checkout and signed off by
 
-    make -k signoff SIGNOFF_ARGS=--record
+    make -k -j3 signoff SIGNOFF_ARGS=--record
+
+(the release command: run R16 is exactly this, in a clean clone with an
+empty build folder). The flow's own make runs serially under any `-j`, one
+stage goal a call, so `-j3` only lets the sign-off run, the project checks
+and the views run side by side once the layout is built.
 
 which runs synthesis, floorplan, placement, clock tree, routing, the GDS of
 the routed block, the timing ECO stage (`flow/eco.tcl`) and its GDS, then
@@ -182,7 +205,8 @@ in a run of its own. Stage targets are `synth`, `floorplan`, `place`, `cts`,
 `route`, `gds` and `views`. Each stage saves its database under
 `build/gavia_ccm/`. The flow takes about 2 hours on 8 cores, with 34 GB at the
 peak of detailed routing (R13: 118 minutes, of which 23 for the ECO stage's
-reroute of its hold buffers), and the sign-off run with the checks and views
+reroute of its hold buffers; R16: 83 minutes to the routed database, and
+the ECO stage without its hold step in about 5), and the sign-off run with the checks and views
 about 23 minutes.
 
 ## Contents
@@ -197,5 +221,5 @@ about 23 minutes.
 | `constraints/` | SDC by mode, and the flow's set with `scan_en` free, the warp stage bound and hold margins by class |
 | `flow/` | ORFS configuration, floorplan, power, scan, clock tree, ECO and view scripts |
 | `scripts/` | the project's own checks, the size table, the pin table of the integration notes and the layout picture |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration and locked limits (no pending item) |
 | `runs/` | run table, run records, report excerpts and the sign-off record (`signoff.csv`) |
