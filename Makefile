@@ -66,11 +66,12 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_SETUP) flow/pins.tcl flow/floorp
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/scan_stitch.tcl flow/place_checks.tcl
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/scan_stitch.tcl flow/scan_chains.tcl flow/place_checks.tcl
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $@
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_prep.tcl
+$(BUILD)/cts.odb: $(BUILD)/placed.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_prep.tcl \
+                  flow/scan_chains.tcl
 	$(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $@
 
@@ -88,8 +89,10 @@ $(BUILD)/routed.gds: $(BUILD)/route.odb flow/layer_rc.tcl
 # (ECO_HOLD=1) is off: on run R16 its detailed route stopped four times
 # with DRT-1231 on the SI pin of u_gradient/line[131], whatever the number
 # and place of its buffers and whether the threshold swaps came before or
-# after it, while sign-off passed hold in both modes at SS, TT and FF on
-# the routed database without it (FF +4.3 ps).
+# after it. Hold is repaired before detailed routing instead: after the
+# tree and again after global route, each endpoint class with the margin
+# that its measured drift from the global route's estimate to sign-off
+# needs (constraints/flow.sdc, run R17).
 ECO_HOLD ?= 0
 ECO_RESULTS := $(WORK)/results/asap7/gavia_ccm/eco
 

@@ -13,27 +13,37 @@ source $::env(GAVIA_ROOT)/constraints/func.sdc
 # Margins by endpoint class
 # ---------------------------------------------------------------------
 
-# Repair keeps 10 ps of hold margin (HOLD_SLACK_MARGIN). Three classes of
-# endpoint read up to 14 ps worse at sign-off than at repair, so they get
-# 10 ps more hold uncertainty here. The SRAM inputs need 50 ps of hold in
-# a typical-only view, paths from input ports count from a clock arrival
-# that the tree moves, and the register-port crossing is timed at the two
-# clocks' common edge.
+# Repair runs twice: after the tree on the placement wire estimate, and
+# after global route on the routed-database estimate (ORFS's global route
+# stage). The second decides what reaches sign-off, so each class's margin
+# is the drift of hold slack at FF from that estimate to sign-off's
+# extraction, measured endpoint by endpoint on run R16 (scripts/hold_drift,
+# runs/excerpts/r17_hold_drift.txt): the larger of the class's worst loss
+# and its 99.9th percentile loss plus 2 ps, over the endpoints that the
+# estimate put under 30 ps, rounded up. The 2 ps cover a new placement's
+# tail, since one run gives one sample of it.
 #
-# A pin's own uncertainty replaces the clock's for both checks, so every
-# pin gets its setup and hold figure.
-set flow_setup_uncertainty 28
-set flow_hold_uncertainty  10
-set flow_hold_extra        10
-set flow_hold_pins [dict create]
-proc flow_hold_class {pins} {
-  foreach pin $pins {
-    dict set ::flow_hold_pins [get_full_name $pin] $pin
-  }
+#   class                   worst  p99.9  margin
+#   scan hops, one leaf       5.3    4.5       7
+#   scan hops, two leaves     7.9    6.6       9
+#   core_clk functional       9.4    7.1      10
+#   input and output ports    7.8    7.7      10
+#   register-port crossing   10.5   10.5      13
+#   SRAM inputs              13.2   12.8      15
+#   scan chain heads         30.6   30.4      33   (all 16, none under 30)
+#
+# A margin sits on a register's clock pin, for its data and scan inputs
+# alike, so registers take the largest of theirs: 10 ps, the flow's
+# HOLD_SLACK_MARGIN. The classes above it get the rest as hold
+# uncertainty on their clock pins here. A pin's own uncertainty replaces
+# the clock's for both checks, so every such pin gets its setup and hold
+# figure.
+set ::flow_setup_uncertainty 28
+set ::flow_hold_uncertainty  10
+proc flow_hold_class {pins extra} {
+  set_clock_uncertainty -setup $::flow_setup_uncertainty $pins
+  set_clock_uncertainty -hold [expr {$::flow_hold_uncertainty + $extra}] $pins
 }
-
-# SRAM inputs
-flow_hold_class [get_pins -quiet -hierarchical */u_macro/clk]
 
 # Registers behind the data input ports, found on the database through
 # buffers and up to six levels of logic
@@ -77,29 +87,22 @@ proc flow_port_registers {patterns} {
   return [dict keys $registers]
 }
 
-foreach register [flow_port_registers {s_axis_* rec_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}] {
-  flow_hold_class [get_pins -quiet $register/CLK]
-  flow_hold_class [get_pins -quiet $register/clk]
-}
+# Register-port crossing, both sides: 13 ps
+set flow_crossing_pins [concat [get_pins -quiet -hierarchical u_cfg_bridge/*/CLK] \
+                               [all_registers -clock cfg_clk -clock_pins]]
+flow_hold_class $flow_crossing_pins 3
 
-# Register-port crossing, both sides
-flow_hold_class [get_pins -quiet -hierarchical u_cfg_bridge/*/CLK]
-flow_hold_class [all_registers -clock cfg_clk -clock_pins]
-
-set flow_hold_list [dict values $flow_hold_pins]
-set_clock_uncertainty -setup $flow_setup_uncertainty $flow_hold_list
-set_clock_uncertainty -hold [expr {$flow_hold_uncertainty + $flow_hold_extra}] $flow_hold_list
+# SRAM inputs: 15 ps. Input and output port paths take the registers'
+# 10 ps.
+flow_hold_class [get_pins -quiet -hierarchical */u_macro/clk] 5
 
 # The first register of each scan chain takes scan_in through its port
-# buffer and one long wire. In run R12 that path read 23.6 ps worse at
-# sign-off than at repair, which the class's 10 ps did not cover, so the
-# sixteen chain heads get 30 ps over the clock's hold uncertainty.
-set flow_hold_scan_head 30
-set flow_scan_heads {}
+# buffer and one long wire: 33 ps
+set ::flow_scan_heads {}
 foreach register [flow_port_registers {scan_in*}] {
-  set flow_scan_heads [concat $flow_scan_heads [get_pins -quiet $register/CLK]]
+  set ::flow_scan_heads [concat $::flow_scan_heads [get_pins -quiet $register/CLK]]
 }
-set_clock_uncertainty -hold [expr {$flow_hold_uncertainty + $flow_hold_scan_head}] $flow_scan_heads
+flow_hold_class $::flow_scan_heads 23
 
 # ---------------------------------------------------------------------
 # Warp stage balance

@@ -80,9 +80,12 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_checks.tcl
 # Clock tree and repair
 # ---------------------------------------------------------------------
 
-# Hold margin of every endpoint. Scan hops are bare QN to SI wires with
-# about 15 ps of hold slack, so a larger margin buffers most of them.
-# The SRAM inputs, port paths and the crossing get 10 ps more (flow.sdc).
+# Hold margin of every register endpoint, after the tree and again after
+# global route: the drift of hold slack from the global route's estimate
+# to sign-off at FF on run R16 (runs/excerpts/r17_hold_drift.txt), worst
+# 9.4 ps on core_clk functional endpoints and 7.9 on scan hops, with the
+# guard that constraints/flow.sdc states. Classes that drift more get
+# the rest as hold uncertainty there.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1

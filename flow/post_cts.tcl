@@ -1,6 +1,6 @@
 # =====================================================================
 # post_cts.tcl
-# SRAM clocks, cfg_clk insertion, then repair
+# SRAM clocks, scan chains by leaf, cfg_clk insertion, then repair
 # =====================================================================
 
 sram_clocks_on BUFx12_ASAP7_75t_L
@@ -12,6 +12,18 @@ set ::flow_scan_free 1
 source $::env(GAVIA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan chains again, now leaf by leaf (scan_chains.tcl), so that most
+# shift hops launch and capture on one clock net and need no hold buffer.
+# The old chain heads lose the head margin; the SDC read below gives it
+# to the new ones.
+set old_heads $::flow_scan_heads
+source $::env(GAVIA_ROOT)/flow/scan_chains.tcl
+scan_stitch leaf
+set_clock_uncertainty -setup $::flow_setup_uncertainty $old_heads
+set_clock_uncertainty -hold $::flow_hold_uncertainty $old_heads
+estimate_parasitics -placement
+repair_design_helper
 
 match_insertion cfg_clk core_clk BUFx4_ASAP7_75t_L
 detailed_placement
