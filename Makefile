@@ -33,7 +33,8 @@ FLOW_SETUP := flow/config.mk flow/outline.mk
 
 .PHONY: lanes latency
 .PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
-.PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers rtl-cosim
+.PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers rtl-cosim \
+        hold-power hold-drift
 
 all: gds
 
@@ -138,7 +139,7 @@ early: $(BUILD)/placed.odb
 	signoff run signoff/gavia_ccm.toml --early $<
 
 # Run with make -k, so that every check reports
-signoff: signoff-run checks routed-checks views
+signoff: signoff-run checks routed-checks views hold-power hold-drift
 
 # SIGNOFF_ARGS="--record --release" for a release run
 SIGNOFF_ARGS ?=
@@ -162,6 +163,17 @@ stage-spread: $(BUILD)/final.odb
 hold-buffers: $(BUILD)/final.odb
 	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
 	  --out $(BUILD)/hold_buffers $(BUILD)/final.odb
+
+# The hold buffers' share of power at the workload, from sign-off's
+# per-instance table
+hold-power: signoff-run
+	scripts/hold_power build/signoff/gavia_ccm
+
+# Drift of hold slack at FF by endpoint class, from the tree and global
+# route estimates to sign-off's extraction (the margins of flow.sdc)
+hold-drift: signoff-run
+	scripts/hold_drift --threads 2 --out $(BUILD)/hold_drift $(BUILD)/cts.odb \
+	  $(RESULTS)/5_1_grt.odb $(BUILD)/final.odb build/signoff/gavia_ccm/parasitics/FF.spef
 
 reset-xcheck:
 	scripts/reset_xcheck

@@ -24,7 +24,7 @@ read_db $::env(CHECK_DB)
 
 if {$method eq "extracted"} {
   set label extracted/propagated
-  puts "  SS, func.sdc, propagated clocks, parasitics from $::env(CHECK_SPEF)"
+  puts "  SS, func.sdc, propagated clocks, parasitics from $::env(CHECK_SPEF_SHOWN)"
   read_spef $::env(CHECK_SPEF)
 
   # Unannotated loads
