@@ -820,18 +820,32 @@ count from it.
 ---------
 
 Full scan uses the kit's SDFH flops, swapped in after the floorplan. They have
-only an inverted output, so the chains invert. The 16 chains are stitched by
-placement after global placement and balanced to within one flop, and a
-lockup latch (DLLx1) stands where a chain passes from one clock to the other.
-No chain ends on a synchronizer's first stage. ``scan_en`` drives the test
-enable of every clock gate and disables the SRAMs.
+only an inverted output, so the chains invert. The 16 chains are balanced to
+within one flop, and a lockup latch (DLLx1) stands where a chain passes from
+one clock to the other. No chain ends on a synchronizer's first stage, whose
+second stage always follows it. ``scan_en`` drives the test enable of every
+clock gate and disables the SRAMs. The stitch (``flow/scan_chains.tcl``)
+runs twice.
 
-The flops are taken in vertical strips of 12 um from east to west, with the
-``cfg_clk`` flops first. Each strip is walked up through its gated flops and
-down through its plain ones. A gated register is clocked one gate delay
-(about 19 ps at FF) after a plain one, so a shift hop from a plain flop into
-a gated one needs hold buffers, and this order leaves such a hop only where a
-chain enters a new strip.
+After global placement the flops are stitched by placement, so that the
+placed database already holds complete chains: vertical strips of 12 um from
+east to west, with the ``cfg_clk`` flops first, each strip walked up through
+its gated flops and down through its plain ones.
+
+Once the clock tree is built, the chains are taken apart and stitched again
+by clock leaf, before any timing repair. Every flop of one leaf (one clock
+net: a leaf buffer's or a leaf clock gate's output) is stitched in one run,
+so only the step from one leaf to the next launches and captures on
+different clock nets. The leaves follow one another by a greedy walk that
+takes the nearest leaf left, a leaf clocked later than the current one
+counting as 4 um further for each ps, since such a step has the capture
+clock late and eats into the hop's hold slack, while shift setup has over
+4 ns to spare. Within a leaf the walk takes the nearest flop left. Buffers
+that repair had put on the old hops go (through the resizer, so the timing
+graph stays in step), and the lockup latch is used again, since the port
+budgets may take its clock pin as their reference. On run R16's placement
+this put 13,156 of the 14,145 hops on one clock net, against 5,251 with the
+placement stitch alone (run R17).
 
 15.6 Timing repair
 ------------------
@@ -850,33 +864,44 @@ brings each stage's logic to about 650 ps, near the issue (W9) and select
 check of these paths in the flow, and is the tighter of the two while the
 tree's skew stays under 200 ps.
 
-Hold is repaired with a margin that depends on the endpoint, as listed
-below. Scan hops are bare wires from QN to SI with about 15 ps of hold slack
-at FF, so a margin above that buffers nearly every hop.
+Hold is repaired twice: after the tree, on the placement wire estimate,
+and after global route, on the global route's estimate (the flow's global
+route stage). The second repair decides what reaches sign-off, so each
+endpoint class carries the drift of its hold slack at FF from that estimate
+to sign-off's extraction, measured endpoint by endpoint on run R16's
+databases (``scripts/hold_drift``, run R17): the larger of the class's worst
+loss and its 99.9th percentile loss plus 2 ps, over the endpoints that the
+estimate put under 30 ps, rounded up. The 2 ps cover a new placement's tail,
+since one run gives one sample of it.
 
-====================================================== ============================
-Endpoint                                               Hold margin over sign-off
-====================================================== ============================
-registers, general                                     10 ps
-SRAM inputs (50 ps hold, typical-only view)            20 ps
-registers behind data input ports                      20 ps
-``cfg_clk`` registers and the register-port crossing   20 ps
-first register of each scan chain (behind ``scan_in``) 40 ps
-====================================================== ============================
+====================================================== ====== ====== ============================
+Endpoint class                                          worst  p99.9 Hold margin over sign-off
+====================================================== ====== ====== ============================
+scan hops within one clock leaf                           5.3    4.5 7 ps
+scan hops between two leaves                              7.9    6.6 9 ps
+``core_clk`` functional                                   9.4    7.1 10 ps
+input and output ports                                    7.8    7.7 10 ps
+register-port crossing and ``cfg_clk`` registers         10.5   10.5 13 ps
+SRAM inputs (50 ps hold, typical-only view)              13.2   12.8 15 ps
+first register of each scan chain (behind ``scan_in``)   30.6   30.4 33 ps
+====================================================== ====== ====== ============================
 
-The SRAM, port and crossing classes were measured up to 14 ps worse at
-sign-off than at repair in run R10. Their extra 10 ps is hold uncertainty on
-their clock pins, and the general 10 ps is the flow's ``HOLD_SLACK_MARGIN``.
-The sixteen chain heads take ``scan_in`` through a port buffer and one long
-wire; in run R12 that path read 23.6 ps worse at sign-off than at repair, and
-missed hold by 3.6 ps at FF, so they carry 30 ps over the clock's hold
-uncertainty.
+A margin sits on a register's clock pin, for its data and scan inputs alike,
+so registers take the largest of their classes: 10 ps, the flow's
+``HOLD_SLACK_MARGIN``. The classes above it get the rest as hold uncertainty
+on their clock pins in ``constraints/flow.sdc``. The chain heads take
+``scan_in`` through a port buffer and one long wire, which the estimates read
+up to 30 ps better than sign-off; none of them reads under 30 ps, so their
+figures cover all sixteen. Before run R17 every port register and the SRAM
+and crossing classes took 20 ps and the heads 40 ps, from runs R10 and R12,
+and nothing had been measured on the scan hops.
 
 The ECO stage (``flow/eco.tcl``) extracts the routed block and times it with
 these constraints. Its hold step (``ECO_HOLD=1``), where any endpoint has
 less than 3 ps of hold there, adds hold buffers, legalizes them with every
 other cell locked, and routes the block again; in run R13 it added 11. Since
 run R16 the step is off by default: there the router stopped four times on
-one scan flop's pin (DRT-1231), and sign-off met hold without the step. The
+one scan flop's pin (DRT-1231). Hold is met instead by the repair before
+detailed routing with the measured margins above. The
 threshold swaps to SLVT on the worst setup paths follow; they move no pin
 and need no routing (72 cells in R16).

@@ -33,7 +33,7 @@ f07edc4 03:38     the same, new buffers padded by 2 sites        DRT-1231
 003c3ba 04:08     the same, 7 hold buffers (1 ps), one retry     DRT-1231 twice
 f9093ab 04:40     15 hold buffers (3 ps) and their route first,  stopped at the
                   then the 72 swaps, which need no route         same point
-609fff2 05:02     the 72 swaps alone (hold step off)             @ECO@
+609fff2 05:02     the 72 swaps alone (hold step off)             signed off
 ======= ========= ============================================== ===============
 
 The fourth attempt ran the same three router passes with the same counts of
