@@ -15,11 +15,11 @@ west edge, and sends tile records to the safety manager and serves the
 register port on its east edge. Port behaviour is specified in
 ``doc/interface.rst``.
 
-The measured figures below are those of run R16, the release 1.1 build,
-built and signed off by ``make -k -j3 signoff SIGNOFF_ARGS=--record``
-(``runs/r16_release.rst``, SIGNOFF PASS), and are marked R16. Figures still
-marked R13 come from release 1.0 and were not measured again; the pins,
-grid and outline that they describe did not change.
+Every measured figure below is from run R18, the release 1.2 build of
+commit 8515e98 (tag ``v1.2``), built from a clean checkout and signed off by
+``make -k -j3 signoff SIGNOFF_ARGS=--record`` in one run
+(``runs/r18_release.rst``, SIGNOFF PASS), and is marked R18. The pin and
+supply tables are printed from that run's LEF.
 
 1. Hand-off views
 =================
@@ -61,7 +61,7 @@ signal pins lie in the band between the SRAM rows on the west and east edges
 (M4, 0.192 x 0.024 um) and at the west end of the south edge (M5,
 0.024 x 0.192 um). The north edge has no pins.
 
-The table below is printed from the LEF by ``scripts/pin_table`` (R13). A bus
+The table below is printed from the LEF by ``scripts/pin_table`` (R18). A bus
 whose bits follow each other along an edge takes one row, and its position
 runs from the first bit named to the last.
 
@@ -104,7 +104,7 @@ chip's cells that drive or receive the port signals belong close to the pin
 bands, since the port budgets of section 4 include the chip's wiring.
 
 Signals of the block use M2 to M7, and M8 and M9 carry only its power grid
-(29 M8 and 44 M9 straps, no signal wire). The LEF obstructs M1 to M7 over the
+(29 M8 and 44 M9 straps, no signal wire, R18). The LEF obstructs M1 to M7 over the
 whole core, leaving one spacing beside each pin for access, and obstructs each
 M8 strap. The M9 straps are the supply pins (section 3.1). The chip may
 therefore route over the block only on M8 between the straps and on M9
@@ -118,13 +118,13 @@ between the supply pins, and chip signals otherwise pass around the block.
 
 The block's supply pins are its M9 straps, which run north and south over the
 whole core. The table below is printed from the LEF by ``scripts/pin_table``
-(R13). Each VDD strap stands 3.2 um east of a VSS strap.
+(R18). Each VDD strap stands 3.2 um east of a VSS strap.
 
 === ===== ===== ====== ========== ========== ================ ================
 Net Dir   Layer Straps Width (um) Pitch (um) x centres (um)   y (um)
 === ===== ===== ====== ========== ========== ================ ================
-VSS inout M9    22     1.600      10.800     5.080 to 231.880 1.071 to 158.499
 VDD inout M9    22     1.600      10.800     8.280 to 235.080 1.071 to 158.499
+VSS inout M9    22     1.600      10.800     5.080 to 231.880 1.071 to 158.499
 === ===== ===== ====== ========== ========== ================ ================
 
 3.2 Bump model
@@ -152,10 +152,10 @@ on each rail. The table below gives both, at the workload's power at TT with
 1.5 mW for each SRAM.
 
 ====== ========================= ==================== =======================
-Rail   Block's drop (R16)        Limit                Left for the chip (R16)
+Rail   Block's drop (R18)        Limit                Left for the chip (R18)
 ====== ========================= ==================== =======================
-VDD    1.74% (12.2 mV)           3% (21.0 mV)         1.26% (8.8 mV)
-VSS    1.49% (10.4 mV)           3% (21.0 mV)         1.51% (10.6 mV)
+VDD    1.73% (12.1 mV)           3% (21.0 mV)         1.27% (8.9 mV)
+VSS    1.47% (10.3 mV)           3% (21.0 mV)         1.53% (10.7 mV)
 ====== ========================= ==================== =======================
 
 The chip's part covers every drop ahead of the bump sites, in the bumps, the
@@ -164,9 +164,9 @@ package and any grid of the chip.
 3.4 Power
 ---------
 
-The block takes 84.3 mW at TT over the bench's workload (R16), about 120 mA
+The block takes 83.6 mW at TT over the bench's workload (R18), about 119 mA
 at 0.70 V. Of this, 45.1 mW is in the SRAMs (1.5 mW each plus their Liberty
-power), 12.8 mW in the clock network and 1.5 mW is leakage. The SRAM share is
+power), 12.3 mW in the clock network and 1.5 mW is leakage. The SRAM share is
 an estimate (section 7).
 
 4. Clocks
@@ -175,7 +175,7 @@ an estimate (section 7).
 4.1 Insertion delay
 -------------------
 
-The insertion delays of both trees at SS and FF are given below (R16). They
+The insertion delays of both trees at SS and FF are given below (R18). They
 are measured at every register and SRAM clock pin of the extracted database,
 and ``gavia_ccm_insertion.txt`` among the views gives them for register and
 SRAM pins apart. The mean is over the register clock pins, and it is the
@@ -185,14 +185,14 @@ reference of the port budgets. The limit is
 ========= ====== ============ ============= ============
 Clock     Corner Minimum (ps) Mean (ps)     Maximum (ps)
 ========= ====== ============ ============= ============
-core_clk  SS     212.8        261.2         321.5
-core_clk  FF     136.5        167.8         209.4
-cfg_clk   SS     288.1        309.5         331.0
-cfg_clk   FF     168.2        181.1         193.8
+core_clk  SS     209.2        258.7         317.9
+core_clk  FF     133.9        166.1         206.4
+cfg_clk   SS     289.0        310.6         331.9
+cfg_clk   FF     169.0        181.5         194.5
 ========= ====== ============ ============= ============
 
-At TT the means are 201.2 ps for ``core_clk`` and 228.9 ps for ``cfg_clk``
-(R16). The Liberty views give each clock pin's spread as
+At TT the means are 199.3 ps for ``core_clk`` and 229.3 ps for ``cfg_clk``
+(R18). The Liberty views give each clock pin's spread as
 ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
 4.2 Balancing the neighbours
@@ -202,13 +202,13 @@ The pyramid engine and the safety manager exchange data with the block
 unretimed. The port delays in ``constraints/func.sdc`` are set with
 ``at_mean_arrival``, which refers each budget to the clock pin of the block's
 register nearest the mean arrival at every corner. In the views' SDC these are
-``u_corr_accum/segment[106]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_cfg_bridge/acc_addr[13]$_SDFFE_PP0P_/CLK`` for ``cfg_clk`` (R16). The budgets
+``g_lane[1].u_warp_coord/w7_tag[9]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_cfg_bridge/acc_addr[3]$_SDFFE_PP0P_/CLK`` for ``cfg_clk`` (R18). The budgets
 therefore hold when the registers at the other end of each port are clocked at
 that mean. The chip's tree must deliver ``core_clk`` to the pyramid engine's
 and safety manager's port registers at its arrival at the block's
-``core_clk`` pin plus the block's mean insertion delay (261.2 ps at SS and
-167.8 ps at FF, R16).
+``core_clk`` pin plus the block's mean insertion delay (258.7 ps at SS and
+166.1 ps at FF, R18).
 
 With that balance, the chip's part of a path is the input or output delay of
 its port group (``doc/interface.rst``, section 1), 380 ps for the pixel
@@ -268,9 +268,10 @@ section 6).
 =======
 
 The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
-They are listed below as stitched by the flow (``FLW-0932`` in the placement
-log) and as followed from pin to pin through the SI and QN pins of the final
-database (R16). Every flop has only an inverted output, so a chain of 885
+They are listed below as stitched by the flow (``FLW-0932`` in the tree
+stage's log, where the chains are stitched again by clock leaf) and as
+followed from pin to pin through the SI and QN pins of the final database
+(R18). 13,156 of the 14,145 hops launch and capture on one clock net. Every flop has only an inverted output, so a chain of 885
 flops returns its bits inverted and one of 886 returns them true.
 
 =========== ============== ======================================================= ============
@@ -281,11 +282,11 @@ Chains      Flops each     Clocks                                               
 =========== ============== ======================================================= ============
 
 The chains hold 14,161 scan flops and one lockup latch (``scan_lockup_0``,
-R16). The latch is a DLLx1 on the launching clock, open while that clock is
+R18). The latch is a DLLx1 on the launching clock, open while that clock is
 low, so the ``core_clk`` flop after it still sees the bit while its own clock
-is high (``flow/scan_stitch.tcl``). No chain ends on a synchronizer's first
+is high (``flow/scan_chains.tcl``). No chain ends on a synchronizer's first
 stage. ``scripts/scan_flush`` shifts a random pattern through all 16 chains
-end to end in the R16 netlist.
+end to end in the R18 netlist.
 
 ``scan_en`` high selects the shift path of every flop, opens every clock gate
 through its test enable and holds the SRAMs disabled (``ce_in`` low). It is
@@ -313,7 +314,7 @@ late.
 The figures that rest on this view are estimates, namely every slack of a
 path to or from an SRAM at SS, TT and FF, the SRAM arcs inside the Liberty
 views, the SRAM power of section 3.4 and so the total power and the static
-drop of section 3.3. DRC and LVS (clean, R16) saw the SRAMs as empty cells.
+drop of section 3.3. DRC and LVS (clean, R18) saw the SRAMs as empty cells.
 The chip must replace ``fakeram_256x64`` by a memory with layout and corner
 views, and the block must then be timed, checked and analysed again with
 them.
@@ -327,7 +328,7 @@ every block segment span at most three source rows, that is for a row step
 section 6.6). For a larger row step the records stay exact, but the interval
 is set by the issue cycles and can exceed 1,300 cycles, with
 ``s_axis_tready`` low for longer. The table below gives the intervals
-measured by the bench on the RTL (R13), with the largest magnitude of the row
+measured by the bench on the RTL (R18's sign-off run), with the largest magnitude of the row
 step of each homography.
 
 ===================================== ======= =============== ==================

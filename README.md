@@ -9,59 +9,90 @@ per tile to the safety manager. Frame signatures flag frozen feeds. The block
 is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
 `fakeram_256x64` SRAMs.
 
-![Floorplan, run R16](doc/img/layout.png)
+![Floorplan, run R18](doc/img/layout.png)
 
-The picture shows the final GDS of run R16, the release 1.1 build, drawn by
+The picture shows the final GDS of run R18, the release 1.2 build, drawn by
 `scripts/layout_picture.py`: the ten SRAMs (red) in rows along the north and
 south edges, source bank pairs facing across their pin channels and a
 reference bank at the east end of each row, the placed standard cells (blue,
 without fill and decaps) and the signal pins (black ticks), input on the west,
 records and register port on the east and scan on the south.
 
-**Status: signed off.** Release 1.1 is run R16: a clean clone with an empty
-build folder, built and signed off by `make -k -j3 signoff
-SIGNOFF_ARGS=--record` (layout to the routed database from commit 89ef0c5,
-ECO stage, sign-off, checks and views from commit 609fff2, tagged `v1.1`,
-after four failed ECO attempts rerun in the same clone; `runs/r16_release.rst`).
-Its verdict is SIGNOFF PASS (27 passed), every project check passes, and
-`signoff run signoff/gavia_ccm.toml --release` on the same database gives
-SIGNOFF PASS (28 passed, `record` 22 of 22 equal to `runs/signoff.csv`).
-`signoff/pending` is empty and removed: the `rtl` check, open in release 1.0,
-passes since synthesis keeps every register under its RTL name (run R14,
-`runs/r14_rtl_diagnosis.rst`).
+**Status: signed off.** Release 1.2 is run R18: a clean clone of commit
+8515e98 (tag `v1.2`) with an empty build folder, built and signed off by
+`make -k -j3 signoff SIGNOFF_ARGS=--record` in one uninterrupted run of 87
+minutes (`runs/r18_release.rst`). Its verdict is SIGNOFF PASS (28 passed,
+`lock` 3 of 3), every project check passes, and `signoff run
+signoff/gavia_ccm.toml --release` on the same database gives SIGNOFF PASS
+(29 passed, `record` 22 of 22 equal to `runs/signoff.csv`). There is no
+pending item (`signoff/pending` does not exist).
 
 ## Targets and results
 
-All figures come from run R16 (`runs/r16_release.rst`; `runs/signoff.csv` is
-the file that run wrote). Timing is from sign-off's own extraction at SS
+All figures come from run R18 at commit 8515e98 (`runs/r18_release.rst`;
+`runs/signoff.csv` is the file that run wrote). Timing is from sign-off's own extraction at SS
 (0.63 V, 100 C), TT and FF, with 5% OCV and 28 ps setup uncertainty.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 27 passed (record run), 28 passed (`--release`) | R16 sign-off | met |
-| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +10.3 / +142.7 / +189.5 ps, hold +17.1 / +8.9 / +4.3 ps (SS / TT / FF), TNS 0 | R16 sign-off | met |
-| Shift mode, 10 ns | slack >= 0 | setup +4,696.2 / +4,797.8 / +4,853.3 ps, hold +14.4 / +8.9 / +4.3 ps, TNS 0 | R16 sign-off | met |
-| RTL against final netlist | equal | sign-off `rtl` PASS: 14,500 of 14,721 next states proved, 221 (frame signature and CRC) on 64 random runs of 20,000 cycles, 0 differences; `equiv` to the synthesized netlist 14,161 of 14,161; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R16 | met |
-| Slew, capacitance | 320 ps, Liberty | 275.8 ps worst (SS); 11.7 fF (FF) | R16 sign-off | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (record run), 29 passed (`--release`) | R18 sign-off | met |
+| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +12.9 / +140.2 / +186.9 ps, hold +28.0 / +14.3 / +5.4 ps (SS / TT / FF), TNS 0 | R18 sign-off | met |
+| Shift mode, 10 ns | slack >= 0 | setup +4,712.7 / +4,812.2 / +4,865.2 ps, hold +4.3 / +2.3 / +3.8 ps, TNS 0 | R18 sign-off | met |
+| RTL against final netlist | equal | sign-off `rtl` PASS: 14,504 of 14,721 next states proved, 217 (frame signature and CRC) on 64 random runs of 20,000 cycles, 0 differences; `equiv` to the synthesized netlist 14,161 of 14,161; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R18 | met |
+| Slew, capacitance | 320 ps, Liberty | 275.2 ps worst (FF); 11.9 fF (FF) | R18 sign-off | met |
 | Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`) | bench `workload` | met |
-| Bench and gate simulation | all pass | 16 of 16 bench items; 24 of 24 gate-simulation items | R16 sign-off | met |
-| Coverage | 90% of lines and branches | 99.77% of lines, 99.55% of branches | R16 sign-off | met |
-| Mutants | 85% and 70% | 100% and 100% | R16 sign-off | met |
-| Cells | about 49,000 estimated; sign-off size setting 98,000 | 88,296 synthesized (14,240 flops), 80,077 logic cells, 91,250 placed | R16 sign-off | met (size check) |
-| Warp stage spread | 141 ps | 128.7 ps (W3 599.6 to W5 728.3 ps) | `scripts/stage_spread`, R16 | met |
-| Hold buffers | counted by class | 5,089 on the final database (4,789 after the tree, 300 after routing, none from the ECO stage), of which 4,106 on scan hops | `scripts/hold_buffers`, R16 | -- |
-| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 212.8 to 321.5 ps, FF 136.5 to 209.4 ps; `cfg_clk` SS 288.1 to 331.0 ps, FF 168.2 to 193.8 ps | `scripts/insertion_delay`, views, R16 | met |
-| Port skew, clock slew | 47.1 ps, 60 ps | 29.8 ps, 37.1 ps | R16 sign-off | met |
-| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.74% (12.2 mV), VSS 1.49% (10.4 mV) | R16 sign-off | met |
-| Power at the workload | reported | 84.3 mW at TT, of which 45.1 mW SRAMs, 12.8 mW clock, 1.5 mW leakage | R16 sign-off | -- |
-| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, 504,689 um | R16 sign-off | met |
-| Warp latency | fixed, W0 to correlator <= 17 | 4 cycles from issue for every pixel, 14 from W0 | `scripts/warp_latency`, R16 | met |
-| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R16 | met |
-| SLVT share | 35% | 18.2% | `scripts/slvt_check`, R16 | met |
-| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.5% at floorplan | R16 sign-off `goals`, `scripts/floorplan_check` | met |
-| Scan | 16 chains shifted end to end | 16 of 16, 885 or 886 flops | `scripts/scan_flush`, R16 | met |
-| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R16 | met |
-| Hand-off views | written and read back | PASS: LEF pins within 1 nm of the database, SS Liberty arcs within 0.001 ps of `report_checks`, SDC in bare `sta` | `make views`, R16 | met |
+| Bench and gate simulation | all pass | 16 of 16 bench items; 24 of 24 gate-simulation items | R18 sign-off | met |
+| Coverage | 90% of lines and branches | 99.77% of lines, 99.55% of branches | R18 sign-off | met |
+| Mutants | 85% and 70% | 100% and 100% | R18 sign-off | met |
+| Cells | about 49,000 estimated; sign-off size setting 98,000 | 88,296 synthesized (14,240 flops), 80,077 logic cells, 87,055 placed, 13,032.6 um2 of cells | R18 sign-off | met (size check) |
+| Warp stage spread | 141 ps | 117.0 ps (W3 599.2 to W5 716.3 ps) | `scripts/stage_spread`, R18 | met |
+| Hold buffers | at most 2,000, at most 800 on scan hops (release 1.2 goal) | 995 on the final database (935 after the tree, 60 after global route, none from the ECO stage), 326 on scan hops; R16: 5,089 and 4,106 | `scripts/hold_buffers`, R18 | met |
+| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 209.2 to 317.9 ps, FF 133.9 to 206.4 ps; `cfg_clk` SS 289.0 to 331.9 ps, FF 169.0 to 194.5 ps | `scripts/insertion_delay`, views, R18 | met |
+| Port skew, clock slew | 47.1 ps, 60 ps | 30.6 ps, 37.0 ps | R18 sign-off | met |
+| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.73% (12.1 mV), VSS 1.47% (10.3 mV) | R18 sign-off | met |
+| Power at the workload | below R16's 84.3 mW (release 1.2 goal) | 83.56 mW at TT, of which 45.1 mW SRAMs, 12.3 mW clock, 1.5 mW leakage; hold buffers 0.189 mW (0.23%; R16 0.449 mW) | R18 sign-off, `scripts/hold_power` | met |
+| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, 486,399 um | R18 sign-off | met |
+| Warp latency | fixed, W0 to correlator <= 17 | 4 cycles from issue for every pixel, 14 from W0 | `scripts/warp_latency`, R18 | met |
+| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R18 | met |
+| SLVT share | 35% | 18.2% placed, 19.3% final | `scripts/slvt_check`, R18 | met |
+| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.5% at floorplan | R18 sign-off `goals`, `scripts/floorplan_check` | met |
+| Scan | 16 chains shifted end to end | 16 of 16, 885 or 886 flops; 13,156 of 14,145 hops on one clock leaf | `scripts/scan_flush`, R18 | met |
+| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R18 | met |
+| Hand-off views | written and read back | PASS: LEF pins within 1 nm of the database, SS Liberty arcs within 0.001 ps of `report_checks`, SDC in bare `sta` | `make views`, R18 | met |
+
+## Release 1.2
+
+Release 1.2 is run R18 (`runs/r18_release.rst`), signed off: SIGNOFF PASS in
+the record run and in the `--release` run, every project check PASS, all
+from one clean build of commit 8515e98, tagged `v1.2`. The commits after it
+add only run records, documents and the layout picture. Tag `v1.1` stays on
+609fff2.
+
+Changed since 1.1 (flow and constraints only; RTL and bench unchanged):
+
+- Hold margins by endpoint class from measured drift. `scripts/hold_drift`
+  compares every endpoint's hold slack at FF under the tree stage's and the
+  global route's estimates with sign-off's extraction (run R17, on R16's
+  databases). The margins are the global route's worst loss or its 99.9th
+  percentile loss plus 2 ps: registers 10 ps, crossing 13 (was 20), SRAM
+  inputs 15 (was 20), chain heads 33 (was 40), ports 10 (was 20). R18's own
+  drift stayed inside every one (the crossing by 0.5 ps).
+- Scan chains stitched again by clock leaf once the tree is built
+  (`flow/scan_chains.tcl`): 13,156 of 14,145 hops launch and capture on one
+  clock net (R16: 5,251), and the step from one leaf to the next prefers a
+  leaf clocked no later.
+- Hold buffers 5,089 -> 995 (scan hops 4,106 -> 326), placed cells 91,250 ->
+  87,055, power 84.33 -> 83.56 mW, wire 504,689 -> 486,399 um, stage spread
+  128.7 -> 117.0 ps. The thinnest hold margin is now +2.3 ps (shift, TT, the
+  register-port crossing), against +4.3 ps in R16.
+- `make signoff` also runs `scripts/hold_power` (the hold buffers' power
+  share) and `scripts/hold_drift`; reports give build paths relative to the
+  checkout.
+
+Delivered, all from `make signoff` (views in `build/gavia_ccm/views/`): the
+same set as release 1.1 below, rebuilt by R18.
+
+Open in 1.2: see "What is closed and what is open".
 
 ## Release 1.1
 
@@ -138,14 +169,23 @@ from plain ones); R12's hold miss at the chain heads, cured at its cause by a
 larger margin on the sixteen chain heads; the `rtl` sign-off check (R14,
 R16), by register names kept through synthesis.
 
+Closed in release 1.2: the hold buffering (5,089 -> 995) by margins
+measured per endpoint class and chains stitched by clock leaf, with power
+below release 1.1's.
+
 Open:
-- The ECO stage's hold step: its detailed route stops on this block
-  (DRT-1231), so it is off; hold is met without it (+4.3 ps at FF, the
-  thinnest margin of the block).
-- The warp stage spread is 128.7 ps against 141 since registers keep their
-  names (W5).
+- The ECO stage's hold step: its detailed route stopped on R16 (DRT-1231),
+  so it is off. Hold is repaired before detailed routing with the measured
+  margins instead, and sign-off meets it without the step (+2.3 ps in
+  shift at TT on the register-port crossing, the thinnest margin of the
+  block). Why the router loses that pin's access point was not found.
+- The crossing class's margin (13 ps) came within 0.5 ps of its drift on
+  R18 (12.5 ps); one more placement sample could need 1 or 2 ps more there.
 - The SRAM model is typical only, so paths through the SRAMs, their power and
   the IR drop rest on an estimate (`doc/integration.rst`, section 7).
+- Sign-off's `slack` check cannot run on a global-route database ("extraction
+  found no routed net"), so flow changes are judged there with the project's
+  estimates (`scripts/hold_buffers`, `scripts/hold_drift`) only.
 
 ## Project checks
 
@@ -160,6 +200,8 @@ on the bad input given in the table below.
 | `scripts/slvt_check` | SLVT share, limit 35% | a copy of R06 with half the cells swapped to SLVT (58.7%) |
 | `scripts/stage_spread` | each warp stage's longest data path from the launching clock pin, extracted and with propagated clocks at SS, limit 141 ps | R10 (262.3 ps), a SPEF of another run, a database lacking the stages |
 | `scripts/hold_buffers` | hold buffers by path class, with each class's worst hold before repair (a count, no limit) | a placed database without hold buffers |
+| `scripts/hold_drift` | hold slack drift at FF per endpoint class, tree and global-route estimates against sign-off's extraction (a table, no limit) | a missing database, a table line with one field |
+| `scripts/hold_power` | the hold buffers' power at the workload and share of sign-off's total (no limit) | a run folder without the per-instance power table |
 | `scripts/warp_latency` | latency from coordinate issue and from W0 | a run that yields no pixels |
 | `scripts/lanes_regression` | bench runs at 1 and 3 lanes | an unknown run name |
 | `scripts/scan_flush` | shift through all 16 chains of the netlist | chain 5 cut at its input buffer |
@@ -191,7 +233,7 @@ The whole level is built from a clean checkout and signed off by
 
     make -k -j3 signoff SIGNOFF_ARGS=--record
 
-(the release command: run R16 is exactly this, in a clean clone with an
+(the release command: run R18 is exactly this, in a clean clone with an
 empty build folder). The flow's own make runs serially under any `-j`, one
 stage goal a call, so `-j3` only lets the sign-off run, the project checks
 and the views run side by side once the layout is built.
@@ -203,11 +245,10 @@ project's checks on the placed and final databases, and the hand-off views.
 The release bars are applied by `signoff run signoff/gavia_ccm.toml --release`
 in a run of its own. Stage targets are `synth`, `floorplan`, `place`, `cts`,
 `route`, `gds` and `views`. Each stage saves its database under
-`build/gavia_ccm/`. The flow takes about 2 hours on 8 cores, with 34 GB at the
-peak of detailed routing (R13: 118 minutes, of which 23 for the ECO stage's
-reroute of its hold buffers; R16: 83 minutes to the routed database, and
-the ECO stage without its hold step in about 5), and the sign-off run with the checks and views
-about 23 minutes.
+`build/gavia_ccm/`. The whole command takes about 90 minutes on 8 cores,
+with 32 GB at the peak of detailed routing (R18: 87 minutes from an empty
+build folder to the last check, of which 33 in detailed routing and about
+25 for the sign-off run, checks and views).
 
 ## Contents
 
