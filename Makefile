@@ -34,7 +34,7 @@ FLOW_SETUP := flow/config.mk flow/outline.mk
 .PHONY: lanes latency
 .PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
 .PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers rtl-cosim \
-        hold-power hold-drift
+        hold-power hold-drift spare-map spare-map-placed eco eco-signoff
 
 all: gds
 
@@ -67,7 +67,8 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_SETUP) flow/pins.tcl flow/floorp
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/scan_stitch.tcl flow/scan_chains.tcl flow/place_checks.tcl
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb flow/scan_stitch.tcl flow/scan_chains.tcl flow/spares.tcl \
+                      flow/place_checks.tcl
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $@
 
@@ -116,6 +117,60 @@ $(BUILD)/final.gds: $(BUILD)/routed.gds flow/eco.tcl
 
 $(BUILD)/final.odb: $(BUILD)/final.gds
 
+# Metal-only change from the spares (doc/integration.rst). eco/NAME.patch
+# is the RTL change and eco/NAME.tcl its patch on the final database,
+# which may only reconnect spares and tie nets. The changed RTL is
+# synthesized by the flow's synthesis; sign-off compares the layout with
+# that netlist, with the changed RTL and with the base's final database.
+ECO_CHANGE     ?= low_coverage
+ECO_VARIANT     = eco_$(ECO_CHANGE)
+ECO_DIR         = $(BUILD)/$(ECO_VARIANT)
+ECO_RTL         = $(addprefix $(abspath $(ECO_DIR))/,$(RTL))
+METAL_RESULTS   = $(WORK)/results/asap7/gavia_ccm/$(ECO_VARIANT)
+ECO_SIGNOFF     = build/signoff/$(ECO_VARIANT)
+ECO_CHECKS      = frozen,equiv,rtl,slack,electrical,routing,lvs,drc
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/design.json: $(RTL) design.json eco/$(ECO_CHANGE).patch
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/$(ECO_CHANGE).patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/design.json $(SDC) flow/synth.mk flow/synth_canonicalize.tcl flow/clock_gate_map.v
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" clean_synth
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" do-yosys
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" do-1_synth
+	cp $(METAL_RESULTS)/1_2_yosys.v $@
+
+# The base's final database and constraints are the start
+$(ECO_DIR)/final.gds: $(ECO_DIR)/synth.v $(BUILD)/final.gds flow/eco_metal.tcl eco/$(ECO_CHANGE).tcl
+	mkdir -p $(METAL_RESULTS) $(WORK)/logs/asap7/gavia_ccm/$(ECO_VARIANT) $(WORK)/reports/asap7/gavia_ccm/$(ECO_VARIANT)
+	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/6_0_base.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_0_base.sdc
+	cp $(RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+	rm -f $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_final.odb
+	ECO_PATCH=$(CURDIR)/eco/$(ECO_CHANGE).tcl $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal
+	test -s $(METAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	cp $(METAL_RESULTS)/6_final.odb $(ECO_DIR)/final.odb
+	cp $(METAL_RESULTS)/6_final.gds $@
+
+# The change is not yet the specification's, so the bench, which checks
+# the specification, is left out of this verdict
+eco-signoff: $(ECO_DIR)/final.gds
+	signoff run signoff/gavia_ccm_eco.toml -j $(NUM_CORES) --only $(ECO_CHECKS) --out $(ECO_SIGNOFF) \
+	  -D change=$(ECO_VARIANT) -D database=$(ECO_VARIANT)/final.odb -D netlist=$(ECO_VARIANT)/synth.v \
+	  -D layout=$(ECO_VARIANT)/final.gds
+
 # ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
@@ -147,7 +202,8 @@ SIGNOFF_ARGS ?=
 signoff-run: $(BUILD)/final.gds
 	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-routed-checks: insertion-delay scan-flush stage-spread hold-buffers rtl-cosim reset-xcheck latency
+routed-checks: insertion-delay scan-flush stage-spread hold-buffers rtl-cosim reset-xcheck latency \
+               spare-map
 
 insertion-delay: $(BUILD)/final.odb
 	scripts/insertion_delay --out $(BUILD)/insertion_delay $<
@@ -178,6 +234,15 @@ hold-drift: signoff-run
 reset-xcheck:
 	scripts/reset_xcheck
 
+# Spare clusters against the plan: count, content, ties and reach
+SPARE_CLUSTERS = 80
+
+spare-map: $(BUILD)/final.odb
+	scripts/spare_map --clusters $(SPARE_CLUSTERS) --units u_normalizer,u_record,u_regs $<
+
+spare-map-placed: $(BUILD)/placed.odb
+	scripts/spare_map --clusters $(SPARE_CLUSTERS) $<
+
 # The RTL and the final netlist side by side on random traffic
 rtl-cosim: $(BUILD)/final.odb
 	WORK=$(abspath $(BUILD))/rtl_cosim scripts/rtl_cosim $<
@@ -193,7 +258,7 @@ function:
 
 ci-flow: $(BUILD)/placed.odb
 
-ci: function reset-xcheck ci-flow early floorplan-check
+ci: function reset-xcheck ci-flow early floorplan-check spare-map-placed
 
 test: ci
 

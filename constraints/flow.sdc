@@ -17,20 +17,23 @@ source $::env(GAVIA_ROOT)/constraints/func.sdc
 # after global route on the routed-database estimate (ORFS's global route
 # stage). The second decides what reaches sign-off, so each class's margin
 # is the drift of hold slack at FF from that estimate to sign-off's
-# extraction, measured endpoint by endpoint on run R16 (scripts/hold_drift,
-# runs/excerpts/r17_hold_drift.txt): the larger of the class's worst loss
-# and its 99.9th percentile loss plus 2 ps, over the endpoints that the
-# estimate put under 30 ps, rounded up. The 2 ps cover a new placement's
-# tail, since one run gives one sample of it.
+# extraction, measured endpoint by endpoint (scripts/hold_drift) on runs
+# R16 and R18 (runs/excerpts/r17_hold_drift.txt, r18_hold_drift.txt): the
+# larger of the class's worst loss and its 99.9th percentile loss plus
+# 2 ps, over the endpoints that the estimate put under 30 ps, rounded up,
+# and of the two runs the larger. The 2 ps cover a new placement's tail.
 #
-#   class                   worst  p99.9  margin
-#   scan hops, one leaf       5.3    4.5       7
-#   scan hops, two leaves     7.9    6.6       9
-#   core_clk functional       9.4    7.1      10
-#   input and output ports    7.8    7.7      10
-#   register-port crossing   10.5   10.5      13
-#   SRAM inputs              13.2   12.8      15
-#   scan chain heads         30.6   30.4      33   (all 16, none under 30)
+#                           R16 worst  p99.9   R18 worst  p99.9   margin
+#   scan hops, one leaf          5.3    4.5         6.1    4.5        7
+#   scan hops, two leaves        7.9    6.6         7.1    6.6        9
+#   core_clk functional          9.4    7.1         7.7    6.5       10
+#   input and output ports       7.8    7.7         7.5    7.3       10
+#   register-port crossing      10.5   10.5        12.5   12.5       15
+#   SRAM inputs                 13.2   12.8        11.6   11.3       15
+#   scan chain heads            30.6   30.4        25.4   25.3       33
+#
+# The heads are taken over all 16, none of which the estimate put under
+# 30 ps.
 #
 # A margin sits on a register's clock pin, for its data and scan inputs
 # alike, so registers take the largest of theirs: 10 ps, the flow's
@@ -87,10 +90,10 @@ proc flow_port_registers {patterns} {
   return [dict keys $registers]
 }
 
-# Register-port crossing, both sides: 13 ps
+# Register-port crossing, both sides: 15 ps
 set flow_crossing_pins [concat [get_pins -quiet -hierarchical u_cfg_bridge/*/CLK] \
                                [all_registers -clock cfg_clk -clock_pins]]
-flow_hold_class $flow_crossing_pins 3
+flow_hold_class $flow_crossing_pins 5
 
 # SRAM inputs: 15 ps. Input and output port paths take the registers'
 # 10 ps.

@@ -141,3 +141,72 @@ that covers it. Bench runs are named by their ``+test=`` plusarg.
        beat and travels with the tile in its descriptor (section 4.4).
      - ``commit``: a change of cameras, coefficients and thresholds during a
        tile's load.
+
+2. Spare-cell plan
+==================
+
+A review of the first draft of the spare-cell plan (specification section
+15.7) found the five faults below. Each fix is part of the plan as built, and
+the last column names the run or check that covers it.
+
+.. list-table:: Spare-cell plan findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SR-1
+     - Spare flops created dont_touch before placement are refused by the
+       scan stitch and the tree builder (ODB-0370), and the supply connection
+       passes over dont_touch cells, so the spares keep open supply pins and
+       the placement checks stop the flow.
+     - serious
+     - Only the logic spares and the tie cells are dont_touch, set after
+       their supplies are connected; the spare flops stay free. The spares
+       are created after global placement.
+     - The release build to GDS (placement check GAVIA-5, LVS), and the scan
+       figures, which count the 160 spare flops.
+   * - SR-2
+     - A clock gate with its enable tied low leaves the spare flops without a
+       clock in functional mode; tied high, it passes no rising edge in the
+       flow's timer, so a used spare would be untimed in the ECO stage.
+     - serious
+     - The spare flops are plain sinks of the ungated ``core_clk`` tree,
+       stitched into the chains, with D tied low. There is no spare clock
+       gate.
+     - Sign-off's ``constrained``, ``clocks`` and ``slack`` checks on the
+       base, and the spares' clock power in the release table.
+   * - SR-3
+     - Record bits 2:0 are constant, so the queue and the LAST_RECORD
+       snapshot hold no bit 2. The trial change needs several flops and
+       muxes across units, more than one cluster holds.
+     - serious
+     - The trial's needs were counted from its RTL before the plan was fixed
+       (6 flops and 26 gates in the normalizer and the record), and the
+       clusters within 40 um of those units were counted on the placement.
+     - ``scripts/spare_map --units`` on the release database, and the trial
+       run's list of the spares used and their distances.
+   * - SR-4
+     - The pin channels between facing banks are 12 um wide and 42 um deep,
+       so their inner rows lie about 40 um from any cluster outside them, and
+       nodes at their mouths would sit where the bank select and the SRAM
+       inputs' hold buffers are placed.
+     - serious
+     - The 20 um reach is measured over the rows outside the channels, the
+       channel rows' distance is stated on its own, and no node lies in a
+       channel or within 8 um of its mouth.
+     - ``scripts/spare_map`` on the final database, seen to fail with one
+       cluster removed (``tests/cases/spare_map/run``).
+   * - SR-5
+     - A used spare keeps its spare name while the trial netlist names the
+       register after the RTL, so ``equiv`` and ``rtl`` must find the partner
+       by simulation, which failed on this block after timing repair (run
+       R14). A rename may make ``frozen`` count a removed and an added cell.
+     - serious
+     - The patch renames a used spare flop to its register's name in the
+       trial netlist, and the ECO sign-off lists the spare flops under
+       ``except`` in ``[frozen]``, with that reason.
+     - The trial run's ``frozen``, ``equiv`` and ``rtl`` verdicts.

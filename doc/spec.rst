@@ -868,23 +868,25 @@ Hold is repaired twice: after the tree, on the placement wire estimate,
 and after global route, on the global route's estimate (the flow's global
 route stage). The second repair decides what reaches sign-off, so each
 endpoint class carries the drift of its hold slack at FF from that estimate
-to sign-off's extraction, measured endpoint by endpoint on run R16's
-databases (``scripts/hold_drift``, run R17): the larger of the class's worst
-loss and its 99.9th percentile loss plus 2 ps, over the endpoints that the
-estimate put under 30 ps, rounded up. The 2 ps cover a new placement's tail,
-since one run gives one sample of it.
+to sign-off's extraction, measured endpoint by endpoint on the databases of
+runs R16 and R18 (``scripts/hold_drift``, runs R17 and R18): the larger of the
+class's worst loss and its 99.9th percentile loss plus 2 ps, over the
+endpoints that the estimate put under 30 ps, rounded up, and of the two runs
+the larger. The 2 ps cover a new placement's tail. The table gives the losses
+in ps.
 
-====================================================== ====== ====== ============================
-Endpoint class                                          worst  p99.9 Hold margin over sign-off
-====================================================== ====== ====== ============================
-scan hops within one clock leaf                           5.3    4.5 7 ps
-scan hops between two leaves                              7.9    6.6 9 ps
-``core_clk`` functional                                   9.4    7.1 10 ps
-input and output ports                                    7.8    7.7 10 ps
-register-port crossing and ``cfg_clk`` registers         10.5   10.5 13 ps
-SRAM inputs (50 ps hold, typical-only view)              13.2   12.8 15 ps
-first register of each scan chain (behind ``scan_in``)   30.6   30.4 33 ps
-====================================================== ====== ====== ============================
+====================================================== ===== ===== ===== ===== =============
+Endpoint class                                           R16   R16   R18   R18 Hold margin
+                                                       worst p99.9 worst p99.9 over sign-off
+====================================================== ===== ===== ===== ===== =============
+scan hops within one clock leaf                          5.3   4.5   6.1   4.5 7 ps
+scan hops between two leaves                             7.9   6.6   7.1   6.6 9 ps
+``core_clk`` functional                                  9.4   7.1   7.7   6.5 10 ps
+input and output ports                                   7.8   7.7   7.5   7.3 10 ps
+register-port crossing and ``cfg_clk`` registers        10.5  10.5  12.5  12.5 15 ps
+SRAM inputs (50 ps hold, typical-only view)             13.2  12.8  11.6  11.3 15 ps
+first register of each scan chain (behind ``scan_in``)  30.6  30.4  25.4  25.3 33 ps
+====================================================== ===== ===== ===== ===== =============
 
 A margin sits on a register's clock pin, for its data and scan inputs alike,
 so registers take the largest of their classes: 10 ps, the flow's
@@ -905,3 +907,82 @@ one scan flop's pin (DRT-1231). Hold is met instead by the repair before
 detailed routing with the measured margins above. The
 threshold swaps to SLVT on the worst setup paths follow; they move no pin
 and need no routing (72 cells in R16).
+
+15.7 Spare cells
+----------------
+
+The block carries spare cells, so that a late functional fix can be made in
+the metal masks alone. They stand in 80 clusters on a grid over the standard-
+cell rows, and each cluster contains the cells below. Drive strength and
+threshold are the synthesized netlist's commonest for each kind (9,350
+inverters, 8,879 of them INVx1 RVT; 8,213 buffers, 4,762 of them BUFx2 SLVT;
+6,186 NAND2 against 5,382 NOR2, all but 11 of drive x1; 8,622 XNOR2 against
+2,355 XOR2, mostly x2; 1,162 AOI21 and 1,035 OAI21 of drive x1; every one of
+the 14,240 flops DFFHQNx1 LVT, which becomes SDFHx1). The threshold cannot be
+changed later without a base-layer change.
+
+====== ======================= ====== ==============================
+Role   Cell                    Count  Inputs tied to
+====== ======================= ====== ==============================
+ff     SDFHx1_ASAP7_75t_L      2      D low; SE, SI and CLK as below
+inv    INVx1_ASAP7_75t_R       2      low
+buf    BUFx2_ASAP7_75t_SL      2      low
+nand   NAND2x1_ASAP7_75t_R     2      low
+nor    NOR2x1_ASAP7_75t_R      2      high
+aoi    AOI21x1_ASAP7_75t_R     1      low
+oai    OAI21x1_ASAP7_75t_R     1      high
+xnor   XNOR2x2_ASAP7_75t_R     1      high
+tielo  TIELOx1_ASAP7_75t_L     1      drives the cluster's low net
+tiehi  TIEHIx1_ASAP7_75t_L     1      drives the cluster's high net
+====== ======================= ====== ==============================
+
+The clusters hold 1,200 cells and 143.5 um2, 1.1% of the placed cell area.
+Cells are named ``spare_cNN_ROLE`` (``spare_c07_nand1``), clusters numbered
+from the south-west corner row by row. Every spare input is tied to one of
+its own cluster's tie nets, so that a metal change can cut it free, and the
+outputs are left open. The logic spares and the tie cells are dont_touch, so
+that repair, buffer removal and resizing neither use nor delete them. They
+are released around each supply connection, which passes over dont_touch
+cells.
+
+The spare flops are not dont_touch, because such a flop stops the tree
+builder and the scan stitch. They are plain sinks of the ``core_clk`` tree on
+the ungated clock, not behind a clock gate. A gate with a tied enable would
+leave them without a clock in functional mode, or untimed in the flow's
+timer. Their D input is tied low, and SE and SI are stitched into the 16
+chains like every other flop, so a change that uses one rewires only its D
+and QN. Being sinks of the tree, they count in the insertion delay, port skew
+and scan figures.
+
+The spares are created after global placement (``flow/spares.tcl``, sourced
+ahead of the scan stitch), at the grid nodes, and legalized with the rest of
+the cells. The grid is built from the SRAM rows as placed:
+
+* Between the two SRAM rows (73.3 um), four rows of nodes 17.8 um apart, the
+  outer ones 9.9 um from the band's edge. Columns stand 9 um either side of
+  each pin channel's centre, so that no node sits in a channel or at its
+  mouth, and the spans between the columns and the core edges are divided
+  evenly with gaps under 22.2 um. That gives 12 columns and 48 nodes.
+* Beside and between the SRAM banks (42 um high), each free span gets its
+  own lattice: two columns by three rows where it is wider than 25 um (the
+  west and east ends), one column by two rows in the 16 and 20 um gaps
+  between banks. That gives 16 nodes in each SRAM row.
+
+With half a row pitch of 8.9 um and half a column gap of at most 10.9 um, no
+point of the middle band lies more than 19.8 um (Manhattan) from a node, and
+the lattices beside the banks reach at most 19.5 um. The rows inside the four
+pin channels (12 x 42 um, between facing banks) are left out of that figure,
+because a node there would sit where the SRAM inputs' hold buffers and the
+bank select are placed. Their inner ends lie about 42 um from the nearest
+cluster. ``scripts/spare_map`` measures the reach, the channel figure and the
+content of every cluster on the final database.
+
+Two flops a cluster were checked against the first change planned for the
+spares, record bit 2 (low coverage), before the plan was fixed. Its RTL
+needs 6 flops and 26 gates: a flag register and 4 gates in the normalizer,
+and bit 2 of the four queue entries and of LAST_RECORD with 22 gates in the
+record (5 inverters, 7 NAND2, 5 NOR2, 5 AOI21 and 4 OAI21 in all). The
+record's four entries need four AOI21 and four OAI21, so the change spans at
+least four clusters there. On the first placement with spares (run R19),
+36 clusters (72 flops) lie within 40 um of the normalizer's cells and 37
+(74 flops) within 40 um of the record's, so no cluster needed more flops.

@@ -82,9 +82,9 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_checks.tcl
 
 # Hold margin of every register endpoint, after the tree and again after
 # global route: the drift of hold slack from the global route's estimate
-# to sign-off at FF on run R16 (runs/excerpts/r17_hold_drift.txt), worst
-# 9.4 ps on core_clk functional endpoints and 7.9 on scan hops, with the
-# guard that constraints/flow.sdc states. Classes that drift more get
+# to sign-off at FF on runs R16 and R18, worst 9.4 ps on core_clk
+# functional endpoints and 7.9 on scan hops, with the guard that
+# constraints/flow.sdc states. Classes that drift more get
 # the rest as hold uncertainty there.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0

@@ -1,9 +1,11 @@
 # =====================================================================
 # scan_stitch.tcl
-# Stitches the scan flops into 16 chains by placement, after global
-# placement. post_cts.tcl stitches them again by clock leaf once the
-# tree is built.
+# Spare cells, then 16 scan chains by placement
 # =====================================================================
 
+# The spares come first, so that their flops are stitched like the rest.
+# post_cts.tcl stitches the chains again by clock leaf once the tree is
+# built.
+source $::env(GAVIA_ROOT)/flow/spares.tcl
 source $::env(GAVIA_ROOT)/flow/scan_chains.tcl
 scan_stitch strip

@@ -3,15 +3,18 @@
 # Sign-off settings that follow the implementation
 # ------------------------------------------------------------------
 
-# The database under judgement; -D database=... names an earlier stage's
-# (floorplan.odb, placed.odb, cts.odb, routed.odb) for a single check
+# The files under judgement, in the build folder. -D database=... names an
+# earlier stage's (floorplan.odb, placed.odb, cts.odb, routed.odb) for a
+# single check, and the metal-only ECO stage names its own three.
 [vars]
 database = "final.odb"
+netlist  = "synth.v"
+layout   = "final.gds"
 
 [files]
-synth = "build/gavia_ccm/synth.v"
+synth = "build/gavia_ccm/$netlist"
 odb   = "build/gavia_ccm/$database"
-gds   = "build/gavia_ccm/final.gds"
+gds   = "build/gavia_ccm/$layout"
 
 # ------------------------------------------------------------------
 # Modes
