@@ -98,7 +98,7 @@ $(BUILD)/routed.gds: $(BUILD)/route.odb flow/layer_rc.tcl
 ECO_HOLD ?= 0
 ECO_RESULTS := $(WORK)/results/asap7/gavia_ccm/eco
 
-$(BUILD)/final.gds: $(BUILD)/routed.gds flow/eco.tcl
+$(BUILD)/final.gds: $(BUILD)/routed.gds flow/eco.tcl flow/eco_route.tcl
 	mkdir -p $(ECO_RESULTS) $(WORK)/logs/asap7/gavia_ccm/eco $(WORK)/reports/asap7/gavia_ccm/eco
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_routed.odb
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_routed.sdc
@@ -149,7 +149,8 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/design.json $(SDC) flow/synth.mk flow/synth_canon
 	cp $(METAL_RESULTS)/1_2_yosys.v $@
 
 # The base's final database and constraints are the start
-$(ECO_DIR)/final.gds: $(ECO_DIR)/synth.v $(BUILD)/final.gds flow/eco_metal.tcl eco/$(ECO_CHANGE).tcl
+$(ECO_DIR)/final.gds: $(ECO_DIR)/synth.v $(BUILD)/final.gds flow/eco_metal.tcl flow/eco_route.tcl \
+                       eco/$(ECO_CHANGE).tcl
 	mkdir -p $(METAL_RESULTS) $(WORK)/logs/asap7/gavia_ccm/$(ECO_VARIANT) $(WORK)/reports/asap7/gavia_ccm/$(ECO_VARIANT)
 	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/6_0_base.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_0_base.sdc

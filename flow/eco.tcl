@@ -151,16 +151,10 @@ if {$eco_hold && $hold_worst < $eco_hold_margin} {
   # of the block. That sweep, not the few new nets, costs the 20 minutes
   # and the memory of a full route (run R13: 22.5 minutes, 34 GB for 11
   # buffers), so the step runs only when an endpoint is short of hold.
-  # On R16, with the threshold swaps made before this step, the router's
-  # stubborn-tile pass stopped with DRT-1231 (no access point for
-  # u_gradient/line[131]/SI) on its last violation three times: with 15
-  # buffers, with the padding above, and with 7 buffers. A stop is taken
-  # once more from the routing it left, with another seed for the router's
-  # search; a second stop ends the stage.
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1} message]} {
-    utl::warn FLW 966 "ECO: detailed route stopped ($message), routing once more with another seed"
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -or_seed 7
-  }
+  # eco_detailed_route takes the wire off a net whose pin the router
+  # stops on (DRT-1231) and routes again.
+  source $::env(GAVIA_ROOT)/flow/eco_route.tcl
+  eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(LOG_DIR)/6_0_eco_route.log
 
   filler_placement $::env(FILL_CELLS)
   set held {}

@@ -206,7 +206,8 @@ foreach name $changed {
 }
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+source $::env(GAVIA_ROOT)/flow/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(LOG_DIR)/6_0_eco_route.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
