@@ -162,6 +162,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/synth.v $(BUILD)/final.gds flow/eco_metal.tcl f
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	cp $(METAL_RESULTS)/eco_registers.txt $(ECO_DIR)/registers.txt
 	cp $(METAL_RESULTS)/6_final.odb $(ECO_DIR)/final.odb
 	cp $(METAL_RESULTS)/6_final.gds $@
 
@@ -171,6 +172,7 @@ eco-signoff: $(ECO_DIR)/final.gds
 	signoff run signoff/gavia_ccm_eco.toml -j $(NUM_CORES) --only $(ECO_CHECKS) --out $(ECO_SIGNOFF) \
 	  -D change=$(ECO_VARIANT) -D database=$(ECO_VARIANT)/final.odb -D netlist=$(ECO_VARIANT)/synth.v \
 	  -D layout=$(ECO_VARIANT)/final.gds
+	scripts/eco_paths $(ECO_DIR)/final.odb $(ECO_SIGNOFF) $$(paste -sd, $(ECO_DIR)/registers.txt)
 
 # ---------------------------------------------------------------------
 # Checks

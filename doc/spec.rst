@@ -912,9 +912,9 @@ and need no routing (72 cells in R16).
 ----------------
 
 The block carries spare cells, so that a late functional fix can be made in
-the metal masks alone. They stand in 80 clusters on a grid over the standard-
-cell rows, and each cluster contains the cells below. Drive strength and
-threshold are the synthesized netlist's commonest for each kind (9,350
+the metal masks alone. They stand in 80 clusters on a grid over the
+standard-cell rows, and each cluster contains the cells below. Drive strength
+and threshold are the synthesized netlist's commonest for each kind (9,350
 inverters, 8,879 of them INVx1 RVT; 8,213 buffers, 4,762 of them BUFx2 SLVT;
 6,186 NAND2 against 5,382 NOR2, all but 11 of drive x1; 8,622 XNOR2 against
 2,355 XOR2, mostly x2; 1,162 AOI21 and 1,035 OAI21 of drive x1; every one of

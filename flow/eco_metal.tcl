@@ -198,6 +198,11 @@ foreach name $changed {
   }
 }
 utl::info FLW 989 "ECO: [llength $::eco_used] spares used, [llength $changed] nets routed again"
+set names [open $::env(RESULTS_DIR)/eco_registers.txt w]
+dict for {spare register} $::eco_renamed {
+  puts $names $register
+}
+close $names
 foreach line $::eco_log {
   puts "ECO spare  $line"
 }

@@ -10,9 +10,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 3:
-    sys.exit("usage: layout_picture.py FINAL_GDS PICTURE_PNG")
-stream, picture = sys.argv[1:]
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: layout_picture.py FINAL_GDS PICTURE_PNG [SPARE_MAP_OUTPUT]")
+stream, picture = sys.argv[1:3]
+spare_map = sys.argv[3] if len(sys.argv) == 4 else None
 if not os.path.isfile(stream):
     sys.exit(f"layout_picture: no GDS at {stream}")
 kit_lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -78,6 +79,23 @@ for layer in (source.layer(40, 251), source.layer(50, 251)):
             pins.insert(db.Box(pin.left, outline.top - tick, pin.right, outline.top))
 
 # ---------------------------------------------------------------------
+# Spare clusters, from the cluster table of scripts/spare_map
+# ---------------------------------------------------------------------
+
+spares = db.Region()
+if spare_map:
+    half = round(2.0 / source.dbu)
+    with open(spare_map) as report:
+        for line in report:
+            row = re.match(r"\s+c(\d+)\s+\d+\s+([\d.]+)\s+([\d.]+)\s+[\d.]+\s*$", line)
+            if row:
+                x = round(float(row.group(2)) / source.dbu)
+                y = round(float(row.group(3)) / source.dbu)
+                spares.insert(db.Box(x - half, y - half, x + half, y + half))
+    if spares.is_empty():
+        sys.exit(f"layout_picture: no cluster rows in {spare_map}")
+
+# ---------------------------------------------------------------------
 # Picture
 # ---------------------------------------------------------------------
 
@@ -86,6 +104,7 @@ drawing = [
     ("cells",  cells.merged(),     0x8db4e2, 0x8db4e2, False, 0),
     ("macros", macros,             0xc0504d, 0x1f1f1f, False, 2),
     ("pins",   pins,               0x1f1f1f, 0x1f1f1f, False, 0),
+    ("spares", spares,             0x2e8b3c, 0x1f1f1f, False, 1),
     ("die",    db.Region(outline), 0x000000, 0x000000, True,  2),
 ]
 
