@@ -344,3 +344,79 @@ rotation 30 degrees                   0.5     no              1,280
 
 The software that programs the homographies keeps them within the domain
 wherever the chip counts on the 1,300-cycle interval.
+
+8. Metal-only changes
+=====================
+
+8.1 Spare cells
+---------------
+
+The block carries 80 clusters of spare cells for a late fix in the metal
+masks alone (``doc/spec.rst``, section 15.7). Each cluster holds two SDFHx1
+flops, two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one
+OAI21x1, one XNOR2x2 and a tie-high and tie-low cell, all named
+``spare_cNN_ROLE``. Every logic input is tied to its cluster's tie nets
+(``spare_cNN_lo``, ``spare_cNN_hi``) and every logic output is open. The
+spare flops are sinks of the ungated ``core_clk`` tree and stand in the scan
+chains, with D tied low, so a change that uses one rewires only D and QN,
+and its QN keeps driving the next scan input. The map below is
+``scripts/spare_map`` on the release database (R19): the centroid of each
+cluster, whose cells lie within 2.6 um of it.
+
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Cluster x (um)  y (um)  Cluster x (um)  y (um)  Cluster x (um)  y (um)  Cluster x (um)  y (um)
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+c00        12.6     8.0 c20        78.6    53.0 c40        10.0    88.7 c60       161.9   106.7
+c01        34.8     8.0 c21       100.8    52.9 c41        26.9    88.9 c61       183.5   106.6
+c02       203.2     8.0 c22       122.1    52.9 c42        43.9    88.7 c62       205.4   106.4
+c03       225.8     7.9 c23       140.2    52.8 c43        60.8    88.7 c63       227.0   106.6
+c04       100.3    11.6 c24       161.5    53.0 c44        78.8    88.5 c64        12.5   123.6
+c05       163.7    11.5 c25       183.4    53.0 c45       100.2    88.5 c65        35.0   123.6
+c06        12.6    21.9 c26       204.9    53.0 c46       122.2    88.6 c66       203.2   123.6
+c07        35.0    22.0 c27       226.7    53.0 c47       140.3    88.7 c67       226.0   123.6
+c08       202.8    22.1 c28         9.8    71.0 c48       161.8    88.6 c68       100.2   127.1
+c09       225.4    21.9 c29        26.5    70.7 c49       183.3    88.6 c69       163.8   126.9
+c10       100.5    32.5 c30        43.4    70.8 c50       205.1    88.8 c70        12.5   137.6
+c11       164.1    32.5 c31        60.8    71.0 c51       226.8    88.7 c71        34.7   137.6
+c12        12.0    36.0 c32        78.6    70.9 c52         9.7   106.5 c72       203.2   137.5
+c13        34.5    36.0 c33       100.2    70.9 c53        26.3   106.7 c73       225.9   137.6
+c14       203.1    36.0 c34       122.0    71.0 c54        43.5   106.4 c74       100.4   148.0
+c15       225.9    36.1 c35       140.0    70.9 c55        60.7   106.7 c75       163.8   148.5
+c16         9.4    53.0 c36       161.6    70.9 c56        78.5   106.6 c76        12.5   151.6
+c17        26.6    53.0 c37       183.3    70.9 c57       100.1   106.6 c77        34.5   151.6
+c18        43.4    53.1 c38       205.1    70.9 c58       122.1   106.5 c78       202.8   151.6
+c19        60.7    53.2 c39       226.9    70.9 c59       140.0   106.5 c79       225.9   151.6
+======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+No point of a standard-cell row outside the four SRAM pin channels lies more
+than 19.93 um (Manhattan) from a cluster; the inner ends of the channels lie
+up to 41.9 um from one. Within 40 um of the normalizer's cells lie 36
+clusters, of the record's 37 and of the register file's 57.
+
+8.2 Making a change
+-------------------
+
+A change is kept as two files: ``eco/NAME.patch``, the RTL change, and
+``eco/NAME.tcl``, its patch on the final database. The patch takes spares by
+role and nearness (``eco_spare``, ``eco_flop``), wires them with
+``eco_net``, ``eco_connect`` and ``eco_pin_net`` (``flow/eco_metal.tcl``),
+and may disconnect a tie cell from a net that the change drives. A used
+spare flop takes the name of the register that it becomes in the
+resynthesized netlist, so that equivalence pairs the two by name. Then:
+
+.. code-block:: sh
+
+   make eco ECO_CHANGE=NAME           # resynthesis, patch, route, report, GDS
+   make eco-signoff ECO_CHANGE=NAME   # frozen, equiv, rtl, slack, electrical, routing, lvs, drc
+
+``make eco`` applies the patch to a copy of the RTL, synthesizes it with the
+flow's own synthesis, loads the base's final database, runs the patch, and
+stops if any cell was added, removed, moved or resized. It then takes the
+wires off every net whose pins changed, routes them (global route
+incremental, then the detailed router, which stops on no pin without access
+point: ``flow/eco_route.tcl``), extracts and reports the block, and writes
+the GDS. ``make eco-signoff`` signs the result off against the base's final
+database (``[frozen]``, keeping base layers, pins and outline), the
+resynthesized netlist (``equiv``) and the changed RTL (``rtl``), with the
+timing, electrical, routing, LVS and DRC checks of the block. The bench is
+left out while the change is not yet the specification's.

@@ -34,6 +34,7 @@ R15 9231aed           route        --        --         --       --       --    
 R16 9231aed           ECO, GDS     +10.3     0.0        +4.3     0        0     91,250        20,375
 R17 9231aed           global route --        --         --       0        --    --            --
 R18 9231aed           ECO, GDS     +12.9     0.0        +2.3     0        0     87,055        20,055
+R19 9231aed           ECO, GDS     +11.4     0.0        +1.5     0        0     88,371        20,213
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
@@ -48,13 +49,14 @@ database by database, a rebuild of R13's commit 542f9d4) in
 ``r16_release.rst``, R17 (hold drift by endpoint class on R16's databases,
 and a trial of the scan chains by clock leaf on R16's placement up to global
 route) in ``r17_hold_recovery.rst``, and R18, the release 1.2 build, in
-``r18_release.rst``. R15, a clean clone of commit 892e2fe, was stopped in
+``r18_release.rst``, and R19, the release 1.3 build with spare cells, in
+``r19_release.rst``. R15, a clean clone of commit 892e2fe, was stopped in
 detailed routing so that the release build would carry a fix of
 ``scripts/hold_buffers``; R16 repeats it from commit 89ef0c5, with its ECO
-stage and sign-off from commit 609fff2. R09 to R13, R16 and R18 are timed by ``signoff`` from its own
+stage and sign-off from commit 609fff2. R09 to R13, R16, R18 and R19 are timed by ``signoff`` from its own
 extraction, worst over both modes and SS, TT and FF, and their area is cells
 and macros without fill. R08's
 timing uses placement-estimated parasitics on the routed database and
 propagated clocks, and its area includes fill. The clock-tree row of R05 is timed with the
 sign-off constraints of the functional mode and propagated clocks.
-Excerpts of the R10, R13, R16 and R18 sign-off output, R13's, R16's and R18's project checks, the insertion-delay reports, R14's table of unpaired registers and R17's and R18's drift tables and R17's hold-buffer table are kept in ``runs/excerpts/``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R18.
+Excerpts of the R10, R13, R16 and R18 sign-off output, R13's, R16's and R18's project checks, the insertion-delay reports, R14's table of unpaired registers and R17's, R18's and R19's drift tables and R17's hold-buffer table are kept in ``runs/excerpts/``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R19.
