@@ -88,13 +88,14 @@ $(BUILD)/routed.gds: $(BUILD)/route.odb flow/layer_rc.tcl
 	cp $(RESULTS)/6_final.gds $@
 
 # Timing ECO on the routed block, from its own extraction. Its hold step
-# (ECO_HOLD=1) is off: on run R16 its detailed route stopped four times
-# with DRT-1231 on the SI pin of u_gradient/line[131], whatever the number
-# and place of its buffers and whether the threshold swaps came before or
-# after it. Hold is repaired before detailed routing instead: after the
+# (ECO_HOLD=1) is off: hold is repaired before detailed routing, after the
 # tree and again after global route, each endpoint class with the margin
 # that its measured drift from the global route's estimate to sign-off
-# needs (constraints/flow.sdc, run R17).
+# needs (constraints/flow.sdc), and sign-off meets it without the step. The
+# step's incremental route sweeps the whole block like a full one (run R21:
+# 22 minutes and 33 GB for 5 buffers). On run R16 that route stopped with
+# DRT-1231; flow/eco_route.tcl now takes the wire off such a pin's net and
+# routes again (see there).
 ECO_HOLD ?= 0
 ECO_RESULTS := $(WORK)/results/asap7/gavia_ccm/eco
 

@@ -207,6 +207,6 @@ the last column names the run or check that covers it.
        R14). A rename may make ``frozen`` count a removed and an added cell.
      - serious
      - The patch renames a used spare flop to its register's name in the
-       trial netlist, and the ECO sign-off lists the spare flops under
-       ``except`` in ``[frozen]``, with that reason.
+       trial netlist. ``frozen`` counts the rename as no change (run R20),
+       so the ECO sign-off lists no name under ``except``.
      - The trial run's ``frozen``, ``equiv`` and ``rtl`` verdicts.

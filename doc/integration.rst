@@ -420,3 +420,17 @@ database (``[frozen]``, keeping base layers, pins and outline), the
 resynthesized netlist (``equiv``) and the changed RTL (``rtl``), with the
 timing, electrical, routing, LVS and DRC checks of the block. The bench is
 left out while the change is not yet the specification's.
+
+The stage was tried on record bit 2, the change planned for release 1.4
+(``eco/low_coverage.patch`` and ``.tcl``, run R20): 6 spare flops and 26
+spare gates from 8 clusters, none more than 25.1 um from the logic it
+joins, 56 nets routed again, and the stage took 34 minutes after a
+3.4-minute resynthesis, most of it in the detailed router's sweep of the
+block (23 minutes, 34.5 GB at its peak). ``frozen``, ``equiv``, ``rtl``,
+``routing``, ``lvs`` and ``drc`` passed. Setup at SS missed by 121.6 ps and
+two spare inputs' slew by 2.2 ps: the patch had tapped a weak base driver
+on the ``rec_ready`` path (``u_record/_4011_``, OAI21x1) with spares 15 to
+21 um away, and had taken each gate's nearest spare on its own. A patch
+should take a weak driver that it taps through a spare BUFx2 in the
+cluster nearest that driver, and take one register's gates from one
+cluster; ``scripts/eco_paths`` then gives the slack of the new paths.

@@ -71,8 +71,7 @@ proc flow_worst_hold {} {
 }
 set hold_worst [flow_worst_hold]
 utl::info FLW 964 [format "ECO: worst hold %.1f ps before hold repair" $hold_worst]
-# ECO_HOLD=0 leaves the hold step out (the Makefile's default since run
-# R16, whose hold-step route stopped; see there).
+# ECO_HOLD=0 leaves the hold step out (the Makefile's default; see there)
 set eco_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"}]
 if {!$eco_hold} {
   utl::warn FLW 967 [format "ECO: hold step left out (ECO_HOLD=0), worst hold %.1f ps in this session" $hold_worst]
@@ -93,10 +92,7 @@ if {$eco_hold && $hold_worst < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
   # Only the new buffers move, and each keeps two sites clear on either
-  # side. On run R16 (15 new buffers) the router's last pass found no
-  # access point for the SI pin of a scan flop, u_gradient/line[131], and
-  # the stage stopped (DRT-1231); a new cell abutting a routed one can take
-  # the access that the router had planned for the old cell's pin.
+  # side
   set new_cells {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {

@@ -3,16 +3,19 @@
 # Incremental detailed route of an ECO session
 # =====================================================================
 
-# The detailed router reads the existing wires back from the database
-# without the marks that tie a wire end to a pin's access point, and it
-# computes every pin's access points afresh. A search window that holds a
-# net's wire where it meets a pin, but none of that pin's access points,
-# stops the route with DRT-1231 ("Pin ... does not have access point").
-# Which pins meet a window edge that way depends on where the ECO leaves
-# violations, not on the nets it changed (run R16: the SI pin of
-# u_gradient/line[131], four times). Such a net's wire is taken off and
-# routed again from a new guide, and the route starts over, up to four
-# times.
+# DRT-1231 ("Pin ... does not have access point") is raised by a search
+# and repair worker of the detailed router (FlexDR_init.cpp), when a pin
+# enters the worker because its net's wire touches it inside the worker's
+# box but none of the pin's access points lies in that box. In a full route
+# the router wires each pin to an access point that it keeps in memory. An
+# ECO session reads the wires back from the database, without that mark,
+# and computes the access points afresh, so a wire end on a pin away from
+# them, with a worker's edge between, stops the route. Where it happens
+# follows the violations that the ECO leaves, not the nets that it changed
+# (run R16: the SI pin of u_gradient/line[131], four times, with 7 or 15
+# buffers and wherever they stood). Such a net's wire is taken off and the
+# net routed again from a new guide, and the route starts over, up to four
+# times. The runs R20 and R21 did not meet it.
 proc eco_detailed_route {report log} {
   set block [ord::get_db_block]
   for {set round 0} {$round < 4} {incr round} {

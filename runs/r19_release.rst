@@ -158,7 +158,11 @@ a spare flop: ``spare_c70_ff1/QN`` to ``u_corr_accum/term_q[148]/SI``. The
 global route's estimate put that hop at +26.1 ps, so no repair touched it,
 and sign-off's extraction reads it 24.7 ps worse, the largest drift of the
 build (``r19_hold_drift.txt``; R16 and R18 had at most 7.9 ps on hops
-between two leaves). Why this one hop drifts that far was not looked into.
+between two leaves). The hop is long: the leaf walk goes from cluster 70 in
+the north-west corner (10.9, 137.4 um) to ``term_q[148]`` at (65.7, 138.0),
+so its 55 um wire crosses over SRAM bank 0, and the two flops hang on
+different leaves (114 and 118). Which part of the drift comes from the wire
+and which from the two leaves' arrivals was not separated.
 The next largest are SRAM inputs (write data bit 41 of banks 6 and 2, 20.8
 and 18.2 ps, against that class's 15 ps margin). The register-port
 crossing, the thinnest class of R18 (+2.3 ps), now holds +9.2 ps in shift

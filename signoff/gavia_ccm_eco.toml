@@ -14,17 +14,9 @@ change = "eco_low_coverage"
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
-# Only spares and tie nets are rewired. A used spare flop takes its
-# register's name, which the comparison reads as one cell removed and one
-# added: the spare flops, and the registers of the low-coverage change.
+# Only spares and tie nets are rewired, and fill and taps stay. A used
+# spare flop takes its register's name, which frozen counts as no change
+# (run R20), so no name is listed under except.
 [frozen]
-start  = "build/gavia_ccm/final.odb"
-keep   = ["base_layers", "pins", "outline"]
-except = ["spare_c*_ff*",
-          "u_normalizer/res_sparse$_SDFFE_PP0P_",
-          "u_record/rec_data[2]$_DFFE_PP_",
-          "u_record/entry_data[34]$_DFFE_PP_",
-          "u_record/entry_data[66]$_DFFE_PP_",
-          "u_record/entry_data[98]$_SDFFCE_PN0P_",
-          "u_record/last_record[2]$_SDFFE_PP0P_"]
-reason = "a used spare flop is renamed to the register that it becomes in the resynthesized netlist"
+start = "build/gavia_ccm/final.odb"
+keep  = ["base_layers", "pins", "outline"]

@@ -9,56 +9,108 @@ per tile to the safety manager. Frame signatures flag frozen feeds. The block
 is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
 `fakeram_256x64` SRAMs.
 
-![Floorplan, run R18](doc/img/layout.png)
+![Floorplan, run R19](doc/img/layout.png)
 
-The picture shows the final GDS of run R18, the release 1.2 build, drawn by
+The picture shows the final GDS of run R19, the release 1.3 build, drawn by
 `scripts/layout_picture.py`: the ten SRAMs (red) in rows along the north and
 south edges, source bank pairs facing across their pin channels and a
 reference bank at the east end of each row, the placed standard cells (blue,
-without fill and decaps) and the signal pins (black ticks), input on the west,
+without fill and decaps), the 80 spare-cell clusters (green squares, drawn
+larger than they are) and the signal pins (black ticks), input on the west,
 records and register port on the east and scan on the south.
 
-**Status: signed off.** Release 1.2 is run R18: a clean clone of commit
-8515e98 (tag `v1.2`) with an empty build folder, built and signed off by
-`make -k -j3 signoff SIGNOFF_ARGS=--record` in one uninterrupted run of 87
-minutes (`runs/r18_release.rst`). Its verdict is SIGNOFF PASS (28 passed,
-`lock` 3 of 3), every project check passes, and `signoff run
-signoff/gavia_ccm.toml --release` on the same database gives SIGNOFF PASS
-(29 passed, `record` 22 of 22 equal to `runs/signoff.csv`). There is no
-pending item (`signoff/pending` does not exist).
+**Status: signed off.** Release 1.3 is run R19: a clean clone of commit
+21421ef (tag `v1.3`) with an empty build folder, built and signed off by
+`make -k -j3 signoff SIGNOFF_ARGS=--record` in one uninterrupted run
+(`runs/r19_release.rst`). Its verdict is SIGNOFF PASS (28 passed, `lock` 3
+of 3), every project check passes, and `signoff run signoff/gavia_ccm.toml
+--release` on the same database gives SIGNOFF PASS
+(29 passed, `record` 22 of 22 equal to `runs/signoff.csv`). There is no pending
+item (`signoff/pending` does not exist). The metal-only ECO stage was tried
+on the low-coverage record bit in run R20 (`runs/r20_eco_trial.rst`).
 
 ## Targets and results
 
-All figures come from run R18 at commit 8515e98 (`runs/r18_release.rst`;
-`runs/signoff.csv` is the file that run wrote). Timing is from sign-off's own extraction at SS
-(0.63 V, 100 C), TT and FF, with 5% OCV and 28 ps setup uncertainty.
+All figures come from run R19 at commit 21421ef (`runs/r19_release.rst`;
+`runs/signoff.csv` is the file that run wrote). Timing is from sign-off's
+own extraction at SS (0.63 V, 100 C), TT and FF, with 5% OCV and 28 ps
+setup uncertainty.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (record run), 29 passed (`--release`) | R18 sign-off | met |
-| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +12.9 / +140.2 / +186.9 ps, hold +28.0 / +14.3 / +5.4 ps (SS / TT / FF), TNS 0 | R18 sign-off | met |
-| Shift mode, 10 ns | slack >= 0 | setup +4,712.7 / +4,812.2 / +4,865.2 ps, hold +4.3 / +2.3 / +3.8 ps, TNS 0 | R18 sign-off | met |
-| RTL against final netlist | equal | sign-off `rtl` PASS: 14,504 of 14,721 next states proved, 217 (frame signature and CRC) on 64 random runs of 20,000 cycles, 0 differences; `equiv` to the synthesized netlist 14,161 of 14,161; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R18 | met |
-| Slew, capacitance | 320 ps, Liberty | 275.2 ps worst (FF); 11.9 fF (FF) | R18 sign-off | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (record run), 29 passed (`--release`) | R19 sign-off | met |
+| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +11.4 / +148.1 / +213.9 ps, hold +26.0 / +13.6 / +1.5 ps (SS / TT / FF), TNS 0 | R19 sign-off | met |
+| Shift mode, 10 ns | slack >= 0 | setup +4,688.4 / +4,796.5 / +4,854.1 ps, hold +9.2 / +8.5 / +1.5 ps, TNS 0 | R19 sign-off | met |
+| RTL against final netlist | equal | sign-off `rtl` PASS: 14,574 of 14,795 next states proved, 221 (frame signature and CRC) on 64 random runs of 20,000 cycles, 0 differences; `equiv` to the synthesized netlist 14,235 of 14,235; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R19 | met |
+| Slew, capacitance | 320 ps, Liberty | 297.7 ps worst (FF); 11.9 fF (FF) | R19 sign-off | met |
 | Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`) | bench `workload` | met |
-| Bench and gate simulation | all pass | 16 of 16 bench items; 24 of 24 gate-simulation items | R18 sign-off | met |
-| Coverage | 90% of lines and branches | 99.77% of lines, 99.55% of branches | R18 sign-off | met |
-| Mutants | 85% and 70% | 100% and 100% | R18 sign-off | met |
-| Cells | about 49,000 estimated; sign-off size setting 98,000 | 88,296 synthesized (14,240 flops), 80,077 logic cells, 87,055 placed, 13,032.6 um2 of cells | R18 sign-off | met (size check) |
-| Warp stage spread | 141 ps | 117.0 ps (W3 599.2 to W5 716.3 ps) | `scripts/stage_spread`, R18 | met |
-| Hold buffers | at most 2,000, at most 800 on scan hops (release 1.2 goal) | 995 on the final database (935 after the tree, 60 after global route, none from the ECO stage), 326 on scan hops; R16: 5,089 and 4,106 | `scripts/hold_buffers`, R18 | met |
-| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 209.2 to 317.9 ps, FF 133.9 to 206.4 ps; `cfg_clk` SS 289.0 to 331.9 ps, FF 169.0 to 194.5 ps | `scripts/insertion_delay`, views, R18 | met |
-| Port skew, clock slew | 47.1 ps, 60 ps | 30.6 ps, 37.0 ps | R18 sign-off | met |
-| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.73% (12.1 mV), VSS 1.47% (10.3 mV) | R18 sign-off | met |
-| Power at the workload | below R16's 84.3 mW (release 1.2 goal) | 83.56 mW at TT, of which 45.1 mW SRAMs, 12.3 mW clock, 1.5 mW leakage; hold buffers 0.189 mW (0.23%; R16 0.449 mW) | R18 sign-off, `scripts/hold_power` | met |
-| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, 486,399 um | R18 sign-off | met |
-| Warp latency | fixed, W0 to correlator <= 17 | 4 cycles from issue for every pixel, 14 from W0 | `scripts/warp_latency`, R18 | met |
-| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R18 | met |
-| SLVT share | 35% | 18.2% placed, 19.3% final | `scripts/slvt_check`, R18 | met |
-| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.5% at floorplan | R18 sign-off `goals`, `scripts/floorplan_check` | met |
-| Scan | 16 chains shifted end to end | 16 of 16, 885 or 886 flops; 13,156 of 14,145 hops on one clock leaf | `scripts/scan_flush`, R18 | met |
-| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R18 | met |
-| Hand-off views | written and read back | PASS: LEF pins within 1 nm of the database, SS Liberty arcs within 0.001 ps of `report_checks`, SDC in bare `sta` | `make views`, R18 | met |
+| Bench and gate simulation | all pass | 16 of 16 bench items; 24 of 24 gate-simulation items | R19 sign-off | met |
+| Coverage | 90% of lines and branches | 99.77% of lines, 99.55% of branches | R19 sign-off | met |
+| Mutants | 85% and 70% | 100% and 100% | R19 sign-off | met |
+| Cells | about 49,000 estimated; sign-off size setting 98,000 | 88,296 synthesized (14,240 flops), 80,077 logic cells, 88,371 placed (1,200 of them spares), 13,190.8 um2 of cells | R19 sign-off | met (size check) |
+| Spare cells (release 1.3 plan) | 80 clusters of the planned content, every row point outside the pin channels within 20 um | 80 clusters, 1,200 cells, 143.5 um2 (1.09% of cell area), reach 19.93 um; pin channel rows 41.9 um (not judged); utilization outside the SRAMs 44.31% with spares, 43.83% without | `scripts/spare_map`, R19 | met |
+| Warp stage spread | 141 ps | 123.1 ps (W12 601.9 to W5 725.0 ps) | `scripts/stage_spread`, R19 | met |
+| Hold buffers | at most 2,000, at most 800 on scan hops (release 1.2 goal) | 1,052 on the final database (956 after the tree, 96 after global route, none from the ECO stage), 377 on scan hops | `scripts/hold_buffers`, R19 | met |
+| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 211.7 to 328.0 ps, FF 135.5 to 211.0 ps; `cfg_clk` SS 288.5 to 332.2 ps, FF 169.0 to 195.0 ps | `scripts/insertion_delay`, views, R19 | met |
+| Port skew, clock slew | 47.1 ps, 60 ps | 34.0 ps, 45.4 ps | R19 sign-off | met |
+| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.74% (12.2 mV), VSS 1.60% (11.2 mV) | R19 sign-off | met |
+| Power at the workload | below 84.3 mW (release 1.2 goal) | 84.01 mW at TT, of which 45.1 mW SRAMs, 12.5 mW clock, 1.6 mW leakage; hold buffers 0.188 mW (0.22%); spares 0.216 mW (0.26%, nearly all the spare flops' clock pins) | R19 sign-off, `scripts/hold_power` | met |
+| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, 491,363 um | R19 sign-off | met |
+| Warp latency | fixed, W0 to correlator <= 17 | 4 cycles from issue for every pixel, 14 from W0 | `scripts/warp_latency`, R19 | met |
+| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R19 | met |
+| SLVT share | 35% | 18.1% placed, 19.1% final | `scripts/slvt_check`, R19 | met |
+| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.5% at floorplan | R19 sign-off `goals`, `scripts/floorplan_check` | met |
+| Scan | 16 chains shifted end to end | 16 of 16, 895 or 896 flops (the 160 spare flops included); 13,301 of 14,305 hops on one clock leaf | `scripts/scan_flush`, R19 | met |
+| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R19 | met |
+| Hand-off views | written and read back | PASS: LEF pins within 1 nm of the database, SS Liberty arcs within 0.001 ps of `report_checks`, SDC in bare `sta` | `make views`, R19 | met |
+
+## Release 1.3
+
+Release 1.3 is run R19 (`runs/r19_release.rst`), signed off: SIGNOFF PASS in
+the record run and in the `--release` run, every project check PASS, all
+from one clean build of commit 21421ef, tagged `v1.3`. `v1.2` stays on
+8515e98. The commits after 21421ef add the metal-only stage's route fix and
+path report, the ECO trial, run records, documents and the layout picture.
+Of the base flow they touch only `flow/eco.tcl` inside its hold step, which
+the release leaves off (`ECO_HOLD=0`), comments, and the timing ECO stage's
+prerequisites in the Makefile, so `make` builds the same base from the
+final commit.
+
+Changed since 1.2 (flow, constraints and checks; RTL and bench unchanged):
+
+- Spare cells: 80 clusters of 15 cells (two SDFHx1 flops, two INVx1, two
+  BUFx2, two NAND2, two NOR2, AOI21, OAI21, XNOR2, tie-high, tie-low) on a
+  grid derived from the SRAM rows (`flow/spares.tcl`, specification section
+  15.7), inputs tied, outputs open, logic spares dont_touch, flops on the
+  ungated `core_clk` tree and in the scan chains. `scripts/spare_map` checks
+  count, content, ties and the 20 um reach on the final database.
+- A metal-only ECO stage (`make eco`, `make eco-signoff`, `flow/eco_metal.tcl`,
+  `doc/integration.rst` section 8), tried on record bit 2 in run R20.
+- The ECO stages' detailed route takes the wire off a net whose pin the
+  router finds without access point (DRT-1231) and routes again
+  (`flow/eco_route.tcl`).
+- The register-port crossing's hold margin is 15 ps, the larger of what
+  R16's and R18's drift give (was 13).
+
+The metal-only stage was tried on record bit 2 (low coverage), the change
+planned for release 1.4, in run R20 (`runs/r20_eco_trial.rst`): 6 spare
+flops and 26 spare gates from 8 clusters, at most 25.1 um from the logic
+they join, 56 nets routed again, no cell added, moved or resized. `equiv`
+(against the resynthesized netlist), `rtl` (against the patched RTL),
+`frozen` (base layers, pins, outline), `routing`, `lvs` and `drc` pass.
+`slack` fails setup at SS by 121.6 ps and `electrical` a slew by 2.2 ps:
+the patch tapped a weak driver on the `rec_ready` path with spares 15 to
+21 um away. A second attempt, with the tapped drivers buffered by a spare
+next to them, was not run. The timing ECO's hold step ran once on the
+release base (run R21): 5 buffers, its route ended with no violation,
+`slack` and `routing` pass, and the thinnest hold rose to +6.5 ps; the
+release keeps it off, since sign-off meets hold without it.
+
+Delivered, all from `make signoff` (views in `build/gavia_ccm/views/`): the
+same set as release 1.1 below, rebuilt by R19, with the spare map in
+`doc/integration.rst`.
+
+Open in 1.3: see "What is closed and what is open".
 
 ## Release 1.2
 
@@ -173,14 +225,32 @@ Closed in release 1.2: the hold buffering (5,089 -> 995) by margins
 measured per endpoint class and chains stitched by clock leaf, with power
 below release 1.1's.
 
+Closed in release 1.3: spare cells in the base (80 clusters, reach 19.93 um),
+a metal-only ECO stage tried on one real change (run R20), and the crossing
+class's margin set from two samples.
+
 Open:
-- The ECO stage's hold step: its detailed route stopped on R16 (DRT-1231),
-  so it is off. Hold is repaired before detailed routing with the measured
-  margins instead, and sign-off meets it without the step (+2.3 ps in
-  shift at TT on the register-port crossing, the thinnest margin of the
-  block). Why the router loses that pin's access point was not found.
-- The crossing class's margin (13 ps) came within 0.5 ps of its drift on
-  R18 (12.5 ps); one more placement sample could need 1 or 2 ps more there.
+- The metal-only trial (R20) misses setup at SS by 121.6 ps (57 endpoints,
+  rec_ready into the record queue) and a slew by 2.2 ps; one attempt was
+  made. The change is not shipped, and the better patch is described in
+  `runs/r20_eco_trial.rst`.
+- DRT-1231 did not recur in R20 or R21, so the retry that takes the wire off
+  a pin's net (`flow/eco_route.tcl`) has not acted yet; the cause is taken
+  from the router's source, not confirmed on R16's pin, whose databases are
+  gone.
+- The thinnest hold is +1.5 ps at FF, on the scan hop out of the spare flop
+  `spare_c70_ff1` into `u_corr_accum/term_q[148]`; sign-off's extraction
+  reads that hop 24.7 ps worse than the global route's estimate, far more
+  than any hop class drifted on R16 or R18. The hop is a 55 um scan wire
+  from the north-west corner's cluster over SRAM bank 0, between two clock
+  leaves; the share of wire and clock in the drift was not separated. Two
+  SRAM write-data inputs also drifted past their class's 15 ps margin
+  (20.8 and 18.2 ps) and still hold +3.6 ps or more.
+- The spare reach has 0.07 um to spare (19.93 um, limit 20): a change of the
+  placement could move a cluster past it.
+- Record bit 2 (low coverage) is tried as an ECO only; the specification,
+  model, bench and the `structure` allowance for `rec_data[2]` still define
+  bit 2 as 0, as release 1.4 will change.
 - The SRAM model is typical only, so paths through the SRAMs, their power and
   the IR drop rest on an estimate (`doc/integration.rst`, section 7).
 - Sign-off's `slack` check cannot run on a global-route database ("extraction
@@ -201,7 +271,9 @@ on the bad input given in the table below.
 | `scripts/stage_spread` | each warp stage's longest data path from the launching clock pin, extracted and with propagated clocks at SS, limit 141 ps | R10 (262.3 ps), a SPEF of another run, a database lacking the stages |
 | `scripts/hold_buffers` | hold buffers by path class, with each class's worst hold before repair (a count, no limit) | a placed database without hold buffers |
 | `scripts/hold_drift` | hold slack drift at FF per endpoint class, tree and global-route estimates against sign-off's extraction (a table, no limit) | a missing database, a table line with one field |
-| `scripts/hold_power` | the hold buffers' power at the workload and share of sign-off's total (no limit) | a run folder without the per-instance power table |
+| `scripts/hold_power` | the hold buffers' and the spares' power at the workload and share of sign-off's total (no limit) | a run folder without the per-instance power table |
+| `scripts/spare_map` | spare clusters against the plan: count, content, ties, dont_touch, clock, reach outside the pin channels (limit 20 um), channel rows, per-unit neighbourhood | R19's final database without cluster 45 (`tests/cases/spare_map/run`), a database without spares, a wrong cluster count |
+| `scripts/eco_paths` | worst setup and hold at SS, TT and FF through the spares that a metal-only change used | R19's base database, which has no used spare |
 | `scripts/warp_latency` | latency from coordinate issue and from W0 | a run that yields no pixels |
 | `scripts/lanes_regression` | bench runs at 1 and 3 lanes | an unknown run name |
 | `scripts/scan_flush` | shift through all 16 chains of the netlist | chain 5 cut at its input buffer |
@@ -233,7 +305,7 @@ The whole level is built from a clean checkout and signed off by
 
     make -k -j3 signoff SIGNOFF_ARGS=--record
 
-(the release command: run R18 is exactly this, in a clean clone with an
+(the release command: run R19 is exactly this, in a clean clone with an
 empty build folder). The flow's own make runs serially under any `-j`, one
 stage goal a call, so `-j3` only lets the sign-off run, the project checks
 and the views run side by side once the layout is built.
@@ -245,10 +317,17 @@ project's checks on the placed and final databases, and the hand-off views.
 The release bars are applied by `signoff run signoff/gavia_ccm.toml --release`
 in a run of its own. Stage targets are `synth`, `floorplan`, `place`, `cts`,
 `route`, `gds` and `views`. Each stage saves its database under
-`build/gavia_ccm/`. The whole command takes about 90 minutes on 8 cores,
-with 32 GB at the peak of detailed routing (R18: 87 minutes from an empty
-build folder to the last check, of which 33 in detailed routing and about
-25 for the sign-off run, checks and views).
+`build/gavia_ccm/`. The flow runs on 8 threads (`NUM_CORES`). Run R19 took
+126 minutes from an empty build folder to the last check on a machine with
+15 cores and 47 GB, 49 of them in detailed routing (R18 took 87 minutes, 33
+in detailed routing). Its largest process, the detailed router, held 32.5 GB
+resident at its peak, so a machine with less than about 40 GB cannot run
+this build beside another detailed route or a sign-off run.
+
+A metal-only change from the spares is built and judged by `make eco
+ECO_CHANGE=NAME` and `make eco-signoff ECO_CHANGE=NAME` (`doc/integration.rst`,
+section 8), from `eco/NAME.patch` and `eco/NAME.tcl` and the base's final
+database.
 
 ## Contents
 
@@ -260,7 +339,8 @@ build folder to the last check, of which 33 in detailed routing and about
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench |
 | `constraints/` | SDC by mode, and the flow's set with `scan_en` free, the warp stage bound and hold margins by class |
-| `flow/` | ORFS configuration, floorplan, power, scan, clock tree, ECO and view scripts |
+| `flow/` | ORFS configuration, floorplan, power, scan, spare cells, clock tree, ECO stages and view scripts |
+| `eco/` | metal-only changes: the RTL patch and the database patch of each (`low_coverage`, record bit 2) |
 | `scripts/` | the project's own checks, the size table, the pin table of the integration notes and the layout picture |
 | `signoff/` | sign-off configuration and locked limits (no pending item) |
 | `runs/` | run table, run records, report excerpts and the sign-off record (`signoff.csv`) |
