@@ -225,9 +225,10 @@ Closed in release 1.2: the hold buffering (5,089 -> 995) by margins
 measured per endpoint class and chains stitched by clock leaf, with power
 below release 1.1's.
 
-Closed in release 1.3: spare cells in the base (80 clusters, reach 19.93 um),
-a metal-only ECO stage tried on one real change (run R20), and the crossing
-class's margin set from two samples.
+Closed in release 1.3: spare cells in the base (80 clusters, reach 19.93 um)
+and the crossing class's margin set from two samples. The metal-only ECO
+stage is built and was tried on one real change (run R20); its timing
+misses are listed below.
 
 Open:
 - The metal-only trial (R20) misses setup at SS by 121.6 ps (57 endpoints,
@@ -299,7 +300,8 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/gavia_ccm.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check, synthesis and placement (`make place`), the
-early sign-off on the placed database and the floorplan check.
+early sign-off on the placed database, the floorplan check and the spare map
+of the placed database.
 
 The whole level is built from a clean checkout and signed off by
 
