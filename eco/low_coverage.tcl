@@ -48,7 +48,7 @@ foreach name {eco_not_hit eco_clear eco_sparse_next res_sparse
               eco_shift1_hold eco_not_shift1 eco_load1_word
               eco_shift2_hold eco_not_shift2 eco_load2_word
               eco_not_shift3 eco_load3_word
-              eco_last_hold eco_not_last_word} {
+              eco_last_hold eco_not_last_word eco_send} {
   eco_net $name
 }
 
@@ -67,12 +67,12 @@ gate inv  $near [list A $not_sparse]                             res_sparse
 # Record: queue entries 0 to 3 and the last record
 # ---------------------------------------------------------------------
 
+set near u_record/_4011_
+set not_entry3 [flop $near {u_record/entry_data[98]$_SDFFCE_PN0P_} eco_entry3_next]
+set not_entry2 [flop $near {u_record/entry_data[66]$_DFFE_PP_} eco_entry2_next]
 set near u_record/_3079_
 set not_entry0 [flop $near {u_record/rec_data[2]$_DFFE_PP_} eco_entry0_next]
 set not_entry1 [flop $near {u_record/entry_data[34]$_DFFE_PP_} eco_entry1_next]
-set near u_record/_4011_
-set not_entry2 [flop $near {u_record/entry_data[66]$_DFFE_PP_} eco_entry2_next]
-set not_entry3 [flop $near {u_record/entry_data[98]$_SDFFCE_PN0P_} eco_entry3_next]
 set near u_record/_2696_
 set not_last [flop $near {u_record/last_record[2]$_SDFFE_PP0P_} eco_last_next]
 
@@ -99,28 +99,34 @@ $read_pin disconnect
 untie $read_tie
 odb::dbNet_destroy $read_tie
 
+# Entry 3 and 2 first: their bits hang on rec_ready through the inverted
+# load strobe of entry 3 (u_record/_4011_, a small OAI21), so they take the
+# spares nearest that driver. The other taps of send go through one spare
+# buffer beside its driver (run R20).
+set near u_record/_4011_
+gate aoi   $near [list A1 $not_load3 A2 eco_not_shift3 B eco_load3_word] eco_entry3_next
+gate nor   $near [list A $not_load3 B res_sparse]                  eco_load3_word
+gate nand  $near [list A $not_send B eco_entry3]                   eco_not_shift3
+gate inv   $near [list A $not_entry3]                              eco_entry3
+gate inv   $near [list A $not_entry2]                              eco_entry2
+gate nor   $near [list A eco_send B $not_entry2]                   eco_shift2_hold
+gate aoi   $near [list A1 eco_send A2 eco_entry3 B eco_shift2_hold] eco_not_shift2
+gate nand  $near [list A $load2 B res_sparse]                      eco_load2_word
+gate oai   $near [list A1 $load2 A2 eco_not_shift2 B eco_load2_word] eco_entry2_next
+
+
 set near u_record/_3079_
+gate buf   $near [list A $send]                                  eco_send
 gate inv   $near [list A $not_entry0]                              [$port getName]
-gate nand  $near [list A $send B $not_entry1]                      eco_shift0_upper
-gate oai   $near [list A1 $send A2 [$port getName] B eco_shift0_upper] eco_not_shift0
+gate nand  $near [list A eco_send B $not_entry1]                   eco_shift0_upper
+gate oai   $near [list A1 eco_send A2 [$port getName] B eco_shift0_upper] eco_not_shift0
 gate nand  $near [list A $load0 B res_sparse]                      eco_load0_word
 gate oai   $near [list A1 $load0 A2 eco_not_shift0 B eco_load0_word] eco_entry0_next
 
-gate nor   $near [list A $send B $not_entry1]                      eco_shift1_hold
-gate aoi   $near [list A1 $send A2 eco_entry2 B eco_shift1_hold]   eco_not_shift1
+gate nor   $near [list A eco_send B $not_entry1]                   eco_shift1_hold
+gate aoi   $near [list A1 eco_send A2 eco_entry2 B eco_shift1_hold] eco_not_shift1
 gate nand  $near [list A $load1 B res_sparse]                      eco_load1_word
 gate oai   $near [list A1 $load1 A2 eco_not_shift1 B eco_load1_word] eco_entry1_next
-
-set near u_record/_4011_
-gate inv   $near [list A $not_entry2]                              eco_entry2
-gate inv   $near [list A $not_entry3]                              eco_entry3
-gate nor   $near [list A $send B $not_entry2]                      eco_shift2_hold
-gate aoi   $near [list A1 $send A2 eco_entry3 B eco_shift2_hold]   eco_not_shift2
-gate nand  $near [list A $load2 B res_sparse]                      eco_load2_word
-gate oai   $near [list A1 $load2 A2 eco_not_shift2 B eco_load2_word] eco_entry2_next
-gate nand  $near [list A $not_send B eco_entry3]                   eco_not_shift3
-gate nor   $near [list A $not_load3 B res_sparse]                  eco_load3_word
-gate aoi   $near [list A1 $not_load3 A2 eco_not_shift3 B eco_load3_word] eco_entry3_next
 
 set near u_record/_2696_
 gate inv   $near [list A $not_last]                                eco_last
