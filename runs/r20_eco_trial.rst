@@ -158,9 +158,8 @@ of spares one gate at a time.
 A second attempt would take each tapped weak driver through a spare BUFx2
 placed in the cluster nearest the driver, so that the base net sees one
 short load, and would take each register's gates from one cluster (entry 3
-from cluster 51 or 39 alone) rather than the nearest spare per gate. It was
-not run: the release's schedule left no room for a third detailed route
-after R21. The target of this job that the trial passes every sign-off
+from cluster 51 or 39 alone) rather than the nearest spare per gate. That is
+the second attempt, R22 (section 7). The target of this job that the trial passes every sign-off
 check is missed; ``equiv``, ``rtl``, ``routing``, ``lvs`` and ``drc`` show
 that the stage itself produces a metal-only layout that is the changed
 design.
@@ -208,3 +207,16 @@ which explains why R16 stopped on the same untouched pin with 7 and 15
 buffers. R16's databases are gone, so this was not confirmed on the pin
 itself. The retry takes that net's wire off, routes the net from a new
 guide and starts over, which removes the condition at its cause.
+
+7. Second attempt (R22)
+=======================
+
+R22 repeats the trial from R19's final database with the patch of commit
+d235a12: the entry 3 and entry 2 flops and gates are taken first, nearest
+``u_record/_4011_`` (all of entry 3 in cluster 51, 2.5 to 4.5 um away), and
+the six spare loads of ``send`` hang on one spare BUFx2 (``spare_c51_buf0``,
+4.1 um from its driver). It uses 33 spares and routes 57 nets again. Its
+detailed route was still running when this record was written (189, 28 and
+27 violations after its first three passes), so it has no verdict here, and
+the trial's slack and slew misses stand as R20 measured them. A third
+attempt was not made.

@@ -100,8 +100,8 @@ they join, 56 nets routed again, no cell added, moved or resized. `equiv`
 `frozen` (base layers, pins, outline), `routing`, `lvs` and `drc` pass.
 `slack` fails setup at SS by 121.6 ps and `electrical` a slew by 2.2 ps:
 the patch tapped a weak driver on the `rec_ready` path with spares 15 to
-21 um away. A second attempt, with the tapped drivers buffered by a spare
-next to them, was not run. The timing ECO's hold step ran once on the
+21 um away. A second attempt (R22: entry 3 and 2 first beside that driver,
+`send` through one spare buffer) had no verdict at the time of landing. The timing ECO's hold step ran once on the
 release base (run R21): 5 buffers, its route ended with no violation,
 `slack` and `routing` pass, and the thinnest hold rose to +6.5 ps; the
 release keeps it off, since sign-off meets hold without it.
@@ -232,9 +232,9 @@ misses are listed below.
 
 Open:
 - The metal-only trial (R20) misses setup at SS by 121.6 ps (57 endpoints,
-  rec_ready into the record queue) and a slew by 2.2 ps; one attempt was
-  made. The change is not shipped, and the better patch is described in
-  `runs/r20_eco_trial.rst`.
+  rec_ready into the record queue) and a slew by 2.2 ps. The second
+  attempt (R22, commit d235a12) had not finished routing at landing; no
+  third was made. The change is not shipped (`runs/r20_eco_trial.rst`).
 - DRT-1231 did not recur in R20 or R21, so the retry that takes the wire off
   a pin's net (`flow/eco_route.tcl`) has not acted yet; the cause is taken
   from the router's source, not confirmed on R16's pin, whose databases are
