@@ -37,6 +37,7 @@ R18 9231aed           ECO, GDS     +12.9     0.0        +2.3     0        0     
 R19 9231aed           ECO, GDS     +11.4     0.0        +1.5     0        0     88,371        20,213
 R20 ECO trial         metal ECO    -121.6    -2.10      +10.2    --       0     88,371        20,213
 R21 9231aed           ECO hold     +11.4     0.0        +6.5     --       --    88,376        --
+R22 ECO trial         metal ECO    -3.0      -0.011     --       --       --    88,371        20,213
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
@@ -55,8 +56,7 @@ route) in ``r17_hold_recovery.rst``, and R18, the release 1.2 build, in
 ``r19_release.rst``, and R20 (the metal-only ECO trial of record bit 2 on
 R19's database; WNS, TNS and hold are those of the new paths at SS, TNS
 over the 57 missing endpoints) and R21 (the timing ECO's hold step on R19's
-routed database) and R22 (the trial's second attempt, without a verdict
-at the time of writing) in ``r20_eco_trial.rst``. R15, a clean clone of commit 892e2fe, was stopped in
+routed database) and R22 (the trial's second attempt) in ``r20_eco_trial.rst``. R15, a clean clone of commit 892e2fe, was stopped in
 detailed routing so that the release build would carry a fix of
 ``scripts/hold_buffers``; R16 repeats it from commit 89ef0c5, with its ECO
 stage and sign-off from commit 609fff2. R09 to R13, R16, R18 and R19 are timed by ``signoff`` from its own

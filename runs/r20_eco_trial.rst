@@ -215,8 +215,21 @@ R22 repeats the trial from R19's final database with the patch of commit
 d235a12: the entry 3 and entry 2 flops and gates are taken first, nearest
 ``u_record/_4011_`` (all of entry 3 in cluster 51, 2.5 to 4.5 um away), and
 the six spare loads of ``send`` hang on one spare BUFx2 (``spare_c51_buf0``,
-4.1 um from its driver). It uses 33 spares and routes 57 nets again. Its
-detailed route was still running when this record was written (189, 28 and
-27 violations after its first three passes), so it has no verdict here, and
-the trial's slack and slew misses stand as R20 measured them. A third
-attempt was not made.
+4.1 um from its driver). It used 33 spares and routed 57 nets again; its
+detailed route went 189, 28, 27, 0 violations, and the stage took 2,026 s.
+
+``signoff run signoff/gavia_ccm_eco.toml --only
+slack,electrical,frozen,equiv`` on it: ``equiv`` PASS, ``frozen`` PASS (3 of
+3, without an except list), ``slack`` FAIL with setup at SS -3.0 ps (rec_ready
+to the base register ``u_record/entry_data[118]``, 7 of 29,758 endpoints,
+11.1 ps in all; R20: -121.6 ps, 57 endpoints), ``electrical`` FAIL with slew
+at SS 348.6 ps on 6 spare inputs (``spare_c39_nand0/B``,
+``spare_c51_nand0/B``; R20: 322.2 ps on 3). ``rtl``, ``routing``, ``lvs``
+and ``drc`` were not run on R22 before landing.
+
+The new bit's own path now meets setup; what is left is the load that the
+taps put on the base's rec_ready paths, 3 ps at SS. The slew miss grew: the
+flag ``res_sparse`` runs from one spare INVx1 in the normalizer's cluster to
+five spare inputs in the record's clusters, now mostly in cluster 51, farther
+away. A third attempt would drive that net through a spare BUFx2 and move
+the remaining base taps behind spare buffers; it was not made.

@@ -101,7 +101,9 @@ they join, 56 nets routed again, no cell added, moved or resized. `equiv`
 `slack` fails setup at SS by 121.6 ps and `electrical` a slew by 2.2 ps:
 the patch tapped a weak driver on the `rec_ready` path with spares 15 to
 21 um away. A second attempt (R22: entry 3 and 2 first beside that driver,
-`send` through one spare buffer) had no verdict at the time of landing. The timing ECO's hold step ran once on the
+`send` through one spare buffer) brought setup to -3.0 ps at SS (7 base
+endpoints on rec_ready) with `equiv` and `frozen` passing, but the slew miss
+grew to 348.6 ps on the flag's long net; no third attempt was made. The timing ECO's hold step ran once on the
 release base (run R21): 5 buffers, its route ended with no violation,
 `slack` and `routing` pass, and the thinnest hold rose to +6.5 ps; the
 release keeps it off, since sign-off meets hold without it.
@@ -232,9 +234,11 @@ misses are listed below.
 
 Open:
 - The metal-only trial (R20) misses setup at SS by 121.6 ps (57 endpoints,
-  rec_ready into the record queue) and a slew by 2.2 ps. The second
-  attempt (R22, commit d235a12) had not finished routing at landing; no
-  third was made. The change is not shipped (`runs/r20_eco_trial.rst`).
+  rec_ready into the record queue) and a slew by 2.2 ps; the second attempt
+  (R22, commit d235a12) misses setup by 3.0 ps (7 endpoints) and slew by
+  28.6 ps on the flag's net, and `rtl`, `routing`, `lvs` and `drc` were not
+  run on it. No third was made; the change is not shipped
+  (`runs/r20_eco_trial.rst`).
 - DRT-1231 did not recur in R20 or R21, so the retry that takes the wire off
   a pin's net (`flow/eco_route.tcl`) has not acted yet; the cause is taken
   from the router's source, not confirmed on R16's pin, whose databases are
