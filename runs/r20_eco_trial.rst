@@ -155,11 +155,10 @@ paths, which make up most of the 57 endpoints. The spares themselves
 sufficed in number and kind; what failed is the patch's choice of taps and
 of spares one gate at a time.
 
-A second attempt would take each tapped weak driver through a spare BUFx2
-placed in the cluster nearest the driver, so that the base net sees one
-short load, and would take each register's gates from one cluster (entry 3
-from cluster 51 or 39 alone) rather than the nearest spare per gate. That is
-the second attempt, R22 (section 7). The target of this job that the trial passes every sign-off
+The second attempt, R22 (section 7), takes entry 3's flop and gates from the
+cluster nearest ``_4011_`` and hangs the spare loads of ``send`` on one
+spare buffer beside its driver. The target of this job that the trial
+passes every sign-off
 check is missed; ``equiv``, ``rtl``, ``routing``, ``lvs`` and ``drc`` show
 that the stage itself produces a metal-only layout that is the changed
 design.
