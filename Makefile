@@ -133,14 +133,20 @@ ECO_CHECKS      = frozen,equiv,rtl,slack,electrical,routing,lvs,drc
 
 eco: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/design.json: $(RTL) design.json eco/$(ECO_CHANGE).patch
-	rm -rf $(ECO_DIR)/rtl
-	mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_DIR)/rtl
-	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/$(ECO_CHANGE).patch
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [sys.argv[1] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DIR) $@
+# The copy's cases come from the patched model, so that its bench expects
+# the change's records, while the base keeps its own
+ECO_PATCHES = $(wildcard eco/$(ECO_CHANGE).patch eco/$(ECO_CHANGE)_bench.patch)
+
+$(ECO_DIR)/design.json: $(RTL) design.json model/ccm_model.py model/gen_cases.py tb/gavia_ccm_tb.sv \
+                         $(ECO_PATCHES) scripts/eco_design
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)/tests
+	cp -r rtl tb model $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 $(ECO_DIR)/model/gen_cases.py > $(ECO_DIR)/gen_cases.log
+	scripts/eco_design $(ECO_DIR) design.json $@
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/design.json $(SDC) flow/synth.mk flow/synth_canonicalize.tcl flow/clock_gate_map.v
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" clean_synth

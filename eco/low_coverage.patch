@@ -36,7 +36,7 @@ index 2185c9e..afcc49f 100644
  
    assign pop = pending || (!busy && count != '0 && head.abandoned);
 diff --git a/rtl/ccm_record.sv b/rtl/ccm_record.sv
-index b5cfd5b..30f5453 100644
+index b5cfd5b..6cd6437 100644
 --- a/rtl/ccm_record.sv
 +++ b/rtl/ccm_record.sv
 @@ -15,6 +15,7 @@ module ccm_record
@@ -47,19 +47,54 @@ index b5cfd5b..30f5453 100644
    output logic [31:0]             rec_data,
    output logic                    rec_valid,
    input  logic                    rec_ready,
-@@ -59,7 +60,11 @@ module ccm_record
-   assign word[15:10] = res.abandoned ? '0 : res.fail_luma;
-   assign word[9:4]   = res.abandoned ? '0 : res.fail_grad;
+@@ -61,6 +62,9 @@ module ccm_record
    assign word[3]     = res.abandoned | res.unattributed;
--  assign word[2:0]   = '0;
-+  assign word[2]     = res_sparse;
-+  assign word[1:0]   = '0;
-+
+   assign word[2:0]   = '0;
+ 
 +  // An abandoned tile tests no block, so res_sparse is 0 with it
 +  assert property (@(posedge clk) disable iff (rst) !res_valid || !res.abandoned || !res_sparse);
- 
++
    // ----- record queue -------------------------------------------------
  
+   // Entry 0 drives the port, so the queue shifts down on every send
+@@ -92,8 +96,27 @@ module ccm_record
+     end
+   end
+ 
++  // ----- low coverage bit of the queue ---------------------------------
++
++  // Bit 2 has a queue of its own. A new flag goes into every entry that is
++  // free before the shift, so the late rec_ready only selects between an
++  // entry's held value and the next entry's, one gate ahead of the register.
++  logic [4:0] sparse_held;
++  logic [3:0] entry_sparse;
++
++  always_comb begin
++    for (int entry = 0; entry < 4; entry++)
++      sparse_held[entry] = (res_valid && !entry_valid[entry]) ? res_sparse : entry_sparse[entry];
++    sparse_held[4] = res_valid & res_sparse;
++  end
++
++  always_ff @(posedge clk) begin
++    for (int entry = 0; entry < 4; entry++)
++      entry_sparse[entry] <= send ? sparse_held[entry + 1] : sparse_held[entry];
++  end
++
+   assign rec_valid = entry_valid[0];
+-  assign rec_data  = entry_data[0];
++  assign rec_data  = {entry_data[0][31:3], entry_sparse[0], entry_data[0][1:0]};
+ 
+   // Registered to keep the late rec_ready out of the counter path
+   always_ff @(posedge clk) begin
+@@ -182,7 +205,7 @@ module ccm_record
+       last_luma_mask <= '0;
+       last_grad_mask <= '0;
+     end else if (signature_take) begin
+-      last_record    <= word;
++      last_record    <= {word[31:3], res_sparse, word[1:0]};
+       last_warp_sig  <= signature[0];
+       last_kept_mask <= res.kept_mask;
+       last_luma_mask <= res.luma_mask;
 diff --git a/rtl/gavia_ccm.sv b/rtl/gavia_ccm.sv
 index 2772de6..a85db30 100644
 --- a/rtl/gavia_ccm.sv
