@@ -163,7 +163,8 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/synth.v $(BUILD)/final.gds flow/eco_metal.tcl f
 	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_0_base.sdc
 	cp $(RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
 	rm -f $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_final.odb
-	ECO_PATCH=$(CURDIR)/eco/$(ECO_CHANGE).tcl $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run \
+	ECO_PATCH=$(CURDIR)/eco/$(ECO_CHANGE).tcl ECO_NETLIST=$(abspath $(ECO_DIR)/synth.v) \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal
 	test -s $(METAL_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc

@@ -57,22 +57,23 @@ index b5cfd5b..6cd6437 100644
    // ----- record queue -------------------------------------------------
  
    // Entry 0 drives the port, so the queue shifts down on every send
-@@ -92,8 +96,27 @@ module ccm_record
+@@ -92,8 +96,28 @@ module ccm_record
      end
    end
  
 +  // ----- low coverage bit of the queue ---------------------------------
 +
-+  // Bit 2 has a queue of its own. A new flag goes into every entry that is
-+  // free before the shift, so the late rec_ready only selects between an
-+  // entry's held value and the next entry's, one gate ahead of the register.
++  // Bit 2 has a queue of its own whose free entries follow res_sparse, so
++  // a record takes its flag without a load strobe, and the late rec_ready
++  // only selects between an entry's value and the next entry's, one gate
++  // ahead of the register.
 +  logic [4:0] sparse_held;
 +  logic [3:0] entry_sparse;
 +
 +  always_comb begin
 +    for (int entry = 0; entry < 4; entry++)
-+      sparse_held[entry] = (res_valid && !entry_valid[entry]) ? res_sparse : entry_sparse[entry];
-+    sparse_held[4] = res_valid & res_sparse;
++      sparse_held[entry] = entry_valid[entry] ? entry_sparse[entry] : res_sparse;
++    sparse_held[4] = res_sparse;
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -86,7 +87,7 @@ index b5cfd5b..6cd6437 100644
  
    // Registered to keep the late rec_ready out of the counter path
    always_ff @(posedge clk) begin
-@@ -182,7 +205,7 @@ module ccm_record
+@@ -182,7 +206,7 @@ module ccm_record
        last_luma_mask <= '0;
        last_grad_mask <= '0;
      end else if (signature_take) begin

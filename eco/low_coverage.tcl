@@ -4,11 +4,19 @@
 # =====================================================================
 
 # Sourced by flow/eco_metal.tcl, which supplies eco_spare, eco_flop,
-# eco_net, eco_connect and eco_pin_net. Base signals are tapped at their
-# drivers' outputs, whose net names survive repair. Each new flop holds
-# the RTL value, as the base flops do, and takes the trial netlist's name.
-# A flop's QN net is also the next scan input, and gates read the
-# inverted state there.
+# eco_register, eco_net, eco_connect and eco_pin_net. Base signals are
+# tapped at their drivers' outputs, whose net names survive repair. A
+# flop's QN net is also the next scan input, and gates read the inverted
+# state there.
+#
+# Each entry of the bit-2 queue is one cone in one cluster (flop, select
+# and hold logic), so that only the select and the flag cross between
+# clusters. The entries lie in a column of clusters along the record's
+# east side (c63, c51, c39, c27, 18 um apart), in queue order, with the
+# send strobe's two buffers in the middle one, 4 um from its driver.
+# rec_ready reaches each new register through the strobe's AND gate, one
+# spare buffer, a NOR2 and an AOI21 (run R22 went through four levels and
+# loaded the queue's load strobes, which cost the base 26 ps).
 
 proc gate {role near inputs output} {
   set inst [eco_spare $role $near]
@@ -19,7 +27,7 @@ proc gate {role near inputs output} {
 }
 
 proc flop {near register next} {
-  set inst [eco_flop $near $register]
+  set inst [eco_flop $near [eco_register $register]]
   eco_connect $inst D $next
   return [[[$inst findITerm QN] getNet] getName]
 }
@@ -33,50 +41,75 @@ set below_min [eco_pin_net u_normalizer/_20580_ Y]
 set not_rst   [eco_pin_net u_normalizer/_13364_ Y]
 set not_valid [eco_pin_net {u_normalizer/res_valid$_SDFF_PP0_} QN]
 set send      [eco_pin_net u_record/_3079_ Y]
-set not_send  [eco_pin_net u_record/_3071_ Y]
-set load0     [eco_pin_net u_record/_3097_ Y]
-set load1     [eco_pin_net u_record/_3224_ Y]
-set load2     [eco_pin_net u_record/_3325_ Y]
-set not_load3 [eco_pin_net u_record/_4011_ Y]
 set take      [eco_pin_net u_record/_2696_ Y]
 set rst       [eco_pin_net u_record/_3093_ A]
+foreach entry {0 1 2 3} {
+  set free($entry) [eco_pin_net "u_record/entry_valid\[$entry\]\$_SDFF_PP0_" QN]
+}
 
-foreach name {eco_not_hit eco_clear eco_sparse_next res_sparse
-              eco_entry0_next eco_entry1_next eco_entry2_next eco_entry3_next eco_last_next
-              eco_entry2 eco_entry3 eco_last
-              eco_shift0_upper eco_not_shift0 eco_load0_word
-              eco_shift1_hold eco_not_shift1 eco_load1_word
-              eco_shift2_hold eco_not_shift2 eco_load2_word
-              eco_not_shift3 eco_load3_word
-              eco_last_hold eco_not_last_word eco_send} {
+foreach name {eco_not_hit eco_clear eco_sparse_next eco_sparse eco_sparse_north eco_sparse_south
+              eco_send_north eco_send_south eco_last eco_last_hold eco_not_last_word eco_last_next} {
   eco_net $name
 }
+foreach entry {0 1 2 3} {
+  foreach name {next held_or select not_held hold} {
+    eco_net eco_entry${entry}_$name
+  }
+}
+eco_net eco_held4_not
 
 # ---------------------------------------------------------------------
 # Normalizer: the flag
 # ---------------------------------------------------------------------
 
-set near u_normalizer/_20580_
-set not_sparse [flop $near {u_normalizer/res_sparse$_SDFFE_PP0P_} eco_sparse_next]
+# Cluster 50 lies between the flag's four inputs (8 um from the
+# normalizer's centre). Two spare buffers drive the flag north and south
+# along the entries' column, since one INVx1 over that span gave 348.6 ps
+# of slew in run R22.
+set near {cluster 50}
+set not_sparse [flop $near u_normalizer/res_sparse eco_sparse_next]
 gate nand $near [list A $phase7 B $below_min]                    eco_not_hit
 gate nand $near [list A $not_rst B $not_valid]                   eco_clear
 gate aoi  $near [list A1 $not_sparse A2 eco_not_hit B eco_clear] eco_sparse_next
-gate inv  $near [list A $not_sparse]                             res_sparse
+gate inv  $near [list A $not_sparse]                             eco_sparse
+gate buf  $near [list A eco_sparse]                              eco_sparse_north
+gate buf  $near [list A eco_sparse]                              eco_sparse_south
 
 # ---------------------------------------------------------------------
-# Record: queue entries 0 to 3 and the last record
+# Record: the bit-2 queue
 # ---------------------------------------------------------------------
 
-set near u_record/_4011_
-set not_entry3 [flop $near {u_record/entry_data[98]$_SDFFCE_PN0P_} eco_entry3_next]
-set not_entry2 [flop $near {u_record/entry_data[66]$_DFFE_PP_} eco_entry2_next]
-set near u_record/_3079_
-set not_entry0 [flop $near {u_record/rec_data[2]$_DFFE_PP_} eco_entry0_next]
-set not_entry1 [flop $near {u_record/entry_data[34]$_DFFE_PP_} eco_entry1_next]
-set near u_record/_2696_
-set not_last [flop $near {u_record/last_record[2]$_SDFFE_PP0P_} eco_last_next]
+# Entry k holds h(k) = valid(k) ? entry(k) : flag, and takes
+# send ? h(k+1) : h(k), with h(4) = flag:
+#   held_or  = NAND(free, flag)                  = valid | !flag
+#   held     = OAI21(free, not_entry, held_or)    = h(k)
+#   not_held = INV(held)                          for entry k-1
+#   hold     = NOR(send, held)                    = !send & !h(k)
+#   next     = AOI21(send, not_held(k+1), hold)
+set cluster(0) 63
+set cluster(1) 51
+set cluster(2) 39
+set cluster(3) 27
 
-# The record output and the LAST_RECORD read come off their tie cells
+# The strobe's buffers sit in the middle cluster, beside its driver
+gate buf "cluster $cluster(1)" [list A $send] eco_send_north
+gate buf "cluster $cluster(1)" [list A $send] eco_send_south
+set strobe(0) eco_send_north
+set strobe(1) eco_send_north
+set strobe(2) eco_send_south
+set strobe(3) eco_send_south
+set flag(0) eco_sparse_north
+set flag(1) eco_sparse_north
+set flag(2) eco_sparse_south
+set flag(3) eco_sparse_south
+
+foreach entry {0 1 2 3} {
+  set near "cluster $cluster($entry)"
+  set not_entry($entry) [flop $near "u_record/entry_sparse\[$entry\]" eco_entry${entry}_next]
+}
+
+# The record port's register is entry 0, and the port and its inverter
+# stand 21 um from cluster 63
 proc untie {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -90,6 +123,30 @@ proc untie {net} {
 }
 set port [[[ord::get_db_block] findBTerm {rec_data[2]}] getNet]
 untie $port
+gate inv "cluster $cluster(0)" [list A $not_entry(0)] [$port getName]
+
+foreach entry {0 1 2 3} {
+  set near "cluster $cluster($entry)"
+  gate nand $near [list A $free($entry) B $flag($entry)] eco_entry${entry}_held_or
+  gate oai  $near [list A1 $free($entry) A2 $not_entry($entry) B eco_entry${entry}_held_or] \
+    eco_entry${entry}_select
+  gate nor  $near [list A $strobe($entry) B eco_entry${entry}_select] eco_entry${entry}_hold
+  if {$entry > 0} {
+    gate inv $near [list A eco_entry${entry}_select] eco_entry${entry}_not_held
+  }
+}
+gate inv "cluster $cluster(3)" [list A eco_sparse_south] eco_held4_not
+foreach entry {0 1 2 3} {
+  set next_held [expr {$entry < 3 ? "eco_entry[expr {$entry + 1}]_not_held" : "eco_held4_not"}]
+  gate aoi "cluster $cluster($entry)" \
+    [list A1 $strobe($entry) A2 $next_held B eco_entry${entry}_hold] eco_entry${entry}_next
+}
+
+# ---------------------------------------------------------------------
+# Record: LAST_RECORD bit 2
+# ---------------------------------------------------------------------
+
+# Beside the register port's read mux, 13 um from cluster 38
 set read_pin [[[ord::get_db_block] findInst u_regs/_19889_] findITerm A]
 set read_tie [$read_pin getNet]
 if {[llength [$read_tie getITerms]] != 2} {
@@ -99,38 +156,10 @@ $read_pin disconnect
 untie $read_tie
 odb::dbNet_destroy $read_tie
 
-# Entry 3 and 2 first: their bits hang on rec_ready through the inverted
-# load strobe of entry 3 (u_record/_4011_, a small OAI21), so they take the
-# spares nearest that driver. The other taps of send go through one spare
-# buffer beside its driver (run R20).
-set near u_record/_4011_
-gate aoi   $near [list A1 $not_load3 A2 eco_not_shift3 B eco_load3_word] eco_entry3_next
-gate nor   $near [list A $not_load3 B res_sparse]                  eco_load3_word
-gate nand  $near [list A $not_send B eco_entry3]                   eco_not_shift3
-gate inv   $near [list A $not_entry3]                              eco_entry3
-gate inv   $near [list A $not_entry2]                              eco_entry2
-gate nor   $near [list A eco_send B $not_entry2]                   eco_shift2_hold
-gate aoi   $near [list A1 eco_send A2 eco_entry3 B eco_shift2_hold] eco_not_shift2
-gate nand  $near [list A $load2 B res_sparse]                      eco_load2_word
-gate oai   $near [list A1 $load2 A2 eco_not_shift2 B eco_load2_word] eco_entry2_next
-
-
-set near u_record/_3079_
-gate buf   $near [list A $send]                                  eco_send
-gate inv   $near [list A $not_entry0]                              [$port getName]
-gate nand  $near [list A eco_send B $not_entry1]                   eco_shift0_upper
-gate oai   $near [list A1 eco_send A2 [$port getName] B eco_shift0_upper] eco_not_shift0
-gate nand  $near [list A $load0 B res_sparse]                      eco_load0_word
-gate oai   $near [list A1 $load0 A2 eco_not_shift0 B eco_load0_word] eco_entry0_next
-
-gate nor   $near [list A eco_send B $not_entry1]                   eco_shift1_hold
-gate aoi   $near [list A1 eco_send A2 eco_entry2 B eco_shift1_hold] eco_not_shift1
-gate nand  $near [list A $load1 B res_sparse]                      eco_load1_word
-gate oai   $near [list A1 $load1 A2 eco_not_shift1 B eco_load1_word] eco_entry1_next
-
-set near u_record/_2696_
-gate inv   $near [list A $not_last]                                eco_last
-gate nor   $near [list A $take B $not_last]                        eco_last_hold
-gate aoi   $near [list A1 $take A2 res_sparse B eco_last_hold]     eco_not_last_word
-gate nor   $near [list A $rst B eco_not_last_word]                 eco_last_next
+set near u_regs/_19889_
+set not_last [flop $near u_record/last_record\[2\] eco_last_next]
+gate inv $near [list A $not_last]                              eco_last
+gate nor $near [list A $take B $not_last]                      eco_last_hold
+gate aoi $near [list A1 $take A2 eco_sparse B eco_last_hold]   eco_not_last_word
+gate nor $near [list A $rst B eco_not_last_word]               eco_last_next
 $read_pin connect [[ord::get_db_block] findNet eco_last]

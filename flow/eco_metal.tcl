@@ -58,12 +58,18 @@ proc eco_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# NEAR is a cell, or "cluster NN" for a spare of that cluster only
 proc eco_spare {role near} {
+  set pattern "^spare_c\[0-9\]+_${role}\[0-9\]+\$"
+  if {[regexp {^cluster ([0-9]+)$} $near -> cluster]} {
+    set pattern "^spare_c${cluster}_${role}\[0-9\]+\$"
+    set near spare_c${cluster}_tielo
+  }
   lassign [eco_location $near] x y
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![regexp "^spare_c\[0-9\]+_${role}\[0-9\]+\$" $name] || $name in $::eco_used} {
+    if {![regexp $pattern $name] || $name in $::eco_used} {
       continue
     }
     set box [$inst getBBox]
@@ -102,6 +108,31 @@ proc eco_flop {near register} {
   }
   lappend ::eco_renamed $spare $register
   return $inst
+}
+
+# The changed netlist's name of a register, from its name in the RTL. The
+# netlist keeps the hierarchy, so the register is looked up in its unit's
+# module.
+proc eco_register {register} {
+  if {![info exists ::eco_netlist_text]} {
+    set file [open $::env(ECO_NETLIST)]
+    set ::eco_netlist_text [read $file]
+    close $file
+  }
+  set unit [file dirname $register]
+  set local [file tail $register]
+  set header [string first ".$unit (" $::eco_netlist_text]
+  set end [string first "endmodule" $::eco_netlist_text $header]
+  if {$header < 0 || $end < 0} {
+    utl::error FLW 993 "ECO: no module for $unit in the changed netlist"
+  }
+  set module [string range $::eco_netlist_text $header $end]
+  set pattern [string map {[ \\[ ] \\] . \\.} $local]
+  set names [lsort -unique [regexp -all -inline "\\\\${pattern}\\\$_\[A-Z0-9_\]+_ " $module]]
+  if {[llength $names] != 1} {
+    utl::error FLW 992 "ECO: [llength $names] registers named $register in the changed netlist"
+  }
+  return $unit/[string trim [string range [lindex $names 0] 1 end]]
 }
 
 proc eco_net {name} {
