@@ -171,6 +171,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/synth.v $(BUILD)/final.gds flow/eco_metal.tcl f
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	cp $(METAL_RESULTS)/eco_registers.txt $(ECO_DIR)/registers.txt
+	cp $(METAL_RESULTS)/eco_spares.txt $(ECO_DIR)/spares.txt
 	cp $(METAL_RESULTS)/6_final.odb $(ECO_DIR)/final.odb
 	cp $(METAL_RESULTS)/6_final.gds $@
 

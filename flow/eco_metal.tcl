@@ -234,6 +234,13 @@ dict for {spare register} $::eco_renamed {
   puts $names $register
 }
 close $names
+
+# Used spares by their cluster names, and the names they carry now
+set names [open $::env(RESULTS_DIR)/eco_spares.txt w]
+foreach spare $::eco_used {
+  puts $names "$spare [expr {[dict exists $::eco_renamed $spare] ? [dict get $::eco_renamed $spare] : $spare}]"
+}
+close $names
 foreach line $::eco_log {
   puts "ECO spare  $line"
 }
