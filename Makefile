@@ -34,7 +34,8 @@ FLOW_SETUP := flow/config.mk flow/outline.mk
 .PHONY: lanes latency
 .PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
 .PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers rtl-cosim \
-        hold-power hold-drift spare-map spare-map-placed eco eco-signoff
+        hold-power hold-drift spare-map spare-map-placed eco eco-signoff base-signoff base-digest release \
+        eco-signoff-run eco-paths eco-hold eco-hold-power eco-checks eco-views
 
 all: gds
 
@@ -128,8 +129,6 @@ ECO_VARIANT     = eco_$(ECO_CHANGE)
 ECO_DIR         = $(BUILD)/$(ECO_VARIANT)
 ECO_RTL         = $(addprefix $(abspath $(ECO_DIR))/,$(RTL))
 METAL_RESULTS   = $(WORK)/results/asap7/gavia_ccm/$(ECO_VARIANT)
-ECO_SIGNOFF     = build/signoff/$(ECO_VARIANT)
-ECO_CHECKS      = frozen,equiv,rtl,slack,electrical,routing,lvs,drc
 
 eco: $(ECO_DIR)/final.gds
 
@@ -175,13 +174,48 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/synth.v $(BUILD)/final.gds flow/eco_metal.tcl f
 	cp $(METAL_RESULTS)/6_final.odb $(ECO_DIR)/final.odb
 	cp $(METAL_RESULTS)/6_final.gds $@
 
-# The change is not yet the specification's, so the bench, which checks
-# the specification, is left out of this verdict
-eco-signoff: $(ECO_DIR)/final.gds
-	signoff run signoff/gavia_ccm_eco.toml -j $(NUM_CORES) --only $(ECO_CHECKS) --out $(ECO_SIGNOFF) \
-	  -D change=$(ECO_VARIANT) -D database=$(ECO_VARIANT)/final.odb -D netlist=$(ECO_VARIANT)/synth.v \
-	  -D layout=$(ECO_VARIANT)/final.gds
+# The change's sign-off runs every check, with its own patched bench and
+# cases, and records its figures under its own name
+ECO_NAME    = gavia_ccm-$(ECO_VARIANT)
+ECO_SIGNOFF = build/signoff/$(ECO_NAME)
+ECO_DEFINES = -D change=$(ECO_VARIANT) -D database=$(ECO_VARIANT)/final.odb \
+              -D netlist=$(ECO_VARIANT)/synth.v -D layout=$(ECO_VARIANT)/final.gds
+ECO_SIGNOFF_ARGS ?= --record
+
+eco-signoff: eco-signoff-run eco-checks eco-views eco-hold-power eco-paths eco-hold
+
+eco-signoff-run: $(ECO_DIR)/final.gds
+	signoff run signoff/gavia_ccm_eco.toml -j $(NUM_CORES) $(ECO_SIGNOFF_ARGS) $(ECO_DEFINES)
+
+eco-paths: eco-signoff-run
 	scripts/eco_paths $(ECO_DIR)/final.odb $(ECO_SIGNOFF) $$(paste -sd, $(ECO_DIR)/registers.txt)
+
+# Hold of the base's own endpoints against the base's sign-off
+eco-hold: eco-signoff-run signoff-run
+	scripts/eco_hold build/signoff/gavia_ccm $(ECO_SIGNOFF) $(ECO_DIR)/registers.txt
+
+eco-hold-power: eco-signoff-run
+	scripts/hold_power $(ECO_SIGNOFF)
+
+# The project's own checks on the changed database
+eco-checks: $(ECO_DIR)/final.gds
+	scripts/scan_flush $(ECO_DIR)/final.odb
+	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/reset_xcheck scripts/reset_xcheck $(ECO_DIR)/rtl
+	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/warp_latency scripts/warp_latency
+	scripts/stage_spread --spef $(METAL_RESULTS)/6_final.spef $(ECO_DIR)/final.odb
+	scripts/fanout_check $(ECO_DIR)/final.odb
+	scripts/insertion_delay --out $(ECO_DIR)/insertion_delay $(ECO_DIR)/final.odb
+	scripts/slvt_check $(ECO_DIR)/final.odb
+	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
+	  --out $(ECO_DIR)/hold_buffers $(ECO_DIR)/final.odb
+	scripts/floorplan_check $(ECO_DIR)/final.odb
+	scripts/spare_map --clusters $(SPARE_CLUSTERS) --units u_normalizer,u_record,u_regs \
+	  --used $(ECO_DIR)/spares.txt $(ECO_DIR)/final.odb
+	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/rtl_cosim scripts/rtl_cosim $(ECO_DIR)/final.odb
+
+# Hand-off views of release 1.4, from the changed database
+eco-views: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory -f flow/views.mk views BUILD=$(ECO_DIR) FLOW_HOME=$(FLOW_HOME)
 
 # ---------------------------------------------------------------------
 # Checks
@@ -205,30 +239,52 @@ slvt-check: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	signoff run signoff/gavia_ccm.toml --early $<
 
-# Run with make -k, so that every check reports
-signoff: signoff-run checks routed-checks views hold-power hold-drift
+# Run with make -k, so that every check reports. make signoff builds the
+# base, then the metal-only change from the base's final database, and
+# signs off both. The base's sign-off and checks wait for the change's
+# full-block route (34 GB), which would not fit beside them in 47 GB.
+signoff: base-signoff eco-signoff
 
-# SIGNOFF_ARGS="--record --release" for a release run
+base-signoff: signoff-run checks routed-checks views hold-power hold-drift base-digest
+
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
+AFTER_ECO := $(ECO_DIR)/final.gds
+endif
+
+# The base's sign-off compares its figures with the recorded ones; the
+# release's own record run is SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
-signoff-run: $(BUILD)/final.gds
+signoff-run: $(BUILD)/final.gds | $(AFTER_ECO)
 	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+
+# The base must equal release 1.3's final database
+base-digest: $(BUILD)/final.gds | $(AFTER_ECO)
+	scripts/base_digest --check signoff/base_v1.3.digest $(BUILD)/final.odb $(BUILD)/final.gds
+
+$(VIEWS_FILES): | $(AFTER_ECO)
+
+# Release verdicts of the base and the change, once both are signed off
+release: signoff
+	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES) --release --out build/signoff/release/gavia_ccm
+	signoff run signoff/gavia_ccm_eco.toml -j $(NUM_CORES) --release $(ECO_DEFINES) \
+	  --out build/signoff/release/$(ECO_NAME)
 
 routed-checks: insertion-delay scan-flush stage-spread hold-buffers rtl-cosim reset-xcheck latency \
                spare-map
 
-insertion-delay: $(BUILD)/final.odb
+insertion-delay: $(BUILD)/final.odb | $(AFTER_ECO)
 	scripts/insertion_delay --out $(BUILD)/insertion_delay $<
 
-scan-flush: $(BUILD)/final.odb
+scan-flush: $(BUILD)/final.odb | $(AFTER_ECO)
 	scripts/scan_flush $<
 
-stage-spread: $(BUILD)/final.odb
+stage-spread: $(BUILD)/final.odb | $(AFTER_ECO)
 	scripts/stage_spread --spef $(ECO_RESULTS)/6_final.spef $<
 
 # Hold buffers of the final database by path class and by the stage that
 # added them (tree, routing, ECO)
-hold-buffers: $(BUILD)/final.odb
+hold-buffers: $(BUILD)/final.odb | $(AFTER_ECO)
 	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
 	  --out $(BUILD)/hold_buffers $(BUILD)/final.odb
 
@@ -249,14 +305,14 @@ reset-xcheck:
 # Spare clusters against the plan: count, content, ties and reach
 SPARE_CLUSTERS = 80
 
-spare-map: $(BUILD)/final.odb
+spare-map: $(BUILD)/final.odb | $(AFTER_ECO)
 	scripts/spare_map --clusters $(SPARE_CLUSTERS) --units u_normalizer,u_record,u_regs $<
 
 spare-map-placed: $(BUILD)/placed.odb
 	scripts/spare_map --clusters $(SPARE_CLUSTERS) $<
 
 # The RTL and the final netlist side by side on random traffic
-rtl-cosim: $(BUILD)/final.odb
+rtl-cosim: $(BUILD)/final.odb | $(AFTER_ECO)
 	WORK=$(abspath $(BUILD))/rtl_cosim scripts/rtl_cosim $<
 
 # ---------------------------------------------------------------------

@@ -210,3 +210,81 @@ the last column names the run or check that covers it.
        trial netlist. ``frozen`` counts the rename as no change (run R20),
        so the ECO sign-off lists no name under ``except``.
      - The trial run's ``frozen``, ``equiv`` and ``rtl`` verdicts.
+
+3. Low-coverage change
+======================
+
+The plan for record bit 2 as a metal-only change on release 1.3 was read
+against the requirements, the specification, the RTL, the trial patch and the
+sign-off command's documentation. Its common cases held: the next tile's first
+block is tested no sooner than 8 cycles after the previous result, an
+abandoned tile pops after the last result, and LAST_RECORD bit 2 takes the
+other bits' strobe. The faults below were found, and the last row is one that
+the reading did not reach and the build found.
+
+.. list-table:: Low-coverage change findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - LC-1
+     - The bench reads its expected records from the committed case files,
+       and the change's design description remapped only the RTL. The clamp
+       case writes MIN_VALID = 8 and its first job leaves block column 0
+       without a valid pixel, so the changed RTL sends 0x00DC71B4 where the
+       1.3 file expects 0x00DC71B0, and bench, gatesim, coverage, mutants
+       and power fail.
+     - serious
+     - The change's copy takes the patched bench and model, regenerates its
+       cases with the patched model into its own folder, and its design
+       description names the copy's RTL, bench, model and cases, with
+       ``+cases`` on every bench run. The base keeps the 1.3 cases.
+     - The change's ``bench`` on the regenerated cases, the clamp record
+       among them.
+   * - LC-2
+     - The layout settings allowed a constant ``rec_data[2]``, both
+       configurations included them, and ``structure`` fails an allowance
+       that matches nothing. An included value cannot be dropped by the file
+       that includes it.
+     - serious
+     - The layout settings allow ``rec_data[1:0]`` only. The ``rec_data[2]``
+       allowance stands in the base's configuration with its reason.
+     - ``structure`` on both configurations.
+   * - LC-3
+     - Under ``make -k -j3 signoff`` the change needs only the base's GDS and
+       its own netlist, so its full-block route (34.5 GB) could start beside
+       the base's sign-off, which did not fit in 47 GB in the first trial.
+     - serious
+     - Under ``make signoff`` the base's sign-off and its heavy checks wait
+       (order-only) for the change's database, so the change's route runs
+       with only light jobs beside it.
+     - The release run's peak memory.
+   * - LC-4
+     - ``--record`` rewrites every row under the configuration's name without
+       comparing, so a base signed off with it never shows that its figures
+       equal release 1.3's.
+     - minor
+     - The base is signed off without ``--record``, so ``record`` compares it
+       with the committed rows of release 1.3. Only the change records.
+     - The base's ``record`` in the release run.
+   * - LC-5
+     - Under ``--release`` a pending row counts as failed, and a release run
+       without the change's settings judges the base's files (``rtl`` would
+       compare the base netlist with the changed RTL).
+     - minor
+     - ``make release`` gives the change's release run the same settings as
+       its sign-off. A miss that stays is listed under the change's own
+       name, and its release verdict then fails on that row alone.
+     - The change's ``--release`` run as the README gives it.
+   * - LC-6
+     - The spare flop behind ``rec_data[2]`` becomes a port register, so its
+       clock arrival must lie within the port-skew window of the other
+       record-port registers, and neither trial ran ``clocks``.
+     - serious
+     - Entry 0 of the bit-2 queue uses a flop of cluster 63, beside the
+       record's other port registers on the east side.
+     - ``clocks`` on the change.

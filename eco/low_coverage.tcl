@@ -44,7 +44,7 @@ set send      [eco_pin_net u_record/_3079_ Y]
 set take      [eco_pin_net u_record/_2696_ Y]
 set rst       [eco_pin_net u_record/_3093_ A]
 foreach entry {0 1 2 3} {
-  set free($entry) [eco_pin_net "u_record/entry_valid\[$entry\]\$_SDFF_PP0_" QN]
+  set free($entry) [eco_pin_net "u_record/entry_valid\\\[$entry\\\]\$_SDFF_PP0_" QN]
 }
 
 foreach name {eco_not_hit eco_clear eco_sparse_next eco_sparse eco_sparse_north eco_sparse_south

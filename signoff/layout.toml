@@ -101,8 +101,8 @@ reason = "lockup latches where a scan chain passes from one clock to the other"
 
 [[allow]]
 what   = "constant_output"
-names  = ["rec_data[0]", "rec_data[1]", "rec_data[2]"]
-reason = "bits 2:0 of the tile record are defined as 0 (Gavia-CCM specification, section 10)"
+names  = ["rec_data[0]", "rec_data[1]"]
+reason = "bits 1:0 of the tile record are defined as 0 (Gavia-CCM specification, section 10)"
 
 [[allow]]
 what   = "unread_input"
