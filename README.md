@@ -278,6 +278,7 @@ on the bad input given in the table below.
 | `scripts/hold_drift` | hold slack drift at FF per endpoint class, tree and global-route estimates against sign-off's extraction (a table, no limit) | a missing database, a table line with one field |
 | `scripts/hold_power` | the hold buffers' and the spares' power at the workload and share of sign-off's total (no limit) | a run folder without the per-instance power table |
 | `scripts/spare_map` | spare clusters against the plan: count, content, ties, dont_touch, clock, reach outside the pin channels (limit 20 um), channel rows, per-unit neighbourhood | R19's final database without cluster 45 (`tests/cases/spare_map/run`), a database without spares, a wrong cluster count |
+| `scripts/base_digest` | the cells (name, master, place, orientation) and the GDS base layers of a build against release 1.3's final database (`signoff/base_v1.3.digest`, from R19), base layers as `signoff`'s `[frozen]` base_layers | R19's final database with one cell a site over (`tests/cases/base_digest/run`), a digest without one layer line, an unparsed digest line |
 | `scripts/eco_paths` | worst setup and hold at SS, TT and FF through the spares that a metal-only change used | R19's base database, which has no used spare |
 | `scripts/warp_latency` | latency from coordinate issue and from W0 | a run that yields no pixels |
 | `scripts/lanes_regression` | bench runs at 1 and 3 lanes | an unknown run name |
