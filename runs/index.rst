@@ -40,23 +40,54 @@ R21 9231aed           ECO hold     +11.4     0.0        +6.5     --       --    
 R22 ECO trial         metal ECO    -3.0      -0.011     --       --       --    88,371        20,213
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
-Records: R01 in ``r01_first_synthesis.rst``, R02 in ``r02_warp_recut.rst``,
-R03 in ``r03_synthesis_target.rst``, R04 in
-``r04_accumulator_loop.rst``, R05 in ``r05_clock_tree_trial.rst``, R06 in
-``r06_placement_met.rst``, R07 in ``r07_stage_balance.rst``, R08 in
-``r08_first_route.rst``, R09 in ``r09_full_pass.rst``, R10 in
-``r10_timing_eco.rst``, R11 in ``r11_clean_rebuild.rst``, R12 in ``r12_second_rebuild.rst`` (its
-sign-off was stopped after the slack check), R13, the release 1.0 build, in ``r13_release.rst``, R14 (the rtl check
-database by database, a rebuild of R13's commit 542f9d4) in
-``r14_rtl_diagnosis.rst``, and R15 and R16, the release 1.1 build, in
-``r16_release.rst``, R17 (hold drift by endpoint class on R16's databases,
-and a trial of the scan chains by clock leaf on R16's placement up to global
-route) in ``r17_hold_recovery.rst``, and R18, the release 1.2 build, in
-``r18_release.rst``, and R19, the release 1.3 build with spare cells, in
-``r19_release.rst``, and R20 (the metal-only ECO trial of record bit 2 on
-R19's database; WNS, TNS and hold are those of the new paths at SS, TNS
-over the 57 missing endpoints) and R21 (the timing ECO's hold step on R19's
-routed database) and R22 (the trial's second attempt) in ``r20_eco_trial.rst``. R15, a clean clone of commit 892e2fe, was stopped in
+Each run's record is listed below. The date is the day on which the run was
+first recorded, since the records give only times of day.
+
+=== ========== ============================================================== ============================
+Run Recorded   What it decided                                                Record
+=== ========== ============================================================== ============================
+R01 2026-12-22 Full-size synthesis and placement, limited by the              ``r01_first_synthesis.rst``
+               accumulator's select and ripple adders
+R02 2026-12-22 Warp stages recut, so that the warp lanes meet timing          ``r02_warp_recut.rst``
+R03 2026-12-22 Synthesis target lowered to 750 ps, the accumulator and        ``r03_synthesis_target.rst``
+               gradient left to RTL changes
+R04 2026-12-22 Accumulator loop and loader input fixed, placed at -28.0 ps    ``r04_accumulator_loop.rst``
+R05 2026-12-22 Gradient split, and the stock clock tree shown to need a clock ``r05_clock_tree_trial.rst``
+               plan of the block's own
+R06 2026-12-22 Normalizer's block select registered, so that placement meets  ``r06_placement_met.rst``
+               setup
+R07 2026-12-22 Coordinate stages rebalanced, spread from 363.9 to 314.4 ps    ``r07_stage_balance.rst``
+R08 2026-12-22 First route and GDS of the block, with the stock tree over the ``r08_first_route.rst``
+               insertion limit
+R09 2026-12-23 First full pass with the designed clock tree, sign-off failing ``r09_full_pass.rst``
+               on slack, grid and IR
+R10 2026-12-23 Timing ECO stage on R09's routed block, SIGNOFF PASS           ``r10_timing_eco.rst``
+R11 2026-12-23 Clean rebuild failing on slew and the rtl check, so the flow   ``r11_clean_rebuild.rst``
+               takes a 30 ps slew margin
+R12 2026-12-23 Clean rebuild with that margin, its sign-off stopped after the ``r12_second_rebuild.rst``
+               slack check
+R13 2026-12-23 Release 1.0 build, open on the rtl check                       ``r13_release.rst``
+R14 2026-12-24 The rtl check database by database, on a rebuild of R13's      ``r14_rtl_diagnosis.rst``
+               commit 542f9d4, and its fix in synthesis
+R15 2026-12-24 Clean clone stopped in detailed routing, so that the release   ``r16_release.rst``
+               build would carry a fix of ``scripts/hold_buffers``
+R16 2026-12-24 Release 1.1 build, signed off, with the ECO stage's hold step  ``r16_release.rst``
+               off
+R17 2026-12-24 Hold drift by endpoint class on R16's databases, and a trial   ``r17_hold_recovery.rst``
+               of the scan chains by clock leaf on R16's placement up to
+               global route
+R18 2026-12-24 Release 1.2 build, signed off                                  ``r18_release.rst``
+R19 2026-12-24 Release 1.3 build with spare cells, signed off                 ``r19_release.rst``
+R20 2026-12-24 Metal-only ECO trial of record bit 2 on R19's database,        ``r20_eco_trial.rst``
+               SIGNOFF FAIL
+R21 2026-12-24 The timing ECO's hold step on R19's routed database, which the ``r20_eco_trial.rst``
+               release keeps off
+R22 2026-12-24 The trial's second attempt, setup -3.0 ps at SS and a slew     ``r20_eco_trial.rst``
+               miss on the flag's net
+=== ========== ============================================================== ============================
+
+In R20's row of the first table, WNS, TNS and hold are those of the new paths
+at SS, and TNS is over the 57 missing endpoints. R15, a clean clone of commit 892e2fe, was stopped in
 detailed routing so that the release build would carry a fix of
 ``scripts/hold_buffers``; R16 repeats it from commit 89ef0c5, with its ECO
 stage and sign-off from commit 609fff2. R09 to R13, R16, R18 and R19 are timed by ``signoff`` from its own
