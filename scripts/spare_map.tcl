@@ -22,6 +22,9 @@ proc fault {reason {example ""}} {
 }
 
 proc verdict {} {
+  if {[info exists ::used_line]} {
+    puts $::used_line
+  }
   if {[dict size $::fault_count] == 0} {
     puts "spare_map: PASS"
     exit 0
@@ -99,6 +102,62 @@ set families {
 set logic_kinds {inv buf nand nor aoi oai xor xnor}
 set tie_kinds   {tiehi tielo}
 
+# Cluster, role and index of a spare name, or nothing
+proc spare_role {name} {
+  if {![regexp {^spare_c([0-9]{2,})_([a-z]+)([0-9]*)$} $name -> cluster kind index] ||
+      ![dict exists $::families $kind] || ($kind ni $::tie_kinds && $index eq "")} {
+    return {}
+  }
+  return [list $cluster $kind $index]
+}
+
+# Used spares, by the names they carry now
+set used [dict create]
+set used_given [expr {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""}]
+if {$used_given} {
+  if {[catch {open $::env(CHECK_USED)} file]} {
+    fault "used spare list not readable" $::env(CHECK_USED)
+    verdict
+  }
+  set text [read $file]
+  close $file
+  set listed [dict create]
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)\s+(\S+)\s*$} $line -> spare current]} {
+      fault "used spare line not SPARE CURRENT" "line $number"
+      continue
+    }
+    set role [spare_role $spare]
+    if {[llength $role] == 0 || [scan [lindex $role 0] %d] >= $planned} {
+      fault "used spare not of a planned cluster" $spare
+      continue
+    }
+    if {[dict exists $listed $spare] || [dict exists $used $current]} {
+      fault "used spare listed twice" $spare
+      continue
+    }
+    dict set listed $spare 1
+    if {[$block findInst $current] eq "NULL"} {
+      fault "used cell not in the database" $current
+      continue
+    }
+    if {$current ne $spare && [regexp {(^|/)spare_c} $current]} {
+      fault "used cell carries another spare's name" "$spare $current"
+      continue
+    }
+    if {$current ne $spare && [$block findInst $spare] ne "NULL"} {
+      fault "used spare still under its spare name" "$spare $current"
+      continue
+    }
+    dict set used $current $spare
+  }
+}
+
 set macros {}
 set macro_area 0.0
 set std_area 0.0
@@ -108,6 +167,8 @@ set spare_count 0
 set spare_area 0.0
 set spare_flops 0
 set clusters [dict create]
+set used_rows {}
+set used_found [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -129,15 +190,21 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 
   set name [$inst getName]
-  if {![regexp {(^|/)spare_c} $name]} {
+  set is_used [dict exists $used $name]
+  if {!$is_used && ![regexp {(^|/)spare_c} $name]} {
     continue
   }
   incr spare_count
   set spare_area [expr {$spare_area + $area}]
-  if {![regexp {^spare_c([0-9]{2,})_([a-z]+)([0-9]*)$} $name -> cluster kind index] ||
-      ![dict exists $families $kind] || ($kind ni $tie_kinds && $index eq "")} {
+  set role [spare_role [expr {$is_used ? [dict get $used $name] : $name}]]
+  if {[llength $role] == 0} {
     fault "spare name without a known role" $name
     continue
+  }
+  lassign $role cluster kind index
+  if {$is_used} {
+    lappend used_rows [list c$cluster $kind$index $name]
+    dict set used_found $name 1
   }
   set pattern "^[dict get $families $kind]\[0-9a-z\]*_ASAP7_75t_(L|R|SL)\$"
   if {![regexp $pattern $master_name]} {
@@ -145,10 +212,15 @@ foreach inst [$block getInsts] {
     set kind wrong
   }
   incr spare_flops [expr {$kind eq "ff"}]
-  dict lappend clusters $cluster [list $inst $kind]
+  dict lappend clusters $cluster [list $inst $kind $is_used]
 }
 if {[llength $macros] == 0} {
   fault "no macro"
+}
+foreach name [dict keys $used] {
+  if {![dict exists $used_found $name]} {
+    fault "used cell not a logic cell" $name
+  }
 }
 
 # ---------------------------------------------------------------------
@@ -309,14 +381,19 @@ set clock_ports [dict create]
 set centroids {}
 set cluster_rows {}
 set cluster_found [dict create]
+set cluster_free [dict create]
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set members [dict get $clusters $cluster]
 
   # Content
   set found [dict create]
+  set free [dict create]
   foreach member $members {
-    set kind [lindex $member 1]
+    lassign $member inst kind is_used
     dict incr found [dict get $groups $kind]
+    if {!$is_used} {
+      dict incr free [dict get $groups $kind]
+    }
   }
   set short {}
   dict for {kind need} $content {
@@ -332,13 +409,15 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   # Tie nets of the cluster
   set ties [dict create]
   foreach member $members {
-    lassign $member inst kind
+    lassign $member inst kind is_used
     if {$kind ni $tie_kinds} {
       continue
     }
     set output [$inst findITerm [expr {$kind eq "tiehi" ? "H" : "L"}]]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      fault "tie cell drives no net" [$inst getName]
+      if {!$is_used} {
+        fault "tie cell drives no net" [$inst getName]
+      }
     } else {
       dict set ties [[$output getNet] getId] 1
     }
@@ -347,7 +426,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   set sum_x 0.0
   set sum_y 0.0
   foreach member $members {
-    lassign $member inst kind
+    lassign $member inst kind is_used
     set name [$inst getName]
     lassign [centre $inst] x y
     set sum_x [expr {$sum_x + $x}]
@@ -360,6 +439,12 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     } elseif {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
               [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
       fault "spare cell outside the core" $name
+    }
+
+    # A used spare is logic of the change, so only its place and master
+    # are still the spare's
+    if {$is_used} {
+      continue
     }
 
     # Keep flags
@@ -422,6 +507,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
   lappend centroids [list $cx $cy]
   lappend cluster_rows [list $cluster $count $cx $cy $spread]
   dict set cluster_found $cluster $found
+  dict set cluster_free $cluster $free
 
   foreach item $macros {
     lassign $item macro box
@@ -568,15 +654,34 @@ foreach item $cluster_rows {
   puts [format "  c%-7s %6d %10.2f %10.2f %10.2f" $cluster $cells [um $cx] [um $cy] [um $spread]]
 }
 
-# Spares within 40 um of each named unit's cells, for planning a change
+# Used spares by cluster
+if {$used_given} {
+  puts "  "
+  puts [format "  %-8s %-6s %s" cluster role "current name"]
+  foreach row [lsort -dictionary -index 0 [lsort -dictionary -index 1 $used_rows]] {
+    puts [format "  %-8s %-6s %s" {*}$row]
+  }
+  set used_clusters [lsort -unique [lmap row $used_rows {lindex $row 0}]]
+  set used_line "spare_map: [llength $used_rows] of $spare_count spares used in [llength $used_clusters] clusters"
+}
+
+# Spares within 40 um of each named unit's cells, for planning a change.
+# After a change only the free ones count.
 if {[info exists ::env(CHECK_UNITS)] && $::env(CHECK_UNITS) ne ""} {
   set reach_near [expr {40 * $dbu}]
+  set unit_title unit
+  set unit_counts $cluster_found
+  if {$used_given} {
+    set unit_title "unit, free"
+    set unit_counts $cluster_free
+  }
   puts "  "
-  puts [format "  %-16s %8s %9s %5s %5s %5s %9s %5s %5s %5s" unit cells clusters ff inv buf nand/nor aoi21 oai21 xor2]
+  puts [format "  %-16s %8s %9s %5s %5s %5s %9s %5s %5s %5s" $unit_title cells clusters ff inv buf nand/nor aoi21 oai21 xor2]
   foreach unit [split $::env(CHECK_UNITS) ,] {
     set unit_points {}
     foreach inst [$block getInsts] {
-      if {[string match $unit/* [$inst getName]] && ![string match spare_c* [$inst getName]]} {
+      set name [$inst getName]
+      if {[string match $unit/* $name] && ![string match spare_c* $name] && ![dict exists $used $name]} {
         lappend unit_points [centre $inst]
       }
     }
@@ -597,7 +702,7 @@ if {[info exists ::env(CHECK_UNITS)] && $::env(CHECK_UNITS) ne ""} {
     }
     set total [dict create]
     foreach cluster $near {
-      dict for {kind have} [dict get $cluster_found $cluster] {
+      dict for {kind have} [dict get $unit_counts $cluster] {
         dict incr total $kind $have
       }
     }

@@ -7,11 +7,23 @@ read_db $::env(DROP_FROM)
 set block [ord::get_db_block]
 set pattern "^spare_c$::env(DROP_CLUSTER)_\[a-z\]+\[0-9\]*\$"
 
+# Used spares of the cluster go too, by the names they carry now
+set renamed [dict create]
+if {[info exists ::env(DROP_USED)] && $::env(DROP_USED) ne ""} {
+  set file [open $::env(DROP_USED)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s*$} $line -> spare current] && [regexp $pattern $spare]} {
+      dict set renamed $current 1
+    }
+  }
+  close $file
+}
+
 # ODB refuses to destroy dont_touch cells, so the flag goes first
 set nets [dict create]
 set dropped 0
 foreach inst [$block getInsts] {
-  if {![regexp $pattern [$inst getName]]} {
+  if {![regexp $pattern [$inst getName]] && ![dict exists $renamed [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
