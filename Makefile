@@ -34,7 +34,7 @@ FLOW_SETUP := flow/config.mk flow/outline.mk
 .PHONY: lanes latency
 .PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
 .PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers rtl-cosim \
-        hold-power hold-drift spare-map spare-map-placed eco eco-signoff base-signoff base-digest release \
+        hold-power hold-drift spare-map spare-map-placed eco eco-signoff base-signoff base-digest release release-base release-eco \
         eco-signoff-run eco-paths eco-hold eco-hold-power eco-checks eco-views
 
 all: gds
@@ -251,8 +251,8 @@ ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 AFTER_ECO := $(ECO_DIR)/final.gds
 endif
 
-# The base's sign-off compares its figures with the recorded ones; the
-# release's own record run is SIGNOFF_ARGS=--record
+# The base's sign-off compares its figures with those recorded for
+# release 1.3 (SIGNOFF_ARGS=--record would write them anew)
 SIGNOFF_ARGS ?=
 
 signoff-run: $(BUILD)/final.gds | $(AFTER_ECO)
@@ -264,9 +264,15 @@ base-digest: $(BUILD)/final.gds | $(AFTER_ECO)
 
 $(VIEWS_FILES): | $(AFTER_ECO)
 
-# Release verdicts of the base and the change, once both are signed off
-release: signoff
+# Release verdicts of the base and the change, side by side once both are
+# signed off. The base's waits for the change's record run, which rewrites
+# the table of recorded figures that both compare with.
+release: release-base release-eco
+
+release-base: signoff-run | eco-signoff-run
 	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES) --release --out build/signoff/release/gavia_ccm
+
+release-eco: eco-signoff-run
 	signoff run signoff/gavia_ccm_eco.toml -j $(NUM_CORES) --release $(ECO_DEFINES) \
 	  --out build/signoff/release/$(ECO_NAME)
 

@@ -986,3 +986,25 @@ record's four entries need four AOI21 and four OAI21, so the change spans at
 least four clusters there. On the first placement with spares (run R19),
 36 clusters (72 flops) lie within 40 um of the normalizer's cells and 37
 (74 flops) within 40 um of the record's, so no cluster needed more flops.
+
+15.8 Changes for the next base
+------------------------------
+
+Release 1.3 is the frozen base of the metal-only changes, so the findings
+below wait for the next base. Their figures come from run R19's final
+database and sign-off.
+
+* Spare flops should be stitched into the scan chains with neighbours on
+  their own side of a macro. Four scan hops into or out of spare flops cross
+  an SRAM bank. The one from cluster 70 over ``g_src_bank[0]`` to
+  ``u_corr_accum/term_q[148]`` (55 um) holds the block's thinnest hold,
+  +1.5 ps at FF, after 24.7 ps of drift from the global-route estimate, more
+  than any class margin of section 15.6. Another, 142.7 um from cluster 76
+  over three banks, drifts 21.2 ps.
+* Seven of the 80 clusters have no logic cell within 20 um: c64, c70, c71,
+  c76 and c77 in the north-west corner and c02 and c03 in the south-east
+  corner, beyond the SRAM rows. They serve no change, while their 14 flops
+  take 18.7 uW of clock power at the workload, and three leaf buffers of the
+  tree that clock only spare flops take another 53.7 uW. Grid nodes with no
+  logic within 20 um should be left out or built without flops, and the
+  reach figure should then leave out rows that hold no logic.
