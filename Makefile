@@ -255,14 +255,46 @@ rtl-cosim: $(BUILD)/final.odb
 # Continuous integration
 # ---------------------------------------------------------------------
 
+# CI runs make -k -j3 test. The function sign-off and the reset check need
+# only the sources and run beside synthesis and placement; the goals on the
+# placed database then run side by side.
+CI_GOALS   = function reset-xcheck ci-flow early floorplan-check spare-map-placed
+CI_PLACED  = early floorplan-check spare-map-placed
+CI_RUNS    = $(addprefix ci-goal-,$(CI_GOALS))
+CI_RECORDS ?= build/ci
+
+# The function sign-off shares the machine with the placer, so it takes
+# four cores rather than NUM_CORES
+FUNCTION_CORES ?= 4
+
+.PHONY: ci-goals $(CI_RUNS)
+
 # Bench, mutants and the lock need only the sources
 function:
 	signoff run signoff/gavia_ccm.toml --only lock,design,bench,coverage,mutants \
-	  -j $(NUM_CORES) --out build/signoff/function
+	  -j $(FUNCTION_CORES) --out build/signoff/function
 
 ci-flow: $(BUILD)/placed.odb
 
-ci: function reset-xcheck ci-flow early floorplan-check spare-map-placed
+# Each goal runs in a make of its own and leaves its exit status and
+# seconds in $(CI_RECORDS)/GOAL; a goal without a record did not run. The
+# goals on the placed database take it as ci-flow left it (-o), so a
+# stale time stamp can never start the flow three times over.
+$(CI_RUNS): ci-goal-%:
+	@mkdir -p $(CI_RECORDS)
+	@rm -f $(CI_RECORDS)/$*
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(if $(filter $*,$(CI_PLACED)),-o $(BUILD)/placed.odb) $*; \
+	status=$$?; \
+	echo "$$status $$(($$(date +%s) - start))" > $(CI_RECORDS)/$*; \
+	exit $$status
+
+$(addprefix ci-goal-,$(CI_PLACED)): ci-goal-ci-flow
+
+ci: $(CI_RUNS)
+
+ci-goals:
+	@echo $(CI_GOALS)
 
 test: ci
 

@@ -305,7 +305,12 @@ The test command, which CI runs, is
 It runs `signoff run signoff/gavia_ccm.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset check, synthesis and placement (`make place`), the
 early sign-off on the placed database, the floorplan check and the spare map
-of the placed database.
+of the placed database. CI (`.ci/run`) runs it as `make -k -j3 test`: the
+function sign-off (on `FUNCTION_CORES`, 4) and the reset check run beside
+synthesis and placement, and the three goals on the placed database run side
+by side. Each goal leaves its exit status and seconds in `build/ci/GOAL`, and
+`.ci/run` counts the goals from these records; a goal without one did not
+run and counts as failed.
 
 The whole level is built from a clean checkout and signed off by
 
