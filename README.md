@@ -310,7 +310,11 @@ function sign-off (on `FUNCTION_CORES`, 4) and the reset check run beside
 synthesis and placement, and the three goals on the placed database run side
 by side. Each goal leaves its exit status and seconds in `build/ci/GOAL`, and
 `.ci/run` counts the goals from these records; a goal without one did not
-run and counts as failed.
+run and counts as failed. From a clean clone CI took 1,126 s, with an
+8-thread routing job beside it for the first 14 minutes (load average 6 to
+17, median 13), against 1,586 s for the goals one after the other with the
+same job beside them for the last 16 minutes. Synthesis and placement,
+1,035 s of it, are the critical path; the early sign-off adds 90 s.
 
 The whole level is built from a clean checkout and signed off by
 
