@@ -317,33 +317,33 @@ run and counts as failed. From a clean clone CI took 1,126 s, with an
 same job beside them for the last 16 minutes. Synthesis and placement,
 1,035 s of it, are the critical path; the early sign-off adds 90 s.
 
-The whole level is built from a clean checkout and signed off by
+The base and its metal-only change are built from a clean checkout and signed
+off by the release command
 
-    make -k -j3 signoff SIGNOFF_ARGS=--record
+    make -k -j3 signoff release
 
-(the release command: run R19 is exactly this, in a clean clone with an
-empty build folder). The flow's own make runs serially under any `-j`, one
-stage goal a call, so `-j3` only lets the sign-off run, the project checks
-and the views run side by side once the layout is built.
-
-which runs synthesis, floorplan, placement, clock tree, routing, the GDS of
-the routed block, the timing ECO stage (`flow/eco.tcl`) and its GDS, then
-`signoff run signoff/gavia_ccm.toml` in both modes at SS, TT and FF, the
-project's checks on the placed and final databases, and the hand-off views.
-The release bars are applied by `signoff run signoff/gavia_ccm.toml --release`
-in a run of its own. Stage targets are `synth`, `floorplan`, `place`, `cts`,
-`route`, `gds` and `views`. Each stage saves its database under
-`build/gavia_ccm/`. The flow runs on 8 threads (`NUM_CORES`). Run R19 took
-126 minutes from an empty build folder to the last check on a machine with
-15 cores and 47 GB, 49 of them in detailed routing (R18 took 87 minutes, 33
-in detailed routing). Its largest process, the detailed router, held 32.5 GB
-resident at its peak, so a machine with less than about 40 GB cannot run
-this build beside another detailed route or a sign-off run.
-
-A metal-only change from the spares is built and judged by `make eco
-ECO_CHANGE=NAME` and `make eco-signoff ECO_CHANGE=NAME` (`doc/integration.rst`,
-section 8), from `eco/NAME.patch` and `eco/NAME.tcl` and the base's final
-database.
+It builds release 1.3's base (synthesis, floorplan, placement, clock tree,
+routing, the GDS of the routed block, the timing ECO stage `flow/eco.tcl`),
+then the low-coverage change from the base's final database (`make eco`:
+`eco/low_coverage.patch` and `eco/low_coverage_bench.patch` applied to a copy
+of the RTL, bench and model, the copy's cases regenerated, the changed RTL
+synthesized and `eco/low_coverage.tcl` run on the base's final database by
+`flow/eco_metal.tcl`). The base's sign-off and its heavy checks wait for the
+change's full-block route. Then `signoff run signoff/gavia_ccm.toml` judges
+the base without `--record`, so that `record` compares it with release 1.3's
+rows of `runs/signoff.csv`, and `signoff run signoff/gavia_ccm_eco.toml
+--record` judges the change with every check. The project's checks run on
+both databases (`make base-signoff`, `make eco-signoff`), `scripts/base_digest`
+holds the base to release 1.3's cells and base layers, and the hand-off views
+are written for both (`build/gavia_ccm/views/`,
+`build/gavia_ccm/eco_low_coverage/views/`). `release` then applies the
+release bars to both, side by side (`build/signoff/release/`). The flow's own
+make runs serially under any `-j`, one stage goal a call. Stage targets are
+`synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `eco` and `views`. Each
+stage saves its database under `build/gavia_ccm/`. The flow runs on 8 threads
+(`NUM_CORES`). A detailed route holds about 34 GB at its peak, so a machine
+with less than about 40 GB cannot run one beside another detailed route or a
+sign-off run.
 
 ## Contents
 
