@@ -132,7 +132,10 @@ proc eco_register {register} {
   if {[llength $names] != 1} {
     utl::error FLW 992 "ECO: [llength $names] registers named $register in the changed netlist"
   }
-  return $unit/[string trim [string range [lindex $names 0] 1 end]]
+  # The database keeps a register's brackets escaped, as extraction and the
+  # netlist writer expect
+  set name $unit/[string trim [string range [lindex $names 0] 1 end]]
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
 }
 
 proc eco_net {name} {
@@ -215,7 +218,9 @@ dict for {name members} $pins {
     set before [dict get $base_pins $name]
   }
   dict for {spare register} $::eco_renamed {
-    set before [lmap pin $before {regsub "^$spare/" $pin "$register/"}]
+    set before [lmap pin $before {
+      expr {[string first $spare/ $pin] == 0 ? "$register/[string range $pin [string length $spare/] end]" : $pin}
+    }]
   }
   if {[lsort $before] ne $members} {
     lappend changed $name
