@@ -208,7 +208,7 @@ eco-checks: $(ECO_DIR)/final.gds
 	scripts/slvt_check $(ECO_DIR)/final.odb
 	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
 	  --out $(ECO_DIR)/hold_buffers $(ECO_DIR)/final.odb
-	scripts/floorplan_check $(ECO_DIR)/final.odb
+	CHECK_FLOORPLAN=$(BUILD)/floorplan.odb scripts/floorplan_check $(ECO_DIR)/final.odb
 	scripts/spare_map --clusters $(SPARE_CLUSTERS) --units u_normalizer,u_record,u_regs \
 	  --used $(ECO_DIR)/spares.txt $(ECO_DIR)/final.odb
 	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/rtl_cosim scripts/rtl_cosim $(ECO_DIR)/final.odb

@@ -23,7 +23,11 @@ proc block_of {path} {
 # Utilization at the floorplan
 # ---------------------------------------------------------------------
 
+# A metal-only change's database has its base's floorplan (CHECK_FLOORPLAN)
 set floorplan [file join [file dirname $::env(CHECK_DB)] floorplan.odb]
+if {[info exists ::env(CHECK_FLOORPLAN)]} {
+  set floorplan $::env(CHECK_FLOORPLAN)
+}
 if {![file exists $floorplan]} {
   set floorplan $::env(CHECK_DB)
 }
@@ -222,22 +226,54 @@ foreach supply {VDD VSS} {
   }
 }
 
+# Signal routing stays at M7 and below. A routed database is read from its
+# DEF, since decoding every wire in Tcl takes over half an hour.
+set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+}
+if {$routed} {
+  set high {}
+  foreach layer [[[$block getDataBase] getTech] getLayers] {
+    if {[$layer getRoutingLevel] > 7} {
+      lappend high [$layer getName]
+    }
   }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != 11} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
-      fail "signal net [$net getName] is routed on [$layer getName]"
+  set temporary [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+  set def [file join $temporary floorplan_check.[pid].def]
+  read_db $::env(CHECK_DB)
+  write_def $def
+  set file [open $def]
+  set section ""
+  set net ""
+  set offenders {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(SPECIALNETS|NETS) } $line -> section]} {
+      continue
+    }
+    if {$section ne "NETS"} {
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
       break
     }
+    if {[regexp {^\s*- (\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {(ROUTED|NEW) (\S+)} $line -> - layer] && $layer in $high && $net ni $offenders} {
+      lappend offenders $net
+    }
+  }
+  close $file
+  file delete $def
+  if {$section eq ""} {
+    fail "no NETS section in the database's DEF"
+  }
+  foreach net [lrange $offenders 0 4] {
+    fail "signal net $net is routed above M7"
   }
 }
 
