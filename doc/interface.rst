@@ -50,10 +50,47 @@ the loader holds one accepted beat in its input register. The sender may hold ``
 
 ``rec_valid`` and ``rec_data`` are held until the record is taken at an edge
 with ``rec_ready`` high. Records leave in the order in which their tiles
-started. The record format is given in the specification (section 10). Up to
-four records wait in the block. When the queue and the reservations of tiles in
-flight are full, the warp does not start another tile, the tile buffers fill and
-``s_axis_tready`` falls, so no record is ever lost.
+started. Up to four records wait in the block. When the queue and the
+reservations of tiles in flight are full, the warp does not start another
+tile, the tile buffers fill and ``s_axis_tready`` falls, so no record is ever
+lost.
+
+The record word of each revision is listed below. Revision 1.4 adds bit 2,
+and the fields are computed as the specification defines them (sections 9
+and 10).
+
+=========== ============================================ ============================================
+Bits        Revision 1.3                                 Revision 1.4
+=========== ============================================ ============================================
+31:30       overlap                                      overlap
+29:26       sequence                                     sequence
+25          source camera frozen                         source camera frozen
+24          check camera frozen                          check camera frozen
+23          shifted                                      shifted
+22          corrupted                                    corrupted
+21:16       kept blocks                                  kept blocks
+15:10       kept blocks failing luma                     kept blocks failing luma
+9:4         kept blocks failing gradient                 kept blocks failing gradient
+3           protocol error: the tile was abandoned, or   protocol error: the tile was abandoned, or
+            its unattributed flag                        its unattributed flag
+2           0                                            low coverage
+1:0         0                                            0
+=========== ============================================ ============================================
+
+In revision 1.4, bit 2 of a completed tile's record is 1 when at least one of
+the tile's 32 blocks has fewer valid pixels than the MIN_VALID that the tile
+copied at its start, and 0 when every block has at least that many. A block
+with exactly MIN_VALID valid pixels does not set it. The bit is therefore 0
+for every tile while MIN_VALID is 0, and 1 for every completed tile while
+MIN_VALID is 65 or more. An abandoned tile's record has bit 2 at 0. Each
+record's bit 2 depends on its own tile's blocks alone, whatever the tiles
+before and after it and however long the record waits in the queue.
+
+LAST_RECORD (specification section 12.1) holds the record of the last
+completed tile, bit 2 included, and an abandoned tile leaves it unchanged. A
+core reset clears it to 0, and a configuration reset leaves it unchanged. All
+32 bits are loaded at one edge by the same completion, so a read never returns
+bits of two tiles.
 
 4. Register port
 ================
@@ -115,8 +152,9 @@ the same core cycle                             applies from the next tile of jo
 Coefficient, threshold or JOB_CFG write during  The tile keeps the configuration copied at its first
 a tile's load, warp or normalization            accepted source beat. The write applies from the next
                                                 tile that starts.
-Read of LAST_RECORD and the completion of a     The read returns the older tile's record and loads the
-tile in the same core cycle                     older tile's results into the snapshot.
+Read of LAST_RECORD and the completion of a     The read returns the older tile's record, bit 2
+tile in the same core cycle                     included, and loads the older tile's results into the
+                                                snapshot.
 Reads of LAST_WARP_SIG to LAST_GRAD_MASK        They return the snapshot, whatever tiles complete
                                                 meanwhile, until LAST_RECORD is read again.
 Register access and a core reset                Free: either performed before the reset and acknowledged

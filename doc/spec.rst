@@ -481,24 +481,38 @@ for block ``k``).
 ===========
 
 One record is sent for each tile, in the order in which the tiles started.
+Revision 1.4 adds bit 2, low coverage, to the record of revision 1.3. The
+other fields are the same in both, as the table below shows.
 
-=========== ======================================================
-Bits        Field
-=========== ======================================================
-31:30       overlap
-29:26       sequence
-25          source camera frozen
-24          check camera frozen
-23          shifted
-22          corrupted
-21:16       kept blocks
-15:10       kept blocks failing luma
-9:4         kept blocks failing gradient
-3           protocol error: the tile was abandoned, or its unattributed flag
-2:0         0
-=========== ======================================================
+=========== ============================================ ============================================
+Bits        Revision 1.3                                 Revision 1.4
+=========== ============================================ ============================================
+31:30       overlap                                      overlap
+29:26       sequence                                     sequence
+25          source camera frozen                         source camera frozen
+24          check camera frozen                          check camera frozen
+23          shifted                                      shifted
+22          corrupted                                    corrupted
+21:16       kept blocks                                  kept blocks
+15:10       kept blocks failing luma                     kept blocks failing luma
+9:4         kept blocks failing gradient                 kept blocks failing gradient
+3           protocol error: the tile was abandoned, or   protocol error: the tile was abandoned, or
+            its unattributed flag                        its unattributed flag
+2           0                                            low coverage
+1:0         0                                            0
+=========== ============================================ ============================================
 
-For an abandoned tile bits 25:4 are 0 and bit 3 is 1.
+Low coverage is 1 when at least one block of the tile has fewer valid pixels
+than the tile's ``min_valid`` (``n < min_valid``, the test that drops a block
+in section 9), whatever the block's texture. With ``min_valid`` at 0 it is
+never 1, and with ``min_valid`` above 64 it is 1 for every completed tile.
+For an abandoned tile bits 25:4 and bit 2 are 0 and bit 3 is 1.
+
+The normalizer gathers the flag as it tests the tile's blocks and clears it
+in the cycle in which it hands the tile's result to the record. It tests the
+first block of the next tile no sooner than 8 cycles after that result, so a
+block never reaches the flag of another tile. A core reset clears the flag
+with the rest of the normalizer.
 
 Records wait in a 4-entry queue in front of ``rec_valid`` and ``rec_ready``.
 A tile reserves a queue entry when its warp starts (an abandoned tile, when it
@@ -510,7 +524,9 @@ The warp signature of a tile is a CRC-32 (polynomial 0x04C11DB7, shifted left,
 initial value 0xFFFFFFFF, no final inversion) over the 9-bit symbols
 ``{invalid, p[7:0]}`` of its pixels in raster order, most significant bit
 first. The last completed (not abandoned) tile's record, warp signature and
-block masks are readable (section 12).
+block masks are readable (section 12). LAST_RECORD takes the whole record
+word, low coverage included, at the edge that ends the cycle in which the
+tile's result reaches the record, so all its bits come from one completion.
 
 11. Frame signatures
 ====================
