@@ -253,9 +253,13 @@ Open:
   (20.8 and 18.2 ps) and still hold +3.6 ps or more.
 - The spare reach has 0.07 um to spare (19.93 um, limit 20): a change of the
   placement could move a cluster past it.
-- Record bit 2 (low coverage) is tried as an ECO only; the specification,
-  model, bench and the `structure` allowance for `rec_data[2]` still define
-  bit 2 as 0, as release 1.4 will change.
+- Record bit 2 (low coverage) is tried as an ECO only. The specification
+  and interface give the record of revision 1.4 beside that of 1.3, and
+  `eco/low_coverage_bench.patch` carries the 1.4 model, cases and bench into
+  the ECO copy, where all 12 runs pass on the patched RTL (coverage 99.77% of
+  lines and 99.56% of branches, mutants 30 of 30 and 20 of 20). The base's
+  model and bench and the `structure` allowance for `rec_data[2]` stay at
+  1.3, and `make eco-signoff` still leaves the bench out of its verdict.
 - The SRAM model is typical only, so paths through the SRAMs, their power and
   the IR drop rest on an estimate (`doc/integration.rst`, section 7).
 - Sign-off's `slack` check cannot run on a global-route database ("extraction
@@ -346,7 +350,7 @@ database.
 | `tb/` | top-level testbench |
 | `constraints/` | SDC by mode, and the flow's set with `scan_en` free, the warp stage bound and hold margins by class |
 | `flow/` | ORFS configuration, floorplan, power, scan, spare cells, clock tree, ECO stages and view scripts |
-| `eco/` | metal-only changes: the RTL patch and the database patch of each (`low_coverage`, record bit 2) |
+| `eco/` | metal-only changes: the RTL patch and the database patch of each, and the bench patch of `low_coverage` (record bit 2) |
 | `scripts/` | the project's own checks, the size table, the pin table of the integration notes and the layout picture |
 | `signoff/` | sign-off configuration and locked limits (no pending item) |
 | `runs/` | run table, run records, report excerpts and the sign-off record (`signoff.csv`) |
