@@ -396,30 +396,34 @@ clusters, of the record's 37 and of the register file's 57.
 8.2 Making a change
 -------------------
 
-A change is kept as two files: ``eco/NAME.patch``, the RTL change, and
-``eco/NAME.tcl``, its patch on the final database. The patch takes spares by
-role and nearness (``eco_spare``, ``eco_flop``), wires them with
-``eco_net``, ``eco_connect`` and ``eco_pin_net`` (``flow/eco_metal.tcl``),
-and may disconnect a tie cell from a net that the change drives. A used
-spare flop takes the name of the register that it becomes in the
-resynthesized netlist, so that equivalence pairs the two by name. Then:
+A change is kept as files in ``eco/``: ``NAME.patch``, the RTL change,
+``NAME_bench.patch``, the change to the bench and the model, and
+``NAME.tcl``, its patch on the final database. The database patch takes
+spares by role, from a named cluster or nearest a named cell
+(``eco_spare``, ``eco_flop``), wires them with ``eco_net``, ``eco_connect``
+and ``eco_pin_net`` (``flow/eco_metal.tcl``), and may disconnect a tie cell
+from a net that the change drives. A used spare flop takes the name of the
+register that it becomes in the resynthesized netlist (``eco_register``
+reads it there), so that equivalence pairs the two by name. Then:
 
 .. code-block:: sh
 
-   make eco ECO_CHANGE=NAME           # resynthesis, patch, route, report, GDS
-   make eco-signoff ECO_CHANGE=NAME   # frozen, equiv, rtl, slack, electrical, routing, lvs, drc
+   make eco ECO_CHANGE=NAME           # copy, resynthesis, patch, route, report, GDS
+   make eco-signoff ECO_CHANGE=NAME   # every sign-off check, the project's checks, views
 
-``make eco`` applies the patch to a copy of the RTL, synthesizes it with the
-flow's own synthesis, loads the base's final database, runs the patch, and
-stops if any cell was added, removed, moved or resized. It then takes the
-wires off every net whose pins changed, routes them (global route
+``make eco`` applies both patches to a copy of the RTL, bench and model,
+regenerates the copy's cases with the patched model, synthesizes the copy's
+RTL with the flow's own synthesis, loads the base's final database, runs the
+patch, and stops if any cell was added, removed, moved or resized. It then
+takes the wires off every net whose pins changed, routes them (global route
 incremental, then the detailed router, which stops on no pin without access
 point: ``flow/eco_route.tcl``), extracts and reports the block, and writes
-the GDS. ``make eco-signoff`` signs the result off against the base's final
-database (``[frozen]``, keeping base layers, pins and outline), the
-resynthesized netlist (``equiv``) and the changed RTL (``rtl``), with the
-timing, electrical, routing, LVS and DRC checks of the block. The bench is
-left out while the change is not yet the specification's.
+the GDS. ``make eco-signoff`` runs every check of
+``signoff/gavia_ccm_eco.toml`` on the result, with the copy's bench and
+cases, against the base's final database (``[frozen]``, keeping base layers,
+pins and outline), the resynthesized netlist (``equiv``) and the changed RTL
+(``rtl``), then the project's checks on the changed database and its
+hand-off views.
 
 The stage was tried on record bit 2, the change planned for release 1.4
 (``eco/low_coverage.patch`` and ``.tcl``, run R20): 6 spare flops and 26
