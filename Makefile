@@ -209,8 +209,11 @@ eco-checks: $(ECO_DIR)/final.gds
 	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
 	  --out $(ECO_DIR)/hold_buffers $(ECO_DIR)/final.odb
 	CHECK_FLOORPLAN=$(BUILD)/floorplan.odb scripts/floorplan_check $(ECO_DIR)/final.odb
+	tests/cases/floorplan_check/run $(ECO_DIR)/final.odb $(BUILD)/floorplan.odb
 	scripts/spare_map --clusters $(SPARE_CLUSTERS) --units u_normalizer,u_record,u_regs \
 	  --used $(ECO_DIR)/spares.txt $(ECO_DIR)/final.odb
+	tests/cases/spare_map/run --clusters $(SPARE_CLUSTERS) --drop 45 --used $(ECO_DIR)/spares.txt \
+	  $(ECO_DIR)/final.odb
 	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/rtl_cosim scripts/rtl_cosim $(ECO_DIR)/final.odb
 
 # Hand-off views of release 1.4, from the changed database
@@ -261,6 +264,7 @@ signoff-run: $(BUILD)/final.gds | $(AFTER_ECO)
 # The base must equal release 1.3's final database
 base-digest: $(BUILD)/final.gds | $(AFTER_ECO)
 	scripts/base_digest --check signoff/base_v1.3.digest $(BUILD)/final.odb $(BUILD)/final.gds
+	tests/cases/base_digest/run $(BUILD)/final.odb $(BUILD)/final.gds
 
 $(VIEWS_FILES): | $(AFTER_ECO)
 
