@@ -197,23 +197,50 @@ eco-hold: eco-signoff-run signoff-run
 eco-hold-power: eco-signoff-run
 	scripts/hold_power $(ECO_SIGNOFF)
 
-# The project's own checks on the changed database
-eco-checks: $(ECO_DIR)/final.gds
+# The project's own checks on the changed database, each a goal of its own
+# so that make -k runs every one
+ECO_CHECK_GOALS = eco-scan-flush eco-reset-xcheck eco-latency eco-stage-spread eco-fanout \
+                  eco-insertion-delay eco-slvt eco-hold-buffers eco-floorplan eco-spare-map eco-rtl-cosim
+.PHONY: $(ECO_CHECK_GOALS)
+
+eco-checks: $(ECO_CHECK_GOALS)
+
+eco-scan-flush: $(ECO_DIR)/final.gds
 	scripts/scan_flush $(ECO_DIR)/final.odb
+
+eco-reset-xcheck: $(ECO_DIR)/design.json
 	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/reset_xcheck scripts/reset_xcheck $(ECO_DIR)/rtl
+
+eco-latency: $(ECO_DIR)/design.json
 	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/warp_latency scripts/warp_latency
+
+eco-stage-spread: $(ECO_DIR)/final.gds
 	scripts/stage_spread --spef $(METAL_RESULTS)/6_final.spef $(ECO_DIR)/final.odb
+
+eco-fanout: $(ECO_DIR)/final.gds
 	scripts/fanout_check $(ECO_DIR)/final.odb
+
+eco-insertion-delay: $(ECO_DIR)/final.gds
 	scripts/insertion_delay --out $(ECO_DIR)/insertion_delay $(ECO_DIR)/final.odb
+
+eco-slvt: $(ECO_DIR)/final.gds
 	scripts/slvt_check $(ECO_DIR)/final.odb
+
+eco-hold-buffers: $(ECO_DIR)/final.gds
 	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
 	  --out $(ECO_DIR)/hold_buffers $(ECO_DIR)/final.odb
+
+eco-floorplan: $(ECO_DIR)/final.gds
 	CHECK_FLOORPLAN=$(BUILD)/floorplan.odb scripts/floorplan_check $(ECO_DIR)/final.odb
 	tests/cases/floorplan_check/run $(ECO_DIR)/final.odb $(BUILD)/floorplan.odb
+
+eco-spare-map: $(ECO_DIR)/final.gds
 	scripts/spare_map --clusters $(SPARE_CLUSTERS) --units u_normalizer,u_record,u_regs \
 	  --used $(ECO_DIR)/spares.txt $(ECO_DIR)/final.odb
 	tests/cases/spare_map/run --clusters $(SPARE_CLUSTERS) --drop 45 --used $(ECO_DIR)/spares.txt \
 	  $(ECO_DIR)/final.odb
+
+eco-rtl-cosim: $(ECO_DIR)/final.gds
 	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/rtl_cosim scripts/rtl_cosim $(ECO_DIR)/final.odb
 
 # Hand-off views of release 1.4, from the changed database
