@@ -324,7 +324,7 @@ same job beside them for the last 16 minutes. Synthesis and placement,
 The base and its metal-only change are built from a clean checkout and signed
 off by the release command
 
-    make -k -j3 signoff release
+    make -k -j5 signoff release
 
 It builds release 1.3's base (synthesis, floorplan, placement, clock tree,
 routing, the GDS of the routed block, the timing ECO stage `flow/eco.tcl`),
@@ -341,7 +341,8 @@ both databases (`make base-signoff`, `make eco-signoff`), `scripts/base_digest`
 holds the base to release 1.3's cells and base layers, and the hand-off views
 are written for both (`build/gavia_ccm/views/`,
 `build/gavia_ccm/eco_low_coverage/views/`). `release` then applies the
-release bars to both, side by side (`build/signoff/release/`). The flow's own
+release bars to both, side by side (`build/signoff/release/`). With `-j5` the
+two sign-off runs and three checks run at once once both layouts are built. The flow's own
 make runs serially under any `-j`, one stage goal a call. Stage targets are
 `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `eco` and `views`. Each
 stage saves its database under `build/gavia_ccm/`. The flow runs on 8 threads
