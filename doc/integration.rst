@@ -438,3 +438,37 @@ on the ``rec_ready`` path (``u_record/_4011_``, OAI21x1) with spares 15 to
 should take a weak driver that it taps through a spare BUFx2 in the
 cluster nearest that driver, and take one register's gates from one
 cluster; ``scripts/eco_paths`` then gives the slack of the new paths.
+
+The change as released (runs R23 and R24) took ``rec_ready`` off every base
+strobe of the record queue: bit 2 has a queue of its own, whose free entries
+follow the flag, and ``rec_ready`` reaches its flops through the base's
+``send`` gate, one spare BUFx2, a NOR2 and an AOI21. Each entry's cone lies in
+one cluster. Two lessons stand for the next change. A tap on a flop's QN
+that runs far (entry 3's valid flop to cluster 27, 32 um) slows every path
+through the gates that the flop drives, since the timer carries the worst
+input slew of a gate to its output, and so cost the base's ``rec_ready`` path
+8.7 ps; such a tap should go through a spare buffer beside the flop. And a
+used spare flop must take the register's name with its brackets escaped, as
+the database keeps every other register, or the extraction writes its pins
+under a name that the netlist lacks.
+
+9. Release 1.4
+==============
+
+Release 1.4 is release 1.3's base with the low-coverage change made in metal
+only, from the spares (run R24, ``runs/r24_release.rst``). For the top owner:
+
+* ``rec_data[2]`` and LAST_RECORD bit 2 now carry low coverage (record
+  format revision 1.4, ``doc/interface.rst``, section 3). ``rec_data[1:0]``
+  stay 0.
+* The outline, the pins, the LEF abstract and the power grid are those of
+  release 1.3. ``frozen`` holds the base layers, pins and outline to release
+  1.3's final database, and ``scripts/base_digest`` the base build to its
+  cells and base layers.
+* The hand-off views of release 1.4 come from the changed database
+  (``build/gavia_ccm/eco_low_coverage/views/``). Its Liberty views differ
+  from release 1.3's at the record port only, where ``rec_data[2]`` is now
+  driven by a register (entry 0 of the bit-2 queue, a spare flop of cluster
+  63) through a spare INVx1, 21 um from the pin.
+* Timing at the record port: R24_PORT_TIMING
+
