@@ -82,18 +82,28 @@ for layer in (source.layer(40, 251), source.layer(50, 251)):
 # Spare clusters, from the cluster table of scripts/spare_map
 # ---------------------------------------------------------------------
 
+# Clusters that a metal-only change uses (the map's table of used spares)
+# are drawn in orange
 spares = db.Region()
+used = db.Region()
 if spare_map:
     half = round(2.0 / source.dbu)
+    boxes = {}
+    used_clusters = set()
     with open(spare_map) as report:
         for line in report:
             row = re.match(r"\s+c(\d+)\s+\d+\s+([\d.]+)\s+([\d.]+)\s+[\d.]+\s*$", line)
             if row:
                 x = round(float(row.group(2)) / source.dbu)
                 y = round(float(row.group(3)) / source.dbu)
-                spares.insert(db.Box(x - half, y - half, x + half, y + half))
-    if spares.is_empty():
+                boxes[row.group(1)] = db.Box(x - half, y - half, x + half, y + half)
+            role = re.match(r"\s+c(\d+)\s+(inv|buf|nand|nor|aoi|oai|xor|xnor|ff)\d*\s+\S+\s*$", line)
+            if role:
+                used_clusters.add(role.group(1))
+    if not boxes:
         sys.exit(f"layout_picture: no cluster rows in {spare_map}")
+    for cluster, box in boxes.items():
+        (used if cluster in used_clusters else spares).insert(box)
 
 # ---------------------------------------------------------------------
 # Picture
@@ -105,6 +115,7 @@ drawing = [
     ("macros", macros,             0xc0504d, 0x1f1f1f, False, 2),
     ("pins",   pins,               0x1f1f1f, 0x1f1f1f, False, 0),
     ("spares", spares,             0x2e8b3c, 0x1f1f1f, False, 1),
+    ("used",   used,               0xe69500, 0x1f1f1f, False, 1),
     ("die",    db.Region(outline), 0x000000, 0x000000, True,  2),
 ]
 
