@@ -274,15 +274,16 @@ on the bad input given in the table below.
 
 | Script | Measures | Seen to fail on |
 |---|---|---|
-| `scripts/floorplan_check` | utilization, outline, macro rows and orientation, keep-outs, pin sides, layers, scan chains | an SRAM turned to R180 in a copy of R06 |
+| `scripts/floorplan_check` | utilization, outline, macro rows and orientation, keep-outs, pin sides, layers (a routed database's signal layers from its DEF), scan chains | an SRAM turned to R180 in a copy of R06, an M8 segment on a signal net of the changed database (`tests/cases/floorplan_check/run`) |
 | `scripts/fanout_check` | warp-lane register loads, limit 24 | R03 and R04 (queue_valid with 86 loads) |
 | `scripts/slvt_check` | SLVT share, limit 35% | a copy of R06 with half the cells swapped to SLVT (58.7%) |
 | `scripts/stage_spread` | each warp stage's longest data path from the launching clock pin, extracted and with propagated clocks at SS, limit 141 ps | R10 (262.3 ps), a SPEF of another run, a database lacking the stages |
 | `scripts/hold_buffers` | hold buffers by path class, with each class's worst hold before repair (a count, no limit) | a placed database without hold buffers |
 | `scripts/hold_drift` | hold slack drift at FF per endpoint class, tree and global-route estimates against sign-off's extraction (a table, no limit) | a missing database, a table line with one field |
 | `scripts/hold_power` | the hold buffers' and the spares' power at the workload and share of sign-off's total (no limit) | a run folder without the per-instance power table |
-| `scripts/spare_map` | spare clusters against the plan: count, content, ties, dont_touch, clock, reach outside the pin channels (limit 20 um), channel rows, per-unit neighbourhood | R19's final database without cluster 45 (`tests/cases/spare_map/run`), a database without spares, a wrong cluster count |
+| `scripts/spare_map` | spare clusters against the plan: count, content, ties, dont_touch, clock, reach outside the pin channels (limit 20 um), channel rows, per-unit neighbourhood; with `--used`, a change's used spares by cluster | R19's final database without cluster 45 (`tests/cases/spare_map/run`), the changed database without cluster 45, a used list naming a missing cell, a database without spares, a wrong cluster count |
 | `scripts/base_digest` | the cells (name, master, place, orientation) and the GDS base layers of a build against release 1.3's final database (`signoff/base_v1.3.digest`, from R19), base layers as `signoff`'s `[frozen]` base_layers | R19's final database with one cell a site over (`tests/cases/base_digest/run`), a digest without one layer line, an unparsed digest line |
+| `scripts/eco_hold` | after a metal-only change, the worst hold of the base's own endpoints in each mode at each corner against the base's sign-off (no worse, none negative) | R22's database against R19's sign-off (shift mode at TT, +7.9 against +8.5 ps) |
 | `scripts/eco_paths` | worst setup and hold at SS, TT and FF through the spares that a metal-only change used | R19's base database, which has no used spare |
 | `scripts/warp_latency` | latency from coordinate issue and from W0 | a run that yields no pixels |
 | `scripts/lanes_regression` | bench runs at 1 and 3 lanes | an unknown run name |
