@@ -192,7 +192,7 @@ eco-paths: eco-signoff-run
 
 # Hold of the base's own endpoints against the base's sign-off
 eco-hold: eco-signoff-run signoff-run
-	scripts/eco_hold build/signoff/gavia_ccm $(ECO_SIGNOFF) $(ECO_DIR)/registers.txt
+	scripts/eco_hold build/signoff/gavia_ccm $(ECO_SIGNOFF) $(ECO_DIR)/spares.txt
 
 eco-hold-power: eco-signoff-run
 	scripts/hold_power $(ECO_SIGNOFF)

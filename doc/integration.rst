@@ -470,5 +470,10 @@ only, from the spares (run R24, ``runs/r24_release.rst``). For the top owner:
   from release 1.3's at the record port only, where ``rec_data[2]`` is now
   driven by a register (entry 0 of the bit-2 queue, a spare flop of cluster
   63) through a spare INVx1, 21 um from the pin.
-* Timing at the record port: R24_PORT_TIMING
+* Timing at the record port, against the 470 ps output budget of the
+  record interface: ``rec_data[2]`` has 277.0, 333.8 and 365.0 ps of setup
+  slack and 115.6, 77.7 and 55.0 ps of hold slack at SS, TT and FF, beside
+  305.5, 349.8 and 375.1 ps of setup for ``rec_data[3]``, and the record port's
+  worst setup stays on ``rec_valid`` (221.7 ps at SS). Entry 0's flop lies
+  within the port-skew window (33.6 ps against 47.05 ps at SS).
 

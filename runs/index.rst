@@ -39,6 +39,8 @@ R20 ECO trial         metal ECO    -121.6    -2.10      +10.2    --       0     
 R21 9231aed           ECO hold     +11.4     0.0        +6.5     --       --    88,376        --
 R22 ECO trial         metal ECO    -3.0      -0.011     --       --       --    88,371        20,213
 R23 ECO third         metal ECO    +11.4     0.0        +1.7     --       0     88,371        20,213
+R24 9231aed           ECO, GDS     +11.4     0.0        +1.5     0        0     88,371        20,213
+R24 ECO low coverage  metal ECO    +11.4     0.0        +1.7     0        0     88,371        20,213
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Each run's record is listed below. The date is the day on which the run was
@@ -88,6 +90,8 @@ R22 2026-12-24 The trial's second attempt, setup -3.0 ps at SS and a slew     ``
 R23 2026-12-25 Third attempt: a bit-2 queue of its own with ``rec_ready`` as   ``r23_eco_third.rst``
                the last select, every check but the bench's PASS; the renamed
                flops' brackets escaped
+R24 2026-12-25 Release 1.4: release 1.3's base rebuilt equal to R19, and the    ``r24_release.rst``
+               low-coverage change in metal only, both signed off
 === ========== ============================================================== ============================
 
 In R20's row of the first table, WNS, TNS and hold are those of the new paths

@@ -9,60 +9,115 @@ per tile to the safety manager. Frame signatures flag frozen feeds. The block
 is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
 `fakeram_256x64` SRAMs.
 
-![Floorplan, run R19](doc/img/layout.png)
+![Floorplan, run R24](doc/img/layout.png)
 
-The picture shows the final GDS of run R19, the release 1.3 build, drawn by
-`scripts/layout_picture.py`: the ten SRAMs (red) in rows along the north and
-south edges, source bank pairs facing across their pin channels and a
-reference bank at the east end of each row, the placed standard cells (blue,
-without fill and decaps), the 80 spare-cell clusters (green squares, drawn
-larger than they are) and the signal pins (black ticks), input on the west,
-records and register port on the east and scan on the south.
+The picture shows the final GDS of release 1.4's changed database (run
+R24), drawn by `scripts/layout_picture.py`: the ten SRAMs (red) in rows
+along the north and south edges, source bank pairs facing across their pin
+channels and a reference bank at the east end of each row, the placed
+standard cells (blue, without fill and decaps), the 80 spare-cell clusters
+(squares, drawn larger than they are; orange where the low-coverage change
+used spares, green where all are free) and the signal pins (black ticks),
+input on the west, records and register port on the east and scan on the
+south.
 
-**Status: signed off.** Release 1.3 is run R19: a clean clone of commit
-21421ef (tag `v1.3`) with an empty build folder, built and signed off by
-`make -k -j3 signoff SIGNOFF_ARGS=--record` in one uninterrupted run
-(`runs/r19_release.rst`). Its verdict is SIGNOFF PASS (28 passed, `lock` 3
-of 3), every project check passes, and `signoff run signoff/gavia_ccm.toml
---release` on the same database gives SIGNOFF PASS
-(29 passed, `record` 22 of 22 equal to `runs/signoff.csv`). There is no pending
-item (`signoff/pending` does not exist). The metal-only ECO stage was tried
-on the low-coverage record bit in run R20 (`runs/r20_eco_trial.rst`).
+**Status: RELEASE_STATUS** Release 1.4 is run R24: a clean clone of commit
+b6c82e8 (tag `v1.4`) with an empty build folder and an empty HOME, built and
+signed off by `make -k -j5 signoff release` in one uninterrupted run
+(`runs/r24_release.rst`). It rebuilt release 1.3's base, equal to release
+1.3's final database (`scripts/base_digest`), and made record bit 2 (low
+coverage) on it in metal only, from the spares. The base's sign-off gives
+SIGNOFF PASS (29 passed, `record` equal to release 1.3's rows) and the
+change's SIGNOFF PASS (29 passed); `--release` gives RELEASE_BOTH. One project
+check is open: `scripts/eco_hold` finds the worst hold of the base's
+endpoints 0.2 to 0.6 ps below release 1.3's at SS and at TT in the shift
+mode (at FF, which binds hold, 0.2 ps better), listed in `signoff/pending`;
+in the release run it did not run at all, through a wrong argument in the
+Makefile, corrected since.
 
 ## Targets and results
 
-All figures come from run R19 at commit 21421ef (`runs/r19_release.rst`;
-`runs/signoff.csv` is the file that run wrote). Timing is from sign-off's
-own extraction at SS (0.63 V, 100 C), TT and FF, with 5% OCV and 28 ps
-setup uncertainty.
+All figures come from run R24 at commit b6c82e8 (`runs/r24_release.rst`;
+`runs/signoff.csv` is the file that run wrote for the change, and the
+base's rows are release 1.3's, which R24's base equalled). Timing is from
+sign-off's own extraction at SS (0.63 V, 100 C), TT and FF, with 5% OCV and
+28 ps setup uncertainty. Where the change differs from the base, both are
+given (base, then change).
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 passed (record run), 29 passed (`--release`) | R19 sign-off | met |
-| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +11.4 / +148.1 / +213.9 ps, hold +26.0 / +13.6 / +1.5 ps (SS / TT / FF), TNS 0 | R19 sign-off | met |
-| Shift mode, 10 ns | slack >= 0 | setup +4,688.4 / +4,796.5 / +4,854.1 ps, hold +9.2 / +8.5 / +1.5 ps, TNS 0 | R19 sign-off | met |
-| RTL against final netlist | equal | sign-off `rtl` PASS: 14,574 of 14,795 next states proved, 221 (frame signature and CRC) on 64 random runs of 20,000 cycles, 0 differences; `equiv` to the synthesized netlist 14,235 of 14,235; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R19 | met |
-| Slew, capacitance | 320 ps, Liberty | 297.7 ps worst (FF); 11.9 fF (FF) | R19 sign-off | met |
-| Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`) | bench `workload` | met |
-| Bench and gate simulation | all pass | 16 of 16 bench items; 24 of 24 gate-simulation items | R19 sign-off | met |
-| Coverage | 90% of lines and branches | 99.77% of lines, 99.55% of branches | R19 sign-off | met |
-| Mutants | 85% and 70% | 100% and 100% | R19 sign-off | met |
-| Cells | about 49,000 estimated; sign-off size setting 98,000 | 88,296 synthesized (14,240 flops), 80,077 logic cells, 88,371 placed (1,200 of them spares), 13,190.8 um2 of cells | R19 sign-off | met (size check) |
-| Spare cells (release 1.3 plan) | 80 clusters of the planned content, every row point outside the pin channels within 20 um | 80 clusters, 1,200 cells, 143.5 um2 (1.09% of cell area), reach 19.93 um; pin channel rows 41.9 um (not judged); utilization outside the SRAMs 44.31% with spares, 43.83% without | `scripts/spare_map`, R19 | met |
-| Warp stage spread | 141 ps | 123.1 ps (W12 601.9 to W5 725.0 ps) | `scripts/stage_spread`, R19 | met |
-| Hold buffers | at most 2,000, at most 800 on scan hops (release 1.2 goal) | 1,052 on the final database (956 after the tree, 96 after global route, none from the ECO stage), 377 on scan hops | `scripts/hold_buffers`, R19 | met |
-| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 211.7 to 328.0 ps, FF 135.5 to 211.0 ps; `cfg_clk` SS 288.5 to 332.2 ps, FF 169.0 to 195.0 ps | `scripts/insertion_delay`, views, R19 | met |
-| Port skew, clock slew | 47.1 ps, 60 ps | 34.0 ps, 45.4 ps | R19 sign-off | met |
-| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.74% (12.2 mV), VSS 1.60% (11.2 mV) | R19 sign-off | met |
-| Power at the workload | below 84.3 mW (release 1.2 goal) | 84.01 mW at TT, of which 45.1 mW SRAMs, 12.5 mW clock, 1.6 mW leakage; hold buffers 0.188 mW (0.22%); spares 0.216 mW (0.26%, nearly all the spare flops' clock pins) | R19 sign-off, `scripts/hold_power` | met |
-| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, 491,363 um | R19 sign-off | met |
-| Warp latency | fixed, W0 to correlator <= 17 | 4 cycles from issue for every pixel, 14 from W0 | `scripts/warp_latency`, R19 | met |
-| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R19 | met |
-| SLVT share | 35% | 18.1% placed, 19.1% final | `scripts/slvt_check`, R19 | met |
-| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.5% at floorplan | R19 sign-off `goals`, `scripts/floorplan_check` | met |
-| Scan | 16 chains shifted end to end | 16 of 16, 895 or 896 flops (the 160 spare flops included); 13,301 of 14,305 hops on one clock leaf | `scripts/scan_flush`, R19 | met |
-| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R19 | met |
-| Hand-off views | written and read back | PASS: LEF pins within 1 nm of the database, SS Liberty arcs within 0.001 ps of `report_checks`, SDC in bare `sta` | `make views`, R19 | met |
+| Sign-off verdict | SIGNOFF PASS, both configurations | base: SIGNOFF PASS, 29 passed; change: SIGNOFF PASS, 29 passed; `--release`: RELEASE_BOTH | R24 sign-off | RELEASE_STATE |
+| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | base setup +11.4 / +148.1 / +213.9 ps, hold +26.0 / +13.6 / +1.5 ps; change setup +11.4 / +144.9 / +213.2 ps, hold +25.8 / +13.8 / +1.7 ps (SS / TT / FF), TNS 0 | R24 sign-off | met |
+| Shift mode, 10 ns | slack >= 0 | base setup +4,688.4 / +4,796.5 / +4,854.1 ps, hold +9.2 / +8.5 / +1.5 ps; change hold +8.6 / +8.1 / +1.7 ps, TNS 0 | R24 sign-off | met |
+| The change's own paths | slack >= 0, slew and capacitance within limits | setup +167.2 / +246.5 / +288.9 ps, hold +40.4 / +23.4 / +14.4 ps through the 39 used spares; worst slew 270.4 ps at SS (a base pin), no pin over | `scripts/eco_paths`, R24 sign-off | met |
+| Base endpoints' hold after the change | no worse than release 1.3's | FF +1.7 ps (was +1.5); SS func +25.8 (+26.0), shift SS +8.6 (+9.2), shift TT +8.1 (+8.5) ps; no endpoint worse by more than 1 ps | `scripts/eco_hold`, by hand on R24's sign-off folders | open (`signoff/pending`) |
+| Metal only | no cell added, removed, moved or resized beyond the renamed spares; base layers, pins, outline as 1.3 | `frozen` 3 of 3 (0 changes); the stage's own check of every cell; base digest equal (219,128 cells, 22 base layers) | R24 | met |
+| RTL against final netlist | equal | base `rtl` 14,574 of 14,795 next states proved, change 14,579 of 14,793, the rest on 64 random runs with 0 differences; `equiv` 14,235 of 14,235 and 14,238 of 14,238; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal on each | R24 | met |
+| Sustained tile interval | 1,300 cycles | 1,277 cycles (`bench_tile_cycles`), both | bench `workload` | met |
+| Bench and gate simulation | all pass | 16 of 16 bench items and all gate-simulation items on each; the change's bench is revision 1.4's, with its regenerated cases | R24 sign-off | met |
+| Coverage | 90% of lines and branches | base 99.77% / 99.55%, change 99.77% / 99.56% | R24 sign-off | met |
+| Mutants | 85% and 70% | 100% and 100% on each | R24 sign-off | met |
+| Cells | about 49,000 estimated; sign-off size setting 98,000 | 88,296 synthesized (change 88,420), 80,077 logic cells, 88,371 placed (1,200 of them spares, 39 used by the change), 13,190.8 um2 of cells | R24 sign-off | met (size check) |
+| Spare cells | 80 clusters of the planned content, every row point outside the pin channels within 20 um | 80 clusters, reach 19.93 um; 39 of 1,200 spares used in 6 clusters | `scripts/spare_map`, R24 | met |
+| Warp stage spread | 141 ps | 123.1 ps (W12 601.9 to W5 725.0 ps), both | `scripts/stage_spread`, R24 | met |
+| Hold buffers | at most 2,000, at most 800 on scan hops | 1,052, 377 on scan hops, both | `scripts/hold_buffers`, R24 | met |
+| Clock insertion delay | 350 ps at SS and FF | base `core_clk` SS 211.7 to 328.0 ps, FF 135.5 to 211.0 ps; change SS 212.0 to 327.6 ps, FF 135.7 to 210.7 ps | `scripts/insertion_delay`, views, R24 | met |
+| Port skew, clock slew | 47.1 ps, 60 ps | base 34.0 ps, change 33.6 ps (entry 0 of the bit-2 queue is a port register); 45.4 ps | R24 sign-off | met |
+| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.74% (12.2 mV), VSS 1.60% (11.2 mV), both | R24 sign-off | met |
+| Power at the workload | below 84.3 mW | 84.01 mW at TT, both; hold buffers 0.188 mW | R24 sign-off, `scripts/hold_power` | met |
+| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, both; wire 491,363 um and 491,812 um | R24 sign-off | met |
+| Warp latency | fixed, W0 to correlator <= 17 | 4 cycles from issue, 14 from W0, both | `scripts/warp_latency`, R24 | met |
+| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers, both | `scripts/fanout_check`, R24 | met |
+| SLVT share | 35% | 18.1% placed, 19.1% final, both | `scripts/slvt_check`, R24 | met |
+| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.5% at floorplan, both | R24 sign-off `goals`, `scripts/floorplan_check` | met |
+| Scan | 16 chains shifted end to end | 16 of 16, 895 or 896 flops, both (the used spare flops still shift) | `scripts/scan_flush`, R24 | met |
+| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release, RTL of 1.3 and of 1.4 | `scripts/reset_xcheck`, R24 | met |
+| Hand-off views | written and read back | PASS for both (`build/gavia_ccm/views/`, 1.4 in `build/gavia_ccm/eco_low_coverage/views/`) | `make views`, R24 | met |
+
+## Release 1.4
+
+Release 1.4 is run R24 (`runs/r24_release.rst`): release 1.3's base, rebuilt
+from its frozen RTL and scripts and found equal to release 1.3's final
+database, with record bit 2 (low coverage) made in metal only from the
+spares. Tag `v1.4` is commit b6c82e8; `v1.3` stays on 21421ef and builds as
+tagged. Later commits hold the run's records, the corrected `eco_hold`
+argument and documents.
+
+What changed for the top owner (`doc/integration.rst`, section 9):
+
+- `rec_data[2]` and LAST_RECORD bit 2 carry low coverage: 1 when a block of
+  the tile had fewer valid pixels than MIN_VALID, 0 for an abandoned tile
+  (record format revision 1.4, `doc/spec.rst` section 10 and
+  `doc/interface.rst`). Bits 1:0 stay 0.
+- Pins, outline, LEF and power grid are release 1.3's (`frozen`, base
+  digest). The views of 1.4 come from the changed database.
+
+How it was made:
+
+- `eco/low_coverage.patch` (RTL), `eco/low_coverage_bench.patch` (model,
+  cases and bench of revision 1.4) and `eco/low_coverage.tcl` (the database
+  patch), applied by make to a copy; the base's `rtl/`, `model/`, `tb/` and
+  `tests/cases/` stay at 1.3, and the base's sign-off checks 1.3.
+- The third attempt (runs R23, R24): bit 2 has a queue of its own whose
+  free entries follow the flag, so that `rec_ready` reaches the new flops
+  through the base's `send` gate, one spare buffer, a NOR2 and an AOI21,
+  and no base strobe of the queue is loaded. Each entry is one cone in one
+  cluster; 39 spares in 6 clusters, 61 nets routed again.
+- `make signoff release` builds and signs off both; the base's sign-off and
+  heavy checks wait for the change's route, and the base is signed off
+  without `--record` so that `record` compares it with release 1.3's rows.
+- New checks: `scripts/base_digest` (base against release 1.3),
+  `scripts/eco_hold` (the base's endpoints' hold after the change), the spare
+  map's used spares, the floorplan check on a routed database.
+- CI prints the goals that `make test` ran, passed and failed, and runs its
+  independent goals side by side (1,126 s from a clean clone).
+
+Delivered, all from `make signoff release`: release 1.3's views of the base
+(`build/gavia_ccm/views/`) and release 1.4's views of the changed database
+(`build/gavia_ccm/eco_low_coverage/views/`): GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF, SDC by mode, insertion delay.
+
+Open in 1.4: see "What is closed and what is open".
 
 ## Release 1.3
 
@@ -228,38 +283,35 @@ measured per endpoint class and chains stitched by clock leaf, with power
 below release 1.1's.
 
 Closed in release 1.3: spare cells in the base (80 clusters, reach 19.93 um)
-and the crossing class's margin set from two samples. The metal-only ECO
-stage is built and was tried on one real change (run R20); its timing
-misses are listed below.
+and the crossing class's margin set from two samples.
+
+Closed in release 1.4: record bit 2 as a metal-only change from the spares,
+signed off on both configurations; its timing misses of R20 and R22 closed
+by the third attempt; the base shown equal to release 1.3's; CI within 20
+minutes.
 
 Open:
-- The metal-only trial (R20) misses setup at SS by 121.6 ps (57 endpoints,
-  rec_ready into the record queue) and a slew by 2.2 ps; the second attempt
-  (R22, commit d235a12) misses setup by 3.0 ps (7 endpoints) and slew by
-  28.6 ps on the flag's net, and `rtl`, `routing`, `lvs` and `drc` were not
-  run on it. No third was made; the change is not shipped
-  (`runs/r20_eco_trial.rst`).
-- DRT-1231 did not recur in R20 or R21, so the retry that takes the wire off
-  a pin's net (`flow/eco_route.tcl`) has not acted yet; the cause is taken
-  from the router's source, not confirmed on R16's pin, whose databases are
-  gone.
-- The thinnest hold is +1.5 ps at FF, on the scan hop out of the spare flop
-  `spare_c70_ff1` into `u_corr_accum/term_q[148]`; sign-off's extraction
-  reads that hop 24.7 ps worse than the global route's estimate, far more
-  than any hop class drifted on R16 or R18. The hop is a 55 um scan wire
-  from the north-west corner's cluster over SRAM bank 0, between two clock
-  leaves; the share of wire and clock in the drift was not separated. Two
-  SRAM write-data inputs also drifted past their class's 15 ps margin
-  (20.8 and 18.2 ps) and still hold +3.6 ps or more.
-- The spare reach has 0.07 um to spare (19.93 um, limit 20): a change of the
-  placement could move a cluster past it.
-- Record bit 2 (low coverage) is tried as an ECO only. The specification
-  and interface give the record of revision 1.4 beside that of 1.3, and
-  `eco/low_coverage_bench.patch` carries the 1.4 model, cases and bench into
-  the ECO copy, where all 12 runs pass on the patched RTL (coverage 99.77% of
-  lines and 99.56% of branches, mutants 30 of 30 and 20 of 20). The base's
-  model and bench and the `structure` allowance for `rec_data[2]` stay at
-  1.3, and `make eco-signoff` still leaves the bench out of its verdict.
+- `scripts/eco_hold`: after the change, the base's worst hold is 0.2 to
+  0.6 ps below release 1.3's at SS (both modes) and at TT in the shift mode,
+  on a crossing into `u_cfg_bridge/reg_rdata[7]` whose launch clock trunk's
+  extracted load fell by 0.42 fF, although no clock net was routed again.
+  At FF it is 0.2 ps better. In the release run the script did not run (a
+  wrong argument in the Makefile, corrected after the run), so its figures
+  come from running it by hand on that run's sign-off folders.
+- The change costs its own `rec_ready` path 8.7 ps (+23.1 to +14.4 ps at
+  SS), through a 32 um tap on a flop's QN; the block's worst setup is
+  unchanged.
+- The thinnest hold is +1.5 ps at FF in the base (+1.7 after the change), on
+  the scan hop out of `spare_c70_ff1` over SRAM bank 0, which drifted
+  24.7 ps from the global route's estimate. It and the seven clusters with no
+  logic within 20 um are in the specification's list of changes for the
+  next base (section 15.8).
+- The spare reach has 0.07 um to spare (19.93 um, limit 20).
+- DRT-1231 did not recur in R20 to R24, so the retry in
+  `flow/eco_route.tcl` has not acted yet.
+- Why R18's route took 33 minutes against R19's and R24's 45 to 49 for the
+  same kind of work is not settled: R24 repeated R19's route pass for pass,
+  and R18's logs are gone (`runs/r24_release.rst`, section 6).
 - The SRAM model is typical only, so paths through the SRAMs, their power and
   the IR drop rest on an estimate (`doc/integration.rst`, section 7).
 - Sign-off's `slack` check cannot run on a global-route database ("extraction
