@@ -23,9 +23,9 @@ low-coverage change from the base's final database (``make eco``), signed
 off the base without ``--record`` and the change with ``--record``, ran the
 project's checks on both databases and wrote both sets of hand-off views,
 and then ran ``--release`` on both, side by side. Nothing was patched or
-rerun by hand. The run took RUN_TIME minutes, and its largest process, the
-change's detailed router, held 34.1 GB resident at its peak (PEAK_RSS GB for
-the whole run). The change's route ran with only RTL checks and the
+rerun by hand. The run took 196 minutes (3:15:57), and its largest process, the
+change's detailed router, held 34.1 GB resident at its peak (35.0 GB for
+the whole run, the largest resident set that ``time`` saw). The change's route ran with only RTL checks and the
 placed database's checks beside it.
 
 2. Verdicts
@@ -38,8 +38,8 @@ Run                                             Verdict
                                                 ``record`` equal to R19's rows)
 ``signoff/gavia_ccm_eco.toml --record``         SIGNOFF PASS, 29 passed (``frozen`` 3 of 3)
 (change)
-base ``--release``                              RELEASE_BASE
-change ``--release``                            RELEASE_ECO
+base ``--release``                              SIGNOFF PASS, 29 passed (``record`` 22 of 22)
+change ``--release``                            SIGNOFF PASS, 30 passed (``record`` 22 of 22)
 =============================================== ================================================
 
 Every project check passed on both databases but one. ``scripts/eco_hold``
@@ -47,8 +47,8 @@ did not run in the release run: the Makefile gave it the list of renamed
 registers where the script now takes the list of used spares, and it failed
 on the first line it could not parse. Run by hand on the release run's two
 sign-off folders with the list of used spares, it fails on the target it
-checks (section 5). The Makefile was corrected after the run (commit
-after b6c82e8); the miss stands in ``signoff/pending``.
+checks (section 5). The Makefile was corrected after the run; the miss stands in
+``signoff/pending``, and it is why make ended with exit status 2.
 
 ``scripts/base_digest`` found the base equal to release 1.3's final
 database: 219,128 cells, 219,128 GDS placements and 22 base layers with
@@ -170,7 +170,8 @@ route done                   --           92           97
 base's final GDS             --           104          109
 change's final GDS           --           --           142
 base's sign-off done         --           124.5        166.4
-whole run                    86.6         126.0        RUN_TIME
+both release verdicts        --           --           195.8
+whole run                    86.6         126.0        195.9
 ============================ ============ ============ ============
 
 R24 rebuilt R19's base, so its detailed route did the same work, and it

@@ -21,14 +21,14 @@ used spares, green where all are free) and the signal pins (black ticks),
 input on the west, records and register port on the east and scan on the
 south.
 
-**Status: RELEASE_STATUS** Release 1.4 is run R24: a clean clone of commit
+**Status: signed off, one project target open.** Release 1.4 is run R24: a clean clone of commit
 b6c82e8 (tag `v1.4`) with an empty build folder and an empty HOME, built and
 signed off by `make -k -j5 signoff release` in one uninterrupted run
 (`runs/r24_release.rst`). It rebuilt release 1.3's base, equal to release
 1.3's final database (`scripts/base_digest`), and made record bit 2 (low
 coverage) on it in metal only, from the spares. The base's sign-off gives
 SIGNOFF PASS (29 passed, `record` equal to release 1.3's rows) and the
-change's SIGNOFF PASS (29 passed); `--release` gives RELEASE_BOTH. One project
+change's SIGNOFF PASS (29 passed); `--release` gives SIGNOFF PASS on both (29 and 30 passed, `record` 22 of 22 each). One project
 check is open: `scripts/eco_hold` finds the worst hold of the base's
 endpoints 0.2 to 0.6 ps below release 1.3's at SS and at TT in the shift
 mode (at FF, which binds hold, 0.2 ps better), listed in `signoff/pending`;
@@ -46,7 +46,7 @@ given (base, then change).
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, both configurations | base: SIGNOFF PASS, 29 passed; change: SIGNOFF PASS, 29 passed; `--release`: RELEASE_BOTH | R24 sign-off | RELEASE_STATE |
+| Sign-off verdict | SIGNOFF PASS, both configurations | base: SIGNOFF PASS, 29 passed; change: SIGNOFF PASS, 29 passed; `--release`: SIGNOFF PASS on both (29 and 30 passed) | R24 sign-off | met |
 | Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | base setup +11.4 / +148.1 / +213.9 ps, hold +26.0 / +13.6 / +1.5 ps; change setup +11.4 / +144.9 / +213.2 ps, hold +25.8 / +13.8 / +1.7 ps (SS / TT / FF), TNS 0 | R24 sign-off | met |
 | Shift mode, 10 ns | slack >= 0 | base setup +4,688.4 / +4,796.5 / +4,854.1 ps, hold +9.2 / +8.5 / +1.5 ps; change hold +8.6 / +8.1 / +1.7 ps, TNS 0 | R24 sign-off | met |
 | The change's own paths | slack >= 0, slew and capacitance within limits | setup +167.2 / +246.5 / +288.9 ps, hold +40.4 / +23.4 / +14.4 ps through the 39 used spares; worst slew 270.4 ps at SS (a base pin), no pin over | `scripts/eco_paths`, R24 sign-off | met |
@@ -399,7 +399,10 @@ two sign-off runs and three checks run at once once both layouts are built. The 
 make runs serially under any `-j`, one stage goal a call. Stage targets are
 `synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `eco` and `views`. Each
 stage saves its database under `build/gavia_ccm/`. The flow runs on 8 threads
-(`NUM_CORES`). A detailed route holds about 34 GB at its peak, so a machine
+(`NUM_CORES`). Run R24 took 196 minutes on a machine with 15 cores and
+47 GB: the base's final database after 109, the change's after 142, both
+sign-offs after 170 and both release verdicts after 196; the largest
+resident set was 35.0 GB, the change's detailed router. A detailed route holds about 34 GB at its peak, so a machine
 with less than about 40 GB cannot run one beside another detailed route or a
 sign-off run.
 
