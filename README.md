@@ -79,8 +79,8 @@ given (base, then change).
 Release 1.4 is run R24 (`runs/r24_release.rst`): release 1.3's base, rebuilt
 from its frozen RTL and scripts and found equal to release 1.3's final
 database, with record bit 2 (low coverage) made in metal only from the
-spares. Tag `v1.4` is commit b6c82e8; `v1.3` stays on 21421ef and builds as
-tagged. Later commits hold the run's records, the corrected `eco_hold`
+spares. Tag `v1.4` is commit b6c82e8; `v1.3` stays on 21421ef (not rebuilt
+from its tag in this release; R24's base, built from b6c82e8, equals it). Later commits hold the run's records, the corrected `eco_hold`
 argument and documents.
 
 What changed for the top owner (`doc/integration.rst`, section 9):
