@@ -279,13 +279,17 @@ class TileResult:
     grad_mask: int = 0
     shifted: bool = False
     corrupted: bool = False
+    low_coverage: bool = False
 
 
 def normalize(blocks, desc):
     result = TileResult()
     for k, s in enumerate(blocks):
         va, vb, cov = moments(s.n, s.saa, s.sa, s.sbb, s.sb, s.sab)
-        if s.n < desc.min_valid or vb < desc.texture_thr:
+        if s.n < desc.min_valid:
+            result.low_coverage = True
+            continue
+        if vb < desc.texture_thr:
             continue
         result.kept += 1
         result.kept_mask |= 1 << k
@@ -345,6 +349,7 @@ def record_word(desc, result=None):
     word |= result.fail_luma << 10
     word |= result.fail_grad << 4
     word |= int(desc.unattributed) << 3
+    word |= int(result.low_coverage) << 2
     return word
 
 
@@ -708,6 +713,15 @@ def self_test():
     assert block.read(reg_job_cfg(1)) == 0x0210
     assert block.read(reg_h(2, 8)) == 0x1000000
     assert block.read(REG_FLAG_LIMITS) == 0x0808
+
+    # low coverage against min_valid, and never on an abandoned tile
+    desc = Descriptor(0, 0, H_IDENTITY, 64, 0, 0, 0, 0, 0, 0, 1)
+    full = [BlockSums(n=64) for _ in range(32)]
+    assert not normalize(full, desc).low_coverage
+    desc.min_valid = 65
+    assert record_word(desc, normalize(full, desc)) & 4
+    desc.abandoned = True
+    assert record_word(desc) == 1 << 3
     return True
 
 

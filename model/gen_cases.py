@@ -135,6 +135,48 @@ class Pair:
         self.check = pool.add(check)
 
 
+# ----- low coverage ----------------------------------------------------
+
+# Five pixels of block 0, or of block 31, fall outside the window, so that
+# block keeps SHORT_VALID valid pixels and every other block 64
+FIRST_SHORT = Homography(1, 0.1, -0.5, 0, 1, 4)
+LAST_SHORT = Homography(1, 0, 10, 0.1, 1, 26.1)
+SHORT_VALID = 59
+
+# Whole-pixel shifts issue alike, so their tiles take the same cycles. The
+# second loses column 0, which leaves 56 pixels in blocks 0, 8, 16 and 24.
+SHIFTED = Homography(1, 0, 20, 0, 1, 10)
+SHIFTED_EDGE = Homography(1, 0, -1, 0, 1, 10)
+EDGE_VALID = 56
+
+
+def valid_counts(homography):
+    h = ccm.coefficients(homography.raw())
+    counts = [0] * 32
+    for v in range(ccm.CHK_HEIGHT):
+        for u in range(ccm.CHK_WIDTH):
+            if not ccm.map_pixel(h, u, v).invalid:
+                counts[8 * (v >> 3) + (u >> 3)] += 1
+    return counts
+
+
+class CoveragePairs:
+
+    def __init__(self, pool, rng):
+        full = [64] * 32
+        self.first = Pair(pool, rng, FIRST_SHORT)
+        self.last = Pair(pool, rng, LAST_SHORT)
+        self.shifted = Pair(pool, rng, SHIFTED)
+        self.edge = Pair(pool, rng, SHIFTED_EDGE)
+        assert valid_counts(FIRST_SHORT) == [SHORT_VALID] + full[1:]
+        assert valid_counts(LAST_SHORT) == full[1:] + [SHORT_VALID]
+        assert valid_counts(SHIFTED) == full
+        assert valid_counts(SHIFTED_EDGE) == [EDGE_VALID if k % 8 == 0 else 64 for k in range(32)]
+
+    def pair(self, short):
+        return self.edge if short else self.shifted
+
+
 # ----- one bench run ---------------------------------------------------
 
 def expand(command, words):
@@ -337,7 +379,7 @@ def run_workload(pool, pairs):
     return case
 
 
-def run_core_reset(pool, pairs):
+def run_core_reset(pool, pairs, coverage):
     case = Case("core_reset", pool)
     workload_setup(case)
     case.write(ccm.REG_MIN_VALID, 20)
@@ -350,10 +392,22 @@ def run_core_reset(pool, pairs):
     workload_round(case, pairs, 1)
     case.read(ccm.REG_RECORDS)
     case.read(ccm.reg_frame_sig(0))
+
+    # core reset after a short first block, then a full tile
+    case.next_section()
+    case.write(ccm.REG_MIN_VALID, SHORT_VALID + 1)
+    case.commit(0, FIRST_SHORT)
+    case.job_tile(coverage.first, 0, 1)
+    case.next_section(core_reset=True)
+    case.read(ccm.REG_LAST_RECORD)
+    case.next_section()
+    workload_setup(case)
+    workload_round(case, pairs, 0, jobs=(0,))
+    case.read(ccm.REG_LAST_RECORD)
     return case
 
 
-def run_cfg_reset(pool, pairs):
+def run_cfg_reset(pool, pairs, coverage):
     case = Case("cfg_reset", pool)
     workload_setup(case)
     case.write(ccm.REG_MIN_VALID, 24)
@@ -361,6 +415,15 @@ def run_cfg_reset(pool, pairs):
         workload_round(case, pairs, round_index)
     case.read(ccm.REG_MIN_VALID)
     case.read(ccm.REG_RECORDS)
+
+    # configuration reset after a short first block, then a full tile
+    case.next_section()
+    case.write(ccm.REG_MIN_VALID, SHORT_VALID + 1)
+    case.commit(0, FIRST_SHORT)
+    case.job_tile(coverage.first, 0, 1)
+    case.job_tile(pairs[1][0], 1, 2)
+    case.read(ccm.REG_LAST_RECORD)
+    case.read(ccm.REG_MIN_VALID)
     return case
 
 
@@ -372,7 +435,7 @@ def run_resets(pool, pairs):
     return case
 
 
-def run_protocol(pool, pairs):
+def run_protocol(pool, pairs, coverage):
     case = Case("protocol", pool)
     case.watch = True
     p = [jp[0] for jp in pairs]
@@ -439,10 +502,32 @@ def run_protocol(pool, pairs):
     case.job_tile(p[1], 1, 2)
     case.read(ccm.REG_PROTO_ERRORS)
     case.read(ccm.REG_RECORDS)
+
+    # abandoned tiles right after short ones
+    case.next_section()
+    case.write(ccm.REG_MIN_VALID, SHORT_VALID + 1)
+    case.commit(0, LAST_SHORT)
+    case.commit(1, FIRST_SHORT)
+    case.job_tile(coverage.last, 0, 1)
+    case.source(p[1], 1)
+    case.check(p[1], 2, error=ERR_CAMERA, beat=40, wrong=3)
+    case.job_tile(coverage.first, 1, 2)
+    case.job_tile(p[2], 2, 0)
+    case.source(coverage.last, 0, error=ERR_LINE, beat=7)
+    case.job_tile(q[2], 2, 0)
+    case.read(ccm.REG_LAST_RECORD)
+    case.read(ccm.REG_RECORDS)
     return case
 
 
-def run_backpressure(pool, pairs, rotated):
+# Short (S) and full (F) tiles of the queue turns. The bench lets the queue
+# fill, drains it once, then sends one to three records and one more in the
+# cycle before, of or after a record's arrival. Tiles 11, 15 and 18 arrive
+# in that cycle, so they are short and the record ahead of each is full.
+QUEUE_ORDER = "SFFSFSSFFSFSFFFSSFSFSFFS"
+
+
+def run_backpressure(pool, pairs, rotated, coverage):
     case = Case("backpressure", pool)
     workload_setup(case)
     for round_index in range(2):
@@ -453,6 +538,19 @@ def run_backpressure(pool, pairs, rotated):
     for round_index in range(2):
         for job in range(4):
             case.job_tile(rotated[round_index % len(rotated)], job, (job + 1) % 4)
+    case.read(ccm.REG_RECORDS)
+
+    # queue turns
+    case.next_section()
+    case.write(ccm.REG_MIN_VALID, EDGE_VALID + 1)
+    case.commit(0, SHIFTED)
+    case.commit(1, SHIFTED_EDGE)
+    for job in range(4):
+        case.job(job, job, (job + 1) % 4, enable=job < 2)
+    for kind in QUEUE_ORDER:
+        short = kind == "S"
+        case.job_tile(coverage.pair(short), int(short), int(short) + 1)
+    case.read(ccm.REG_LAST_RECORD)
     case.read(ccm.REG_RECORDS)
     return case
 
@@ -694,7 +792,10 @@ def run_frozen(pool, pairs):
     return case
 
 
-def run_commit(pool, pairs):
+LAST_RECORD_TILES = 10
+
+
+def run_commit(pool, pairs, coverage):
     case = Case("commit", pool)
     old = WORKLOAD_H[0]
     new = Homography(1.0, -1 / 6, 33.0, 1 / 6, 1.0, 0.9)
@@ -735,10 +836,23 @@ def run_commit(pool, pairs):
     for index in range(6):
         case.job_tile(pairs[0][index % 2], 2, 3)
     case.read(ccm.REG_RECORDS)
+
+    # LAST_RECORD read at chosen cycles about each completion
+    case.next_section()
+    case.write(ccm.REG_MIN_VALID, EDGE_VALID + 1)
+    case.commit(0, SHIFTED)
+    case.commit(1, SHIFTED_EDGE)
+    case.job(0, 0, 1)
+    case.job(1, 1, 2)
+    for index in range(LAST_RECORD_TILES):
+        short = index % 2
+        case.job_tile(coverage.pair(short), short, short + 1)
+    case.read(ccm.REG_LAST_RECORD)
+    case.read(ccm.REG_LAST_WARP_SIG)
     return case
 
 
-def run_known(pool, pairs):
+def run_known(pool, pairs, coverage):
     case = Case("known", pool)
     homography = Homography(1.02, -0.15, 28.0, 0.17, 0.98, 1.5, g=0.0004, h=-0.0006)
     case.write(ccm.REG_TEXTURE_THR, 1100000)
@@ -797,6 +911,38 @@ def run_known(pool, pairs):
         case.job_tile(tie, 0, 1)
         case.read(ccm.REG_LAST_RECORD)
         case.read(ccm.REG_LAST_WARP_SIG)
+    case.read(ccm.REG_RECORDS)
+
+    # one short block, first or last, at MIN_VALID and one below it
+    for pair, homography in ((coverage.first, FIRST_SHORT), (coverage.last, LAST_SHORT)):
+        for min_valid in (SHORT_VALID, SHORT_VALID + 1):
+            case.next_section()
+            case.write(ccm.REG_TEXTURE_THR, 0x00010000)
+            case.write(ccm.REG_MIN_VALID, min_valid)
+            case.commit(0, homography)
+            case.job_tile(pair, 0, 1)
+            case.read(ccm.REG_LAST_RECORD)
+
+    # MIN_VALID at its maximum, where every block is short, and at 0 and 1
+    # with blocks that hold no valid pixel
+    empty = CLAMP_SETS[0][0]
+    for min_valid, homography, pair in ((127, WORKLOAD_H[0], pairs[0][0]),
+                                        (0, empty, pairs[0][1]), (1, empty, pairs[0][1])):
+        case.next_section()
+        case.write(ccm.REG_MIN_VALID, min_valid)
+        case.commit(0, homography)
+        case.job_tile(pair, 0, 1)
+        case.read(ccm.REG_LAST_RECORD)
+
+    # short and full tiles back to back
+    case.next_section()
+    case.write(ccm.REG_MIN_VALID, SHORT_VALID + 1)
+    for job, homography in enumerate((LAST_SHORT, FIRST_SHORT, WORKLOAD_H[2], WORKLOAD_H[3])):
+        case.commit(job, homography)
+    tiles = (coverage.last, coverage.first, pairs[2][0], pairs[3][0])
+    for job in (0, 2, 1, 3, 2, 1, 0, 3):
+        case.job_tile(tiles[job], job, (job + 1) % 4)
+    case.read(ccm.REG_LAST_RECORD)
     case.read(ccm.REG_RECORDS)
     return case
 
@@ -1063,19 +1209,20 @@ def main():
     pairs = [[Pair(pool, rng, WORKLOAD_H[job]) for _ in range(2)] for job in range(4)]
     rotated = [Pair(pool, rng, centred(1.0, angle)) for angle in ROTATIONS]
     alternate = Pair(pool, rng, ALTERNATE_ROWS)
+    coverage = CoveragePairs(pool, random.Random(17))
 
     cases = [
         run_workload(pool, pairs),
-        run_core_reset(pool, pairs),
-        run_cfg_reset(pool, pairs),
+        run_core_reset(pool, pairs, coverage),
+        run_cfg_reset(pool, pairs, coverage),
         run_resets(pool, pairs),
-        run_protocol(pool, pairs),
-        run_backpressure(pool, pairs, rotated[2:3]),
+        run_protocol(pool, pairs, coverage),
+        run_backpressure(pool, pairs, rotated[2:3], coverage),
         run_clamp(pool, pairs, random.Random(13)),
         run_lanes(pool, rotated, alternate),
         run_frozen(pool, pairs),
-        run_commit(pool, pairs),
-        run_known(pool, pairs),
+        run_commit(pool, pairs, coverage),
+        run_known(pool, pairs, coverage),
         run_regmap(pool),
     ]
     for case in cases:
@@ -1090,8 +1237,9 @@ def main():
         records = len(case.expect)
         kept = [(r.word >> 16) & 63 for _, r, _ in case.expect if r.completed]
         luma = [(r.word >> 10) & 63 for _, r, _ in case.expect if r.completed]
-        print("%-13s tiles %3d  records %3d  kept %s  luma fails %s" % (
-            case.name, len(case.tiles), records, kept[:8], luma[:8]))
+        short = sum(1 for _, r, _ in case.expect if r.word & 4)
+        print("%-13s tiles %3d  records %3d  short %2d  kept %s  luma fails %s" % (
+            case.name, len(case.tiles), records, short, kept[:8], luma[:8]))
     print("pool words", len(pool.words))
     clamp = next(case for case in cases if case.name == "clamp")
     print("clamp: seed table bits reached %d of %d, floor-edge tiles %d" % (

@@ -16,7 +16,8 @@ module ccm_normalizer
   input  block_sums_t  block,
   output logic         row_done,
   output logic         res_valid,
-  output tile_result_t res
+  output tile_result_t res,
+  output logic         res_sparse
 );
 
   // ----- descriptor queue ---------------------------------------------
@@ -362,6 +363,17 @@ module ccm_normalizer
       luma_mask  <= {luma_fail, luma_mask[31:1]};
       grad_mask  <= {grad_fail, grad_mask[31:1]};
     end
+  end
+
+  // ----- low coverage -------------------------------------------------
+
+  // A block under min_valid marks the tile. The flag is read beside res in
+  // the res_valid cycle and clears after it, so res needs no copy of it.
+  always_ff @(posedge clk) begin
+    if (rst || res_valid)
+      res_sparse <= 1'b0;
+    else if (phase == 5'd7 && block_held.n < head.min_valid)
+      res_sparse <= 1'b1;
   end
 
   // ----- result -------------------------------------------------------

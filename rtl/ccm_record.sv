@@ -15,6 +15,7 @@ module ccm_record
   output logic                    rsv_ok,
   input  logic                    res_valid,
   input  tile_result_t            res,
+  input  logic                    res_sparse,
   output logic [31:0]             rec_data,
   output logic                    rec_valid,
   input  logic                    rec_ready,
@@ -61,6 +62,9 @@ module ccm_record
   assign word[3]     = res.abandoned | res.unattributed;
   assign word[2:0]   = '0;
 
+  // An abandoned tile tests no block, so res_sparse is 0 with it
+  assert property (@(posedge clk) disable iff (rst) !res_valid || !res.abandoned || !res_sparse);
+
   // ----- record queue -------------------------------------------------
 
   // Entry 0 drives the port, so the queue shifts down on every send
@@ -92,8 +96,28 @@ module ccm_record
     end
   end
 
+  // ----- low coverage bit of the queue ---------------------------------
+
+  // Bit 2 has a queue of its own whose free entries follow res_sparse, so
+  // a record takes its flag without a load strobe, and the late rec_ready
+  // only selects between an entry's value and the next entry's, one gate
+  // ahead of the register.
+  logic [4:0] sparse_held;
+  logic [3:0] entry_sparse;
+
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++)
+      sparse_held[entry] = entry_valid[entry] ? entry_sparse[entry] : res_sparse;
+    sparse_held[4] = res_sparse;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 4; entry++)
+      entry_sparse[entry] <= send ? sparse_held[entry + 1] : sparse_held[entry];
+  end
+
   assign rec_valid = entry_valid[0];
-  assign rec_data  = entry_data[0];
+  assign rec_data  = {entry_data[0][31:3], entry_sparse[0], entry_data[0][1:0]};
 
   // Registered to keep the late rec_ready out of the counter path
   always_ff @(posedge clk) begin
@@ -182,7 +206,7 @@ module ccm_record
       last_luma_mask <= '0;
       last_grad_mask <= '0;
     end else if (signature_take) begin
-      last_record    <= word;
+      last_record    <= {word[31:3], res_sparse, word[1:0]};
       last_warp_sig  <= signature[0];
       last_kept_mask <= res.kept_mask;
       last_luma_mask <= res.luma_mask;

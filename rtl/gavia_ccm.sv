@@ -380,6 +380,7 @@ module gavia_ccm
 
   logic         res_valid;
   tile_result_t res;
+  logic         res_sparse;
 
   ccm_normalizer u_normalizer (
     .clk        (core_clk),
@@ -392,7 +393,8 @@ module gavia_ccm
     .block      (row_block),
     .row_done   (row_done),
     .res_valid  (res_valid),
-    .res        (res)
+    .res        (res),
+    .res_sparse (res_sparse)
   );
 
   // ----- records ------------------------------------------------------
@@ -407,6 +409,7 @@ module gavia_ccm
     .rsv_ok        (rsv_ok),
     .res_valid     (res_valid),
     .res           (res),
+    .res_sparse    (res_sparse),
     .rec_data      (rec_data),
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),

@@ -36,12 +36,19 @@ module gavia_ccm_tb;
   localparam logic [15:0] REG_LAST_RECORD   = 16'h0300;
   localparam logic [15:0] REG_LAST_WARP_SIG = 16'h0304;
 
+  localparam logic [31:0] LOW_COVERAGE = 32'h0000_0004;
+
   // Reset entry is the third rising edge after the pin falls
   localparam int RESET_ENTRY_EDGE  = 3;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CFG_RESET_CYCLES  = 8;
   localparam int TILE_TIME         = 1300;
   localparam int STEADY_RECORD     = 8;
+
+  // From an idle pipeline a tile's first block row is tested about 300
+  // cycles after its last beat and its record follows about 1,360 cycles
+  // after it, so a reset here falls inside the tile
+  localparam int RESET_IN_TILE = 700;
 
   // ----- clocks -------------------------------------------------------
 
@@ -134,6 +141,7 @@ module gavia_ccm_tb;
   // ----- case data ----------------------------------------------------
 
   string test;
+  string cases;
   int    seed;
 
   logic [63:0]  pool     [0:POOL_WORDS-1];
@@ -145,13 +153,13 @@ module gavia_ccm_tb;
 
   task automatic load_case();
     string prefix;
-    prefix = {"tests/cases/", test};
+    prefix = {cases, "/", test};
     foreach (tiles[i]) tiles[i] = '1;
     foreach (setup[i]) setup[i] = '1;
     foreach (expected[i]) expected[i] = '1;
     foreach (alt[i]) alt[i] = '1;
     foreach (reads[i]) reads[i] = '1;
-    $readmemh("tests/cases/pool.hex", pool);
+    $readmemh({cases, "/pool.hex"}, pool);
     $readmemh({prefix, "_tiles.hex"}, tiles);
     $readmemh({prefix, "_setup.hex"}, setup);
     $readmemh({prefix, "_expect.hex"}, expected);
@@ -174,6 +182,11 @@ module gavia_ccm_tb;
   endtask
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  function automatic string record_note(input logic [31:0] expected_word,
+                                        input logic [31:0] seen);
+    return ((expected_word ^ seen) === LOW_COVERAGE) ? " (low coverage bit only)" : "";
+  endfunction
 
   // ----- reset pins ---------------------------------------------------
 
@@ -239,8 +252,8 @@ module gavia_ccm_tb;
     end else begin
       got[chk_ptr] = data;
       if (!chk_deferred && data !== exp_record(chk_ptr))
-        fail($sformatf("record %0d of section %0d: expected %08h, seen %08h",
-                       chk_ptr, chk_section, exp_record(chk_ptr), data));
+        fail($sformatf("record %0d of section %0d: expected %08h, seen %08h%s", chk_ptr,
+                       chk_section, exp_record(chk_ptr), data, record_note(exp_record(chk_ptr), data)));
       if (!chk_deferred && expected[chk_ptr][178])
         watch_record(chk_ptr);
       chk_ptr++;
@@ -276,6 +289,7 @@ module gavia_ccm_tb;
   bit   port_busy;
   bit   cfg_reset_acted;
   real  req_time;
+  int unsigned req_cycle;
   real  ack_time;
   bit   req_raised;
 
@@ -312,6 +326,7 @@ module gavia_ccm_tb;
     reg_addr = addr;
     reg_wdata = wdata;
     req_time = $realtime;
+    req_cycle = cycle;
     req_raised = 1'b1;
     waited = 0;
     forever begin
@@ -344,7 +359,8 @@ module gavia_ccm_tb;
     logic [31:0] data;
     reg_read(addr, data);
     if (data !== value)
-      fail($sformatf("register %04h: expected %08h, read %08h", addr, value, data));
+      fail($sformatf("register %04h: expected %08h, read %08h%s", addr, value, data,
+                     addr == REG_LAST_RECORD ? record_note(value, data) : ""));
   endtask
 
   // ----- warp signatures ----------------------------------------------
@@ -634,6 +650,33 @@ module gavia_ccm_tb;
     if (early_transfers > 3)
       fail("more than three transfers between the pin and reset entry");
     run_section(2, 30000);
+
+    // again once a short block of the tile has been tested
+    reset_in_tile(3, 1'b1);
+    start_checks(4, 1'b0);
+    do_reads(4);
+    run_section(5, 30000);
+  endtask
+
+  // A reset of one domain while a tile of the section is in the normalizer
+  task automatic reset_in_tile(input int section, input bit core);
+    int loaded;
+    do_setup(section, SETUP_BEFORE);
+    start_checks(section, 1'b0);
+    loaded = load_ends;
+    fork
+      stream_section(section);
+    join_none
+    wait (load_ends == loaded + 1);
+    repeat (RESET_IN_TILE) @(posedge core_clk);
+    if (chk_ptr != first_record(section))
+      fail($sformatf("section %0d: the tile completed before the reset", section));
+    if (core) begin
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait (stream_done);
+    end else begin
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+    end
   endtask
 
   task automatic test_cfg_reset();
@@ -651,6 +694,11 @@ module gavia_ccm_tb;
     wait_records(30000);
     wait (stream_done);
     do_reads(0);
+
+    reset_in_tile(1, 1'b0);
+    wait_records(30000);
+    wait (stream_done);
+    do_reads(1);
   endtask
 
   // core reset placed at each core cycle of one register access
@@ -773,6 +821,75 @@ module gavia_ccm_tb;
         fail("back-pressure never reached s_axis_tready");
       do_reads(section);
     end
+    queue_turns(2);
+  endtask
+
+  localparam int TURNS = 5;
+
+  // The queue fills, and one drain times a record's arrival from the send
+  // that frees its reservation. Each turn then sends one to three records
+  // from a full queue and one more in the cycle before, of or after the
+  // next arrival.
+  task automatic queue_turns(input int section);
+    int          turn_sends  [TURNS];
+    int          turn_offset [TURNS];
+    int unsigned start;
+    int          arrival;
+    int          first;
+    int          sent;
+    turn_sends = '{1, 1, 1, 2, 3};
+    turn_offset = '{-1, 0, 1, 0, 0};
+
+    core_drive_point();
+    rec_ready = 1'b0;
+    do_setup(section, SETUP_BEFORE);
+    start_checks(section, 1'b0);
+    first = chk_ptr;
+    stalls = 0;
+    fork
+      stream_section(section);
+    join_none
+    repeat (6 * TILE_TIME) @(posedge core_clk);
+    if (chk_ptr != first)
+      fail("record taken while rec_ready was low");
+    if (stalls == 0)
+      fail("the record queue never held back the input");
+
+    // drain
+    core_drive_point();
+    start = cycle;
+    rec_ready = 1'b1;
+    wait (chk_ptr == first + 5);
+    core_drive_point();
+    rec_ready = 1'b0;
+    arrival = int'(record_cycle[records_seen - 1] - start) - 1;
+    $display("record queue: a record arrives %0d cycles after the send that frees its entry",
+             arrival);
+
+    for (int turn = 0; turn < TURNS; turn++) begin
+      repeat ((turn == 0 ? 6 : turn_sends[turn - 1] + 2) * TILE_TIME) @(posedge core_clk);
+      sent = chk_ptr;
+      core_drive_point();
+      start = cycle;
+      rec_ready = 1'b1;
+      repeat (turn_sends[turn]) core_drive_point();
+      rec_ready = 1'b0;
+      while (int'(cycle - start) < arrival - 1 + turn_offset[turn])
+        core_drive_point();
+      rec_ready = 1'b1;
+      core_drive_point();
+      rec_ready = 1'b0;
+      #(SAMPLE_DELAY);
+      if (chk_ptr - sent != turn_sends[turn] + 1)
+        fail($sformatf("queue turn %0d: %0d records sent, expected %0d", turn, chk_ptr - sent,
+                       turn_sends[turn] + 1));
+    end
+
+    core_drive_point();
+    rec_ready = 1'b1;
+    wait_records(30000);
+    wait (stream_done);
+    do_reads(section);
   endtask
 
   task automatic test_lanes();
@@ -923,6 +1040,146 @@ module gavia_ccm_tb;
     join
     wait_records(30000);
     do_reads(2);
+
+    last_record_sweep(3);
+    wait_records(30000);
+    do_reads(3);
+  endtask
+
+  // ----- LAST_RECORD against a completion -----------------------------
+
+  // source and check tile of one job, commands first and first + 1
+  task automatic send_pair(input int first);
+    send_tile(tiles[first]);
+    send_tile(tiles[first + 1]);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+  endtask
+
+  real core_edge_time;
+  real core_tick;
+
+  always @(posedge core_clk) begin
+    core_tick = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  // Core cycle count at the cfg_clk drive point the given number of periods
+  // ahead, and whether a core edge falls within 5 ps of it
+  function automatic int unsigned cycle_after(input int periods, output bit near_edge);
+    longint span;
+    longint tick;
+    span = longint'(($realtime + periods * cfg_period - core_edge_time) * 1000.0);
+    tick = longint'(core_tick * 1000.0);
+    near_edge = span % tick < 5 || span % tick > tick - 5;
+    return cycle + int'(span / tick);
+  endfunction
+
+  // The first tile times its record from its first beat. Every later tile
+  // starts so that a LAST_RECORD read is raised a chosen number of cycles
+  // from its record, and the offsets close in on the last one that returns
+  // the older record. The reads on either side of it must each return one
+  // whole record, with its own warp signature in the snapshot.
+  task automatic last_record_sweep(input int section);
+    int          commands [$];
+    int          first;
+    int          latency;
+    int          target;
+    int          periods;
+    int          delay;
+    int          offset;
+    int          older;
+    int          newer;
+    int          on_target;
+    bit          have_older;
+    bit          have_newer;
+    bit          near_edge;
+    int unsigned start;
+    int unsigned raise;
+    int unsigned raised;
+    logic [31:0] record;
+    logic [31:0] signature;
+
+    do_setup(section, SETUP_BEFORE);
+    start_checks(section, 1'b0);
+    first = chk_ptr;
+    for (int i = 0; i < MAX_TILES && tiles[i] !== '1; i++)
+      if (int'(tiles[i][63:56]) == section)
+        commands.push_back(i);
+    have_older = 1'b0;
+    have_newer = 1'b0;
+    older = 0;
+    newer = 0;
+    on_target = 0;
+
+    core_drive_point();
+    start = cycle;
+    send_pair(commands[0]);
+    wait (chk_ptr == first + 1);
+    latency = int'(record_cycle[records_seen - 1] - start);
+
+    for (int tile = 1; 2 * tile + 1 < commands.size(); tile++) begin
+      if (have_older && have_newer && newer - older > 1)
+        target = older + (newer - older) / 2;
+      else if (have_older && have_newer)
+        target = (tile % 2) ? older : newer;
+      else if (have_newer)
+        target = newer - 8;
+      else if (have_older)
+        target = older + 8;
+      else
+        target = -12;
+
+      do
+        cfg_drive_point();
+      while ($realtime - core_edge_time < 0.005);
+      periods = (latency + target) / 6;
+      forever begin
+        raise = cycle_after(periods, near_edge);
+        delay = int'(raise - cycle) - target - latency - 1;
+        if (delay >= 0 && !near_edge)
+          break;
+        periods++;
+      end
+
+      fork
+        begin
+          repeat (periods - 1) cfg_drive_point();
+          reg_read(REG_LAST_RECORD, record);
+          raised = req_cycle;
+          reg_read(REG_LAST_WARP_SIG, signature);
+        end
+        begin
+          core_drive_point();
+          repeat (delay) core_drive_point();
+          send_pair(commands[2 * tile]);
+        end
+      join
+      wait (chk_ptr == first + tile + 1);
+      offset = int'(raised - record_cycle[records_seen - 1]);
+      on_target += int'(offset == target);
+
+      if (record === exp_record(first + tile - 1)
+          && signature === expected[first + tile - 1][127:96]) begin
+        if (!have_older || offset > older)
+          older = offset;
+        have_older = 1'b1;
+      end else if (record === exp_record(first + tile)
+                   && signature === expected[first + tile][127:96]) begin
+        if (!have_newer || offset < newer)
+          newer = offset;
+        have_newer = 1'b1;
+      end else begin
+        fail($sformatf("LAST_RECORD %08h, LAST_WARP_SIG %08h at %0d: neither %08h nor %08h",
+                       record, signature, offset, exp_record(first + tile - 1),
+                       exp_record(first + tile)));
+      end
+    end
+
+    $display("LAST_RECORD: older record up to %0d cycles from the record, newer from %0d (%0d of %0d reads on target)",
+             older, newer, on_target, commands.size() / 2 - 1);
+    if (!have_older || !have_newer || newer != older + 1)
+      fail("LAST_RECORD reads did not close in on a completion");
   endtask
 
   // ----- main ---------------------------------------------------------
@@ -976,6 +1233,8 @@ module gavia_ccm_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
     load_case();
 
     // The resets run starts from the random power-up state, where the RTL
