@@ -112,7 +112,13 @@ set_output_delay {*}$cfg_outside -min 0    $register_out
 
 # The request level enters core_clk through a two-flop synchronizer, and
 # the held address, data and write flag are qualified by that synchronized
-# request. Bound them to one core period and drop the hold check.
+# request. The fields change only at a capture, which raises the request
+# level at the same cfg_clk edge and comes only after the core has dropped
+# the request before, and no reset changes them (Gavia-CCM specification,
+# section 12.3). The core uses them at the earliest two core edges after
+# its synchronizer takes the level, so every bit, bounded to one core
+# period, is settled before that edge whatever the skew between bits.
+# Bound them to one core period and drop the hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # The acknowledge level returns through a two-flop synchronizer, and the

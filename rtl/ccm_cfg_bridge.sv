@@ -50,6 +50,15 @@ module ccm_cfg_bridge (
     .q  (ack_seen)
   );
 
+  // A request is new when the acknowledge of the one before is down and
+  // it is not the reg_ack cycle, in which the requester may still hold the
+  // access just completed (interface 4.1). A core reset can clear the
+  // acknowledge level before that cycle, so ack_seen alone does not tell
+  // the two apart. No capture is made in reset.
+  logic capture;
+
+  assign capture = !cfg_rst && front_state == IDLE && reg_req && !ack_seen && !reg_ack;
+
   // The synchronizer restarts from zero, so two cycles pass after reset
   // before a low acknowledge can be trusted.
   always_ff @(posedge cfg_clk) begin
@@ -58,19 +67,13 @@ module ccm_cfg_bridge (
       req_level   <= 1'b0;
       reg_ack     <= 1'b0;
       reg_rdata   <= '0;
-      held_we     <= 1'b0;
-      held_addr   <= '0;
-      held_wdata  <= '0;
     end else begin
       reg_ack <= 1'b0;
       case (front_state)
         WAKE0: front_state <= WAKE1;
         WAKE1: front_state <= IDLE;
         IDLE: begin
-          if (reg_req && !ack_seen) begin
-            held_we     <= reg_we;
-            held_addr   <= reg_addr;
-            held_wdata  <= reg_wdata;
+          if (capture) begin
             req_level   <= 1'b1;
             front_state <= WAIT;
           end
@@ -89,8 +92,22 @@ module ccm_cfg_bridge (
     end
   end
 
-  // Held request fields are stable from two core cycles before acc_valid
-  // until the acknowledge returns, so they cross without synchronizers.
+  // The held request fields change only at a capture, and no reset
+  // touches them: a configuration reset may meet a request that the core's
+  // synchronizer has already taken, and the core's access follows two core
+  // edges later. A capture comes only after the acknowledge of the request
+  // before has been seen low, that is after the core has dropped that
+  // request, so the fields are stable from two core cycles before acc_valid
+  // until the core can no longer take them, and they cross without
+  // synchronizers.
+  always_ff @(posedge cfg_clk) begin
+    if (capture) begin
+      held_we    <= reg_we;
+      held_addr  <= reg_addr;
+      held_wdata <= reg_wdata;
+    end
+  end
+
   assign acc_we    = held_we;
   assign acc_addr  = held_addr;
   assign acc_wdata = held_wdata;
