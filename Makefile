@@ -34,8 +34,7 @@ FLOW_SETUP := flow/config.mk flow/outline.mk
 .PHONY: lanes latency
 .PHONY: test function ci ci-flow checks floorplan-check fanout-check slvt-check clean
 .PHONY: signoff-run routed-checks insertion-delay scan-flush stage-spread reset-xcheck hold-buffers rtl-cosim \
-        hold-power hold-drift spare-map spare-map-placed eco eco-signoff base-signoff base-digest release release-base release-eco \
-        eco-signoff-run eco-paths eco-hold eco-hold-power eco-checks eco-views
+        hold-power hold-drift spare-map spare-map-placed release
 
 all: gds
 
@@ -119,134 +118,6 @@ $(BUILD)/final.gds: $(BUILD)/routed.gds flow/eco.tcl flow/eco_route.tcl
 
 $(BUILD)/final.odb: $(BUILD)/final.gds
 
-# Metal-only change from the spares (doc/integration.rst). eco/NAME.patch
-# is the RTL change and eco/NAME.tcl its patch on the final database,
-# which may only reconnect spares and tie nets. The changed RTL is
-# synthesized by the flow's synthesis; sign-off compares the layout with
-# that netlist, with the changed RTL and with the base's final database.
-ECO_CHANGE     ?= low_coverage
-ECO_VARIANT     = eco_$(ECO_CHANGE)
-ECO_DIR         = $(BUILD)/$(ECO_VARIANT)
-ECO_RTL         = $(addprefix $(abspath $(ECO_DIR))/,$(RTL))
-METAL_RESULTS   = $(WORK)/results/asap7/gavia_ccm/$(ECO_VARIANT)
-
-eco: $(ECO_DIR)/final.gds
-
-# The copy's cases come from the patched model, so that its bench expects
-# the change's records, while the base keeps its own
-ECO_PATCHES = $(wildcard eco/$(ECO_CHANGE).patch eco/$(ECO_CHANGE)_bench.patch)
-
-$(ECO_DIR)/design.json: $(RTL) design.json model/ccm_model.py model/gen_cases.py tb/gavia_ccm_tb.sv \
-                         $(ECO_PATCHES) scripts/eco_design
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_DIR)/tests
-	mkdir -p $(ECO_DIR)/tests
-	cp -r rtl tb model $(ECO_DIR)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 $(ECO_DIR)/model/gen_cases.py > $(ECO_DIR)/gen_cases.log
-	scripts/eco_design $(ECO_DIR) design.json $@
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/design.json $(SDC) flow/synth.mk flow/synth_canonicalize.tcl flow/clock_gate_map.v
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" clean_synth
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" do-yosys
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_RTL)" do-1_synth
-	cp $(METAL_RESULTS)/1_2_yosys.v $@
-
-# The base's final database and constraints are the start
-$(ECO_DIR)/final.gds: $(ECO_DIR)/synth.v $(BUILD)/final.gds flow/eco_metal.tcl flow/eco_route.tcl \
-                       eco/$(ECO_CHANGE).tcl
-	mkdir -p $(METAL_RESULTS) $(WORK)/logs/asap7/gavia_ccm/$(ECO_VARIANT) $(WORK)/reports/asap7/gavia_ccm/$(ECO_VARIANT)
-	cp $(ECO_RESULTS)/6_final.odb $(METAL_RESULTS)/6_0_base.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_0_base.sdc
-	cp $(RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
-	rm -f $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_final.odb
-	ECO_PATCH=$(CURDIR)/eco/$(ECO_CHANGE).tcl ECO_NETLIST=$(abspath $(ECO_DIR)/synth.v) \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal
-	test -s $(METAL_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
-	cp $(METAL_RESULTS)/eco_registers.txt $(ECO_DIR)/registers.txt
-	cp $(METAL_RESULTS)/eco_spares.txt $(ECO_DIR)/spares.txt
-	cp $(METAL_RESULTS)/6_final.odb $(ECO_DIR)/final.odb
-	cp $(METAL_RESULTS)/6_final.gds $@
-
-# The change's sign-off runs every check, with its own patched bench and
-# cases, and records its figures under its own name
-ECO_NAME    = gavia_ccm-$(ECO_VARIANT)
-ECO_SIGNOFF = build/signoff/$(ECO_NAME)
-ECO_DEFINES = -D change=$(ECO_VARIANT) -D database=$(ECO_VARIANT)/final.odb \
-              -D netlist=$(ECO_VARIANT)/synth.v -D layout=$(ECO_VARIANT)/final.gds
-ECO_SIGNOFF_ARGS ?= --record
-
-eco-signoff: eco-signoff-run eco-checks eco-views eco-hold-power eco-paths eco-hold
-
-eco-signoff-run: $(ECO_DIR)/final.gds
-	signoff run signoff/gavia_ccm_eco.toml -j $(NUM_CORES) $(ECO_SIGNOFF_ARGS) $(ECO_DEFINES)
-
-eco-paths: eco-signoff-run
-	scripts/eco_paths $(ECO_DIR)/final.odb $(ECO_SIGNOFF) $$(paste -sd, $(ECO_DIR)/registers.txt)
-
-# Hold of the base's own endpoints against the base's sign-off
-eco-hold: eco-signoff-run signoff-run
-	scripts/eco_hold build/signoff/gavia_ccm $(ECO_SIGNOFF) $(ECO_DIR)/spares.txt
-
-eco-hold-power: eco-signoff-run
-	scripts/hold_power $(ECO_SIGNOFF)
-
-# The project's own checks on the changed database, each a goal of its own
-# so that make -k runs every one
-ECO_CHECK_GOALS = eco-scan-flush eco-reset-xcheck eco-latency eco-stage-spread eco-fanout \
-                  eco-insertion-delay eco-slvt eco-hold-buffers eco-floorplan eco-spare-map eco-rtl-cosim
-.PHONY: $(ECO_CHECK_GOALS)
-
-eco-checks: $(ECO_CHECK_GOALS)
-
-eco-scan-flush: $(ECO_DIR)/final.gds
-	scripts/scan_flush $(ECO_DIR)/final.odb
-
-eco-reset-xcheck: $(ECO_DIR)/design.json
-	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/reset_xcheck scripts/reset_xcheck $(ECO_DIR)/rtl
-
-eco-latency: $(ECO_DIR)/design.json
-	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/warp_latency scripts/warp_latency
-
-eco-stage-spread: $(ECO_DIR)/final.gds
-	scripts/stage_spread --spef $(METAL_RESULTS)/6_final.spef $(ECO_DIR)/final.odb
-
-eco-fanout: $(ECO_DIR)/final.gds
-	scripts/fanout_check $(ECO_DIR)/final.odb
-
-eco-insertion-delay: $(ECO_DIR)/final.gds
-	scripts/insertion_delay --out $(ECO_DIR)/insertion_delay $(ECO_DIR)/final.odb
-
-eco-slvt: $(ECO_DIR)/final.gds
-	scripts/slvt_check $(ECO_DIR)/final.odb
-
-eco-hold-buffers: $(ECO_DIR)/final.gds
-	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
-	  --out $(ECO_DIR)/hold_buffers $(ECO_DIR)/final.odb
-
-eco-floorplan: $(ECO_DIR)/final.gds
-	CHECK_FLOORPLAN=$(BUILD)/floorplan.odb scripts/floorplan_check $(ECO_DIR)/final.odb
-	tests/cases/floorplan_check/run $(ECO_DIR)/final.odb $(BUILD)/floorplan.odb
-
-eco-spare-map: $(ECO_DIR)/final.gds
-	scripts/spare_map --clusters $(SPARE_CLUSTERS) --units u_normalizer,u_record,u_regs \
-	  --used $(ECO_DIR)/spares.txt $(ECO_DIR)/final.odb
-	tests/cases/spare_map/run --clusters $(SPARE_CLUSTERS) --drop 45 --used $(ECO_DIR)/spares.txt \
-	  $(ECO_DIR)/final.odb
-
-eco-rtl-cosim: $(ECO_DIR)/final.gds
-	DESIGN_JSON=$(ECO_DIR)/design.json WORK=$(abspath $(ECO_DIR))/rtl_cosim scripts/rtl_cosim $(ECO_DIR)/final.odb
-
-# Hand-off views of release 1.4, from the changed database
-eco-views: $(ECO_DIR)/final.gds
-	$(MAKE) --no-print-directory -f flow/views.mk views BUILD=$(ECO_DIR) FLOW_HOME=$(FLOW_HOME)
-
 # ---------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------
@@ -269,59 +140,34 @@ slvt-check: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	signoff run signoff/gavia_ccm.toml --early $<
 
-# Run with make -k, so that every check reports. make signoff builds the
-# base, then the metal-only change from the base's final database, and
-# signs off both. The base's sign-off and checks wait for the change's
-# full-block route (34 GB), which would not fit beside them in 47 GB.
-signoff: base-signoff eco-signoff
+# Run with make -k, so that every check reports. The sign-off records
+# this base's figures in runs/signoff.csv (SIGNOFF_ARGS= compares them with
+# the recorded ones instead), and the release verdict compares with them.
+signoff: signoff-run checks routed-checks views hold-power hold-drift
 
-base-signoff: signoff-run checks routed-checks views hold-power hold-drift base-digest
+SIGNOFF_ARGS ?= --record
 
-ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
-AFTER_ECO := $(ECO_DIR)/final.gds
-endif
-
-# The base's sign-off compares its figures with those recorded for
-# release 1.3 (SIGNOFF_ARGS=--record would write them anew)
-SIGNOFF_ARGS ?=
-
-signoff-run: $(BUILD)/final.gds | $(AFTER_ECO)
+signoff-run: $(BUILD)/final.gds
 	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-# The base must equal release 1.3's final database
-base-digest: $(BUILD)/final.gds | $(AFTER_ECO)
-	scripts/base_digest --check signoff/base_v1.3.digest $(BUILD)/final.odb $(BUILD)/final.gds
-	tests/cases/base_digest/run $(BUILD)/final.odb $(BUILD)/final.gds
-
-$(VIEWS_FILES): | $(AFTER_ECO)
-
-# Release verdicts of the base and the change, side by side once both are
-# signed off. The base's waits for the change's record run, which rewrites
-# the table of recorded figures that both compare with.
-release: release-base release-eco
-
-release-base: signoff-run | eco-signoff-run
+release: signoff-run
 	signoff run signoff/gavia_ccm.toml -j $(NUM_CORES) --release --out build/signoff/release/gavia_ccm
-
-release-eco: eco-signoff-run
-	signoff run signoff/gavia_ccm_eco.toml -j $(NUM_CORES) --release $(ECO_DEFINES) \
-	  --out build/signoff/release/$(ECO_NAME)
 
 routed-checks: insertion-delay scan-flush stage-spread hold-buffers rtl-cosim reset-xcheck latency \
                spare-map
 
-insertion-delay: $(BUILD)/final.odb | $(AFTER_ECO)
+insertion-delay: $(BUILD)/final.odb
 	scripts/insertion_delay --out $(BUILD)/insertion_delay $<
 
-scan-flush: $(BUILD)/final.odb | $(AFTER_ECO)
+scan-flush: $(BUILD)/final.odb
 	scripts/scan_flush $<
 
-stage-spread: $(BUILD)/final.odb | $(AFTER_ECO)
+stage-spread: $(BUILD)/final.odb
 	scripts/stage_spread --spef $(ECO_RESULTS)/6_final.spef $<
 
 # Hold buffers of the final database by path class and by the stage that
 # added them (tree, routing, ECO)
-hold-buffers: $(BUILD)/final.odb | $(AFTER_ECO)
+hold-buffers: $(BUILD)/final.odb
 	scripts/hold_buffers --tree $(BUILD)/cts.odb --routed $(BUILD)/routed.odb \
 	  --out $(BUILD)/hold_buffers $(BUILD)/final.odb
 
@@ -342,14 +188,14 @@ reset-xcheck:
 # Spare clusters against the plan: count, content, ties and reach
 SPARE_CLUSTERS = 80
 
-spare-map: $(BUILD)/final.odb | $(AFTER_ECO)
+spare-map: $(BUILD)/final.odb
 	scripts/spare_map --clusters $(SPARE_CLUSTERS) --units u_normalizer,u_record,u_regs $<
 
 spare-map-placed: $(BUILD)/placed.odb
 	scripts/spare_map --clusters $(SPARE_CLUSTERS) $<
 
 # The RTL and the final netlist side by side on random traffic
-rtl-cosim: $(BUILD)/final.odb | $(AFTER_ECO)
+rtl-cosim: $(BUILD)/final.odb
 	WORK=$(abspath $(BUILD))/rtl_cosim scripts/rtl_cosim $<
 
 # ---------------------------------------------------------------------
