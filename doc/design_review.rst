@@ -137,8 +137,9 @@ that covers it. Bench runs are named by their ``+test=`` plusarg.
      - The loader, the warp and the normalizer each copied the configuration
        at their own start, so one tile could mix two configurations.
      - serious
-     - The whole configuration is copied at the tile's first accepted source
-       beat and travels with the tile in its descriptor (section 4.4).
+     - The whole configuration is copied at the tile's start, when the loader
+       takes the first source beat from its input register, and travels with
+       the tile in its descriptor (sections 4.2 and 4.4).
      - ``commit``: a change of cameras, coefficients and thresholds during a
        tile's load.
 
@@ -219,8 +220,9 @@ against the requirements, the specification, the RTL, the trial patch and the
 sign-off command's documentation. Its common cases held: the next tile's first
 block is tested no sooner than 8 cycles after the previous result, an
 abandoned tile pops after the last result, and LAST_RECORD bit 2 takes the
-other bits' strobe. The faults below were found, and the last row is one that
-the reading did not reach and the build found.
+other bits' strobe. The faults below concern that metal-only change of
+release 1.4, and the last row is one that the reading did not reach and the
+build found.
 
 .. list-table:: Low-coverage change findings
    :header-rows: 1

@@ -224,8 +224,9 @@ in both directions.
 
 ``cfg_clk`` is asynchronous to ``core_clk`` in the functional mode, and the
 block carries every signal between them through its own synchronizers. The
-chip may take ``cfg_clk`` from any 200 MHz source. The register-port master is
-balanced to the ``cfg_clk`` mean in the same way as the other neighbours.
+chip may take ``cfg_clk`` from any 200 MHz source, and may stop it while no
+register access is outstanding. The register-port master is balanced to the
+``cfg_clk`` mean in the same way as the other neighbours.
 
 In shift both clock pins are driven at 100 MHz from one tester source, and the
 shift constraints put both edges at the pins at the same instant. The block's
@@ -251,7 +252,8 @@ core_rst_n  16 core_clk cycles configuration registers, tile buffer   ``s_axis_t
                                normalizer, record queue, frame        the core completed before entry
                                signatures, core side of the bridge
                                (not its read-data hold)
-cfg_rst_n   8 cfg_clk cycles   register-port front end only           ``reg_ack`` low, ``reg_rdata`` 0
+cfg_rst_n   8 cfg_clk cycles   register-port front end only, not its  ``reg_ack`` low, ``reg_rdata`` 0
+                               held request
 =========== ================== ====================================== ======================================
 
 A domain enters reset at the third rising edge of its clock after the pin
@@ -260,9 +262,11 @@ accepts a transfer while the logic behind it is in reset. Up to three
 transfers that complete between the pin falling and reset entry are lost.
 Neither reset disturbs the other domain. Either may be asserted alone or with
 the other at any time, and the first beat or access after its end is served
-normally. A register access that meets a configuration reset is not
-acknowledged, so the master issues it again (``doc/interface.rst``,
-section 6).
+normally. ``reg_ack`` is never high without an access outstanding. A register
+access that meets a configuration reset is not acknowledged, so the master
+issues it again (``doc/interface.rst``, section 6). The core has then
+performed that access or none, and never an access that the master did not
+make.
 
 6. Scan
 =======
@@ -322,17 +326,29 @@ them.
 7.2 Tile interval
 -----------------
 
-The sustained interval of 1,300 cycles a tile holds while the 8 pixels of
-every block segment span at most three source rows, that is for a row step
-``b`` between adjacent check pixels with ``7b < 2`` (``doc/spec.rst``,
-section 6.6). For a larger row step the records stay exact, but the interval
-is set by the issue cycles and can exceed 1,300 cycles, with
-``s_axis_tready`` low for longer. The table below gives the intervals
-measured by the bench on the RTL (R18's sign-off run), with the largest magnitude of the row
-step of each homography.
+A tile is 1,280 beats (a source window and its check tile), and the input
+accepts at most one beat a cycle, so no sustained tile interval is shorter
+than 1,280 cycles. While the 8 pixels of every block segment span at most
+three source rows, that is for a row step ``b`` between adjacent check pixels
+with ``7b < 2``, the warp issues a tile in at most 1,280 cycles. At full input
+rate the input then sets the interval at 1,280 cycles, within the 1,300-cycle
+target (``doc/spec.rst``, section 6.6). Where the warp needs close to 1,280
+issue cycles a tile, the interval can lie a few cycles above 1,280, as the
+alternate-rows run below shows. For a larger row step the records stay exact,
+but the interval is set by the issue cycles and can exceed 1,300 cycles, with
+``s_axis_tready`` low for longer.
+
+The table below gives the mean gap between records that the bench measures
+on the RTL (R18's sign-off run), with the largest magnitude of the row step of
+each homography. Each figure is a mean over a few tiles of one run, not a
+sustained interval. The workload's figure is sign-off's
+``bench_tile_cycles``, the mean gap from the ninth record of the ``workload``
+run to its last. It lies under 1,280 cycles because the last tile of that
+span reaches its record sooner after its last beat than the first one does.
 
 ===================================== ======= =============== ==================
-Homography                            b       Within domain   Interval (cycles)
+Homography                            b       Within domain   Mean record gap
+                                                              (cycles)
 ===================================== ======= =============== ==================
 workload (four overlaps)              0.19    yes             1,277
 rotation 0 degrees                    0       yes             1,280
@@ -351,17 +367,17 @@ wherever the chip counts on the 1,300-cycle interval.
 8.1 Spare cells
 ---------------
 
-The block carries 80 clusters of spare cells for a late fix in the metal
-masks alone (``doc/spec.rst``, section 15.7). Each cluster holds two SDFHx1
-flops, two INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one
-OAI21x1, one XNOR2x2 and a tie-high and tie-low cell, all named
-``spare_cNN_ROLE``. Every logic input is tied to its cluster's tie nets
-(``spare_cNN_lo``, ``spare_cNN_hi``) and every logic output is open. The
-spare flops are sinks of the ungated ``core_clk`` tree and stand in the scan
-chains, with D tied low, so a change that uses one rewires only D and QN,
-and its QN keeps driving the next scan input. The map below is
-``scripts/spare_map`` on the release database (R19): the centroid of each
-cluster, whose cells lie within 2.6 um of it.
+The block carries 80 clusters of spare cells for a late fix in the metal masks
+alone (``doc/spec.rst``, section 15.7). The flow places them in every base,
+release 1.5 included. Each cluster holds two SDFHx1 flops, two INVx1, two
+BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one OAI21x1, one XNOR2x2 and a
+tie-high and tie-low cell, all named ``spare_cNN_ROLE``. Every logic input is
+tied to its cluster's tie nets (``spare_cNN_lo``, ``spare_cNN_hi``) and every
+logic output is open. The spare flops are sinks of the ungated ``core_clk``
+tree and stand in the scan chains, with D tied low, so a change that uses one
+rewires only D and QN, and its QN keeps driving the next scan input. The map
+below is ``scripts/spare_map`` on release 1.3's final database (R19): the
+centroid of each cluster, whose cells lie within 2.6 um of it.
 
 ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 Cluster x (um)  y (um)  Cluster x (um)  y (um)  Cluster x (um)  y (um)  Cluster x (um)  y (um)
@@ -396,84 +412,69 @@ clusters, of the record's 37 and of the register file's 57.
 8.2 Making a change
 -------------------
 
-A change is kept as files in ``eco/``: ``NAME.patch``, the RTL change,
-``NAME_bench.patch``, the change to the bench and the model, and
-``NAME.tcl``, its patch on the final database. The database patch takes
-spares by role, from a named cluster or nearest a named cell
-(``eco_spare``, ``eco_flop``), wires them with ``eco_net``, ``eco_connect``
-and ``eco_pin_net`` (``flow/eco_metal.tcl``), and may disconnect a tie cell
-from a net that the change drives. A used spare flop takes the name of the
-register that it becomes in the resynthesized netlist (``eco_register``
-reads it there), so that equivalence pairs the two by name. Then:
+A change is kept as three files in ``eco/``: ``NAME.patch``, the RTL change,
+``NAME_bench.patch``, the change to the bench and the model, and ``NAME.tcl``,
+its patch on the final database, which takes spares by role and may only
+reconnect spares and tie nets. The metal-change stage (``flow/eco_metal.tcl``)
+applies the patches to a copy of the design, runs the database patch on the
+base's final database, routes the changed nets again and signs the result off
+against the base (``signoff/gavia_ccm_eco.toml``). The stage, its scripts
+(``scripts/eco_design``, ``scripts/eco_paths``, ``scripts/eco_hold``,
+``scripts/base_digest``) and the low-coverage change ran on release 1.3's base
+for release 1.4, and they run at tag ``v1.4`` (commit b6c82e8). They are not
+part of this release's build, sign-off or CI.
 
-.. code-block:: sh
+The low-coverage change (runs R20 to R24) left these lessons for a change on
+any base:
 
-   make eco ECO_CHANGE=NAME           # copy, resynthesis, patch, route, report, GDS
-   make eco-signoff ECO_CHANGE=NAME   # every sign-off check, the project's checks, views
+* A patch that taps a weak base driver should take it through a spare BUFx2
+  in the cluster nearest that driver, and should take one register's gates
+  from one cluster. The first trial took each gate's nearest spare on its own
+  and tapped an OAI21x1 on the ``rec_ready`` path with spares 15 to 21 um
+  away, which missed setup at SS by 121.6 ps and two spare inputs' slew by
+  2.2 ps (R20). ``scripts/eco_paths`` gives the slack of the new paths.
+* A change that must follow a port handshake should take it through the
+  base's own gate and one spare buffer rather than load the base's strobes.
+  Release 1.4 took ``rec_ready`` through the record's ``send`` gate,
+  one spare BUFx2, a NOR2 and an AOI21, with each queue entry's cone in one
+  cluster.
+* A tap on a flop's QN that runs far slows every path through the gates that
+  the flop drives, because the timer carries the worst input slew of a gate to
+  its output. Entry 3's valid flop, tapped 32 um away in cluster 27, cost the
+  base's ``rec_ready`` path 8.7 ps (R24). Such a tap should go through a spare
+  buffer beside the flop.
+* A used spare flop must take the register's name with its brackets escaped,
+  as the database keeps every other register, or the extraction writes its
+  pins under a name that the netlist lacks.
+* The stage's detailed route sweeps the whole block (23 minutes and 34.5 GB
+  at its peak in R20), so on a machine with less than about 40 GB it cannot
+  run beside another detailed route or a sign-off run.
 
-``make eco`` applies both patches to a copy of the RTL, bench and model,
-regenerates the copy's cases with the patched model, synthesizes the copy's
-RTL with the flow's own synthesis, loads the base's final database, runs the
-patch, and stops if any cell was added, removed, moved or resized. It then
-takes the wires off every net whose pins changed, routes them (global route
-incremental, then the detailed router, which stops on no pin without access
-point: ``flow/eco_route.tcl``), extracts and reports the block, and writes
-the GDS. ``make eco-signoff`` runs every check of
-``signoff/gavia_ccm_eco.toml`` on the result, with the copy's bench and
-cases, against the base's final database (``[frozen]``, keeping base layers,
-pins and outline), the resynthesized netlist (``equiv``) and the changed RTL
-(``rtl``), then the project's checks on the changed database and its
-hand-off views.
-
-The stage was tried on record bit 2, the change planned for release 1.4
-(``eco/low_coverage.patch`` and ``.tcl``, run R20): 6 spare flops and 26
-spare gates from 8 clusters, none more than 25.1 um from the logic it
-joins, 56 nets routed again, and the stage took 34 minutes after a
-3.4-minute resynthesis, most of it in the detailed router's sweep of the
-block (23 minutes, 34.5 GB at its peak). ``frozen``, ``equiv``, ``rtl``,
-``routing``, ``lvs`` and ``drc`` passed. Setup at SS missed by 121.6 ps and
-two spare inputs' slew by 2.2 ps: the patch had tapped a weak base driver
-on the ``rec_ready`` path (``u_record/_4011_``, OAI21x1) with spares 15 to
-21 um away, and had taken each gate's nearest spare on its own. A patch
-should take a weak driver that it taps through a spare BUFx2 in the
-cluster nearest that driver, and take one register's gates from one
-cluster; ``scripts/eco_paths`` then gives the slack of the new paths.
-
-The change as released (runs R23 and R24) took ``rec_ready`` off every base
-strobe of the record queue: bit 2 has a queue of its own, whose free entries
-follow the flag, and ``rec_ready`` reaches its flops through the base's
-``send`` gate, one spare BUFx2, a NOR2 and an AOI21. Each entry's cone lies in
-one cluster. Two lessons stand for the next change. A tap on a flop's QN
-that runs far (entry 3's valid flop to cluster 27, 32 um) slows every path
-through the gates that the flop drives, since the timer carries the worst
-input slew of a gate to its output, and so cost the base's ``rec_ready`` path
-8.7 ps; such a tap should go through a spare buffer beside the flop. And a
-used spare flop must take the register's name with its brackets escaped, as
-the database keeps every other register, or the extraction writes its pins
-under a name that the netlist lacks.
-
-9. Release 1.4
+9. Release 1.5
 ==============
 
-Release 1.4 is release 1.3's base with the low-coverage change made in metal
-only, from the spares (run R24, ``runs/r24_release.rst``). For the top owner:
+Release 1.5 is a new base, built from the RTL by the same flow as release
+1.3's base. Its RTL makes record bit 2 (low coverage) and carries the two
+mends of the register-port crossing. For the top owner:
 
-* ``rec_data[2]`` and LAST_RECORD bit 2 now carry low coverage (record
-  format revision 1.4, ``doc/interface.rst``, section 3). ``rec_data[1:0]``
-  stay 0.
-* The outline, the pins, the LEF abstract and the power grid are those of
-  release 1.3. ``frozen`` holds the base layers, pins and outline to release
-  1.3's final database, and ``scripts/base_digest`` the base build to its
-  cells and base layers.
-* The hand-off views of release 1.4 come from the changed database
-  (``build/gavia_ccm/eco_low_coverage/views/``). Its Liberty views differ
-  from release 1.3's at the record port only, where ``rec_data[2]`` is now
-  driven by a register (entry 0 of the bit-2 queue, a spare flop of cluster
-  63) through a spare INVx1, 21 um from the pin.
-* Timing at the record port, against the 470 ps output budget of the
-  record interface: ``rec_data[2]`` has 277.0, 333.8 and 365.0 ps of setup
-  slack and 115.6, 77.7 and 55.0 ps of hold slack at SS, TT and FF, beside
-  305.5, 349.8 and 375.1 ps of setup for ``rec_data[3]``, and the record port's
-  worst setup stays on ``rec_valid`` (221.7 ps at SS). Entry 0's flop lies
-  within the port-skew window (33.6 ps against 47.05 ps at SS).
-
+* ``rec_data[2]`` and LAST_RECORD bit 2 carry low coverage as in release 1.4
+  (record format revision 1.4, ``doc/interface.rst``, section 3).
+  ``rec_data[1:0]`` stay 0.
+* The register-port front end captures no request in the ``reg_ack`` cycle,
+  and a configuration reset leaves its held request alone
+  (``doc/spec.rst``, section 12.3). After a core reset the next access is
+  answered with its own data, and an access cut by a configuration reset has
+  been performed once or not at all. A master that keeps the protocol of
+  ``doc/interface.rst`` section 4.1 needs no change.
+* The outline, the pins and the power grid come from the flow's scripts,
+  which are unchanged. The spare clusters are placed as in section 8.1, and
+  the changes for a later base in the specification (section 15.8) are not
+  taken.
+* Every cell is placed and every net routed anew, so the hand-off views
+  (section 1) must be taken as a whole, and no part of release 1.4's layout
+  carries over. The clock insertion delays and the reference registers of the
+  port budgets (section 4), the static drop and the power (section 3) are
+  those of release 1.5's own sign-off run.
+* ``rec_data[2]`` comes from a register of the record queue, as the other
+  record bits do, and is timed with them against the record port's 470 ps
+  budget.

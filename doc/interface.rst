@@ -55,36 +55,36 @@ reservations of tiles in flight are full, the warp does not start another
 tile, the tile buffers fill and ``s_axis_tready`` falls, so no record is ever
 lost.
 
-The record word of each revision is listed below. Revision 1.4 adds bit 2,
-and the fields are computed as the specification defines them (sections 9
-and 10).
+The record word is listed below, and its fields are computed as the
+specification defines them (sections 9 and 10). It is format revision 1.4,
+which added bit 2 to the word of revision 1.3.
 
-=========== ============================================ ============================================
-Bits        Revision 1.3                                 Revision 1.4
-=========== ============================================ ============================================
-31:30       overlap                                      overlap
-29:26       sequence                                     sequence
-25          source camera frozen                         source camera frozen
-24          check camera frozen                          check camera frozen
-23          shifted                                      shifted
-22          corrupted                                    corrupted
-21:16       kept blocks                                  kept blocks
-15:10       kept blocks failing luma                     kept blocks failing luma
-9:4         kept blocks failing gradient                 kept blocks failing gradient
-3           protocol error: the tile was abandoned, or   protocol error: the tile was abandoned, or
-            its unattributed flag                        its unattributed flag
-2           0                                            low coverage
-1:0         0                                            0
-=========== ============================================ ============================================
+=========== ====================================================
+Bits        Field
+=========== ====================================================
+31:30       overlap
+29:26       sequence
+25          source camera frozen
+24          check camera frozen
+23          shifted
+22          corrupted
+21:16       kept blocks
+15:10       kept blocks failing luma
+9:4         kept blocks failing gradient
+3           protocol error: the tile was abandoned, or its
+            unattributed flag
+2           low coverage
+1:0         0
+=========== ====================================================
 
-In revision 1.4, bit 2 of a completed tile's record is 1 when at least one of
-the tile's 32 blocks has fewer valid pixels than the MIN_VALID that the tile
-copied at its start, and 0 when every block has at least that many. A block
-with exactly MIN_VALID valid pixels does not set it. The bit is therefore 0
-for every tile while MIN_VALID is 0, and 1 for every completed tile while
-MIN_VALID is 65 or more. An abandoned tile's record has bit 2 at 0. Each
-record's bit 2 depends on its own tile's blocks alone, whatever the tiles
-before and after it and however long the record waits in the queue.
+Bit 2 of a completed tile's record is 1 when at least one of the tile's 32
+blocks has fewer valid pixels than the MIN_VALID that the tile copied at its
+start, and 0 when every block has at least that many. A block with exactly
+MIN_VALID valid pixels does not set it. The bit is therefore 0 for every tile
+while MIN_VALID is 0, and 1 for every completed tile while MIN_VALID is 65 or
+more. An abandoned tile's record has bit 2 at 0. Each record's bit 2 depends
+on its own tile's blocks alone, whatever the tiles before and after it and
+however long the record waits in the queue.
 
 LAST_RECORD (specification section 12.1) holds the record of the last
 completed tile, bit 2 included, and an abandoned tile leaves it unchanged. A
@@ -102,9 +102,10 @@ The requester drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` with
 ``reg_req`` and holds them until ``reg_ack`` has been high for one cycle.
 ``reg_rdata`` is valid in the cycle of ``reg_ack`` and holds until the next
 acknowledge. The requester may raise the next request in the cycle after
-``reg_ack``. An access takes 5 to 7 ``cfg_clk`` cycles from the
-cycle in which ``reg_req`` rises to the cycle of ``reg_ack``, as measured over
-the 1,232 accesses of the bench's ``regmap`` and ``commit`` runs. Bits 1:0 of ``reg_addr`` are ignored.
+``reg_ack``. An access takes 5 to 7 ``cfg_clk`` cycles from the cycle in
+which ``reg_req`` rises to the cycle of ``reg_ack``, counting both cycles, as
+measured over the 1,232 accesses of the bench's ``regmap`` and ``commit``
+runs. Bits 1:0 of ``reg_addr`` are ignored.
 
 4.2 Register map
 ----------------
@@ -136,7 +137,8 @@ scan_out            0 in the RTL                   0 in the RTL
 The minimum pin assertion is 16 ``core_clk`` cycles for ``core_rst_n`` and
 8 ``cfg_clk`` cycles for ``cfg_rst_n``. Either reset may be asserted alone or
 with the other, at any time, and the first access or beat after either reset's
-end is served normally.
+end is served normally. ``reg_ack`` is never high without a request
+outstanding, and never twice for one access.
 
 6. Requests that meet
 =====================
@@ -149,9 +151,14 @@ Requests                                        Outcome
 =============================================== ==========================================================
 COMMIT(j) and the start of a tile of job j in   The tile uses the previous active set. The new set
 the same core cycle                             applies from the next tile of job j.
-Coefficient, threshold or JOB_CFG write during  The tile keeps the configuration copied at its first
-a tile's load, warp or normalization            accepted source beat. The write applies from the next
-                                                tile that starts.
+Coefficient, threshold or JOB_CFG write during  The tile keeps the configuration copied at its start,
+a tile's load, warp or normalization            when the loader takes its first source beat from the
+                                                input register (specification section 4.2). That can be
+                                                later than the beat's acceptance, while the beat waits
+                                                for a free tile buffer or descriptor entry, and a write
+                                                made meanwhile applies to the tile (a JOB_CFG write to
+                                                the choice of its job too). A later write applies from
+                                                the next tile that starts.
 Read of LAST_RECORD and the completion of a     The read returns the older tile's record, bit 2
 tile in the same core cycle                     included, and loads the older tile's results into the
                                                 snapshot.
@@ -160,10 +167,12 @@ Reads of LAST_WARP_SIG to LAST_GRAD_MASK        They return the snapshot, whatev
 Register access and a core reset                Free: either performed before the reset and acknowledged
                                                 with its pre-reset read data, or performed again after
                                                 the reset. A write repeated after the reset lands in
-                                                the reset register file.
-Register access and a configuration reset       The access is not acknowledged. Whether the core
-                                                performed it is free. The requester issues it again
-                                                after the reset.
+                                                the reset register file. The access is acknowledged
+                                                once, and the next access is served normally.
+Register access and a configuration reset       The access is not acknowledged. The core performs that
+                                                access or none, and which is free. It never performs
+                                                an access that the requester did not make. The
+                                                requester issues the access again after the reset.
 A beat and a core reset                         Beats accepted before reset entry are lost with the
                                                 tile that holds them. No beat is accepted from entry
                                                 to end.
@@ -171,7 +180,8 @@ A record and a core reset                       Records still queued at reset en
                                                 is offered from entry to end.
 FROZEN_LIMIT write and a frame start            The frozen flag is evaluated against the limit that
                                                 stands after the write's edge. The flags copied into a
-                                                record are those at its check tile's last beat.
+                                                record are those at its check tile's last beat, before
+                                                that beat's own frame-signature update.
 Two counters' increments and a read             Counters are read-only. A read returns the value before
                                                 that cycle's increment.
 =============================================== ==========================================================

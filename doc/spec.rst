@@ -62,7 +62,8 @@ A core reset clears the configuration registers, both tile buffers' states, the
 loader, the warp, the correlator, the normalizer, the record queue, the frame
 signatures and the bridge's core side. It does not clear the bridge's read-data
 hold (section 12.3). A configuration reset clears only the register-port front
-end. Neither reset disturbs the other domain.
+end, and not its held request (section 12.3). Neither reset disturbs the other
+domain.
 
 The minimum assertion is 16 ``core_clk`` cycles for ``core_rst_n`` and
 8 ``cfg_clk`` cycles for ``cfg_rst_n``. The logic needs three edges
@@ -162,13 +163,16 @@ buffer is released, and the job sends a record with the protocol error bit set
 and every other field but overlap and sequence at zero. The loader then expects
 a source window again. A dropped check tile therefore never pairs an older
 source window with a newer check tile, since the job restarts only from a new
-source window.
+source window. An error in a source window ends the drop at that window's
+``tlast``, so the check tile that follows is judged as a new source window and
+either abandons a job whose source is its camera with a second protocol error,
+stepping that job's sequence, or counts as an unattributed error.
 
 When the loader expects a source window and no enabled job has the tile's
 camera as its source, the tile is a protocol error without a job. It is dropped
 through its ``tlast`` and sets the unattributed-error flag, which goes into the
-next record (section 10). When no job is enabled, the loader accepts and
-discards every beat and counts nothing.
+next record (section 10). A tile whose first beat finds no enabled job is
+accepted and discarded through its ``tlast``, and nothing is counted.
 
 The error counter ``PROTO_ERRORS`` counts every protocol error, one per tile.
 
@@ -187,10 +191,11 @@ start the tile.
 
 Each tile, started or abandoned, carries one descriptor from the loader to the
 record. Its fields are copied at the tile's start, except the frozen flags and
-the unattributed-error flag, which are copied when the check tile's last beat is
-accepted (or, for an abandoned tile, at its ``tlast``). The unattributed-error
-flag is cleared in the same cycle. A register write therefore takes effect from
-the next tile that starts.
+the unattributed-error flag, which are copied when the check tile's last beat
+is accepted (or, for an abandoned tile, at its ``tlast``). The frozen flags are
+copied as they stand before that beat's own frame-signature update. The
+unattributed-error flag is cleared in the same cycle. A register write
+therefore takes effect from the next tile that starts.
 
 =================== ======= ==============================================
 Field               Bits    Source
@@ -481,26 +486,26 @@ for block ``k``).
 ===========
 
 One record is sent for each tile, in the order in which the tiles started.
-Revision 1.4 adds bit 2, low coverage, to the record of revision 1.3. The
-other fields are the same in both, as the table below shows.
+The record word is listed below. It is format revision 1.4, which added bit 2
+(low coverage) to the word of revision 1.3.
 
-=========== ============================================ ============================================
-Bits        Revision 1.3                                 Revision 1.4
-=========== ============================================ ============================================
-31:30       overlap                                      overlap
-29:26       sequence                                     sequence
-25          source camera frozen                         source camera frozen
-24          check camera frozen                          check camera frozen
-23          shifted                                      shifted
-22          corrupted                                    corrupted
-21:16       kept blocks                                  kept blocks
-15:10       kept blocks failing luma                     kept blocks failing luma
-9:4         kept blocks failing gradient                 kept blocks failing gradient
-3           protocol error: the tile was abandoned, or   protocol error: the tile was abandoned, or
-            its unattributed flag                        its unattributed flag
-2           0                                            low coverage
-1:0         0                                            0
-=========== ============================================ ============================================
+=========== ====================================================
+Bits        Field
+=========== ====================================================
+31:30       overlap
+29:26       sequence
+25          source camera frozen
+24          check camera frozen
+23          shifted
+22          corrupted
+21:16       kept blocks
+15:10       kept blocks failing luma
+9:4         kept blocks failing gradient
+3           protocol error: the tile was abandoned, or its
+            unattributed flag
+2           low coverage
+1:0         0
+=========== ====================================================
 
 Low coverage is 1 when at least one block of the tile has fewer valid pixels
 than the tile's ``min_valid`` (``n < min_valid``, the test that drops a block
@@ -536,9 +541,9 @@ initial value) over every accepted beat with ``s_axis_tid = c``, 64 bits a beat,
 ``s_axis_tdata[63]`` first. A frame starts at a beat of camera ``c`` with
 ``s_axis_tuser[0]`` high. At that beat the running CRC of the previous frame,
 if one was started, is stored in ``FRAME_SIG[c]``. If it equals the value
-stored before, the camera's frozen count (4 bits, saturating at 15) increments,
-otherwise it is cleared. The CRC then restarts from 0xFFFFFFFF and takes the
-beat. The camera is frozen while ``FROZEN_LIMIT != 0`` and its count is at
+stored before (0 after a core reset), the camera's frozen count (4 bits,
+saturating at 15) increments, otherwise it is cleared. The CRC then restarts
+from 0xFFFFFFFF and takes the beat. The camera is frozen while ``FROZEN_LIMIT != 0`` and its count is at
 least ``FROZEN_LIMIT``. Beats before a camera's first frame mark are not part
 of any frame.
 
@@ -601,14 +606,32 @@ takes through a two-flop synchronizer. The core side performs the access,
 loads the read data into its read-data hold (not reset) and raises a level
 acknowledge. The front end takes the acknowledge through a two-flop
 synchronizer, captures the held read data, pulses ``reg_ack`` and drops its
-request. The core side drops its acknowledge when the request falls, and the
-front end takes a new request only once the acknowledge it sees is low, also
-after its own reset.
+request. The core side drops its acknowledge when the request falls.
+
+The front end captures a request in a cycle in which it has no request raised,
+``reg_req`` is high, the acknowledge that it sees through its synchronizer is
+low and ``reg_ack`` is low. It captures nothing while in reset, and after its
+reset it waits two cycles, until its synchronizer carries the core's
+acknowledge. The ``reg_ack`` cycle is left out because the requester may still
+hold the completed access in it. In normal operation the acknowledge seen is
+still high in that cycle, but a core reset can clear the core's acknowledge
+before it. ``reg_ack`` is therefore high only while a request is outstanding,
+and at most once for each access.
+
+The held write flag, address and write data change only at a capture, and no
+reset clears them. They reach the register file without synchronizers,
+qualified by the synchronized request. A capture comes only after the core has
+dropped the request before, so the fields are stable from capture until the
+core can no longer take the request, also when a configuration reset falls
+between the two.
 
 An access that meets a core reset ends in one of two ways, and which one is
 free: it was performed before the reset and is acknowledged with its pre-reset
 read data, or it is performed again after the reset (a write then lands in the
-reset register file). ``reg_rdata`` is never unknown after either reset.
+reset register file). An access that meets a configuration reset is not
+acknowledged, and the core has performed either that access or none. No access
+that the requester did not make is ever performed. ``reg_rdata`` is never
+unknown after either reset.
 
 13. Memories
 ============
@@ -1006,9 +1029,10 @@ least four clusters there. On the first placement with spares (run R19),
 15.8 Changes for the next base
 ------------------------------
 
-Release 1.3 is the frozen base of the metal-only changes, so the findings
-below wait for the next base. Their figures come from run R19's final
-database and sign-off.
+The findings below are not taken into release 1.5, whose base is built by
+the same flow with only the record's bit 2 and the register-port crossing
+changed in the RTL. They stand for a later base. Their figures come from run
+R19's final database and sign-off.
 
 * Spare flops should be stitched into the scan chains with neighbours on
   their own side of a macro. Four scan hops into or out of spare flops cross
