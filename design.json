@@ -39,8 +39,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=core_reset +then=reg_core_reset",
+      "+test=cfg_reset +then=reg_cfg_reset",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=protocol",
       "+test=backpressure",

@@ -138,6 +138,73 @@ module gavia_ccm_tb;
     .scan_out     (scan_out)
   );
 
+  // ----- register-port mirror -----------------------------------------
+
+  // A second bridge and register file on the same pins show the core-side
+  // access strobe. The bench does not reach into dut, and the netlist keeps
+  // no hierarchy, so the strobe is taken from this copy of the RTL. It sees
+  // the same inputs as dut and stays RTL in the netlist runs.
+  logic        mirror_core_rst;
+  logic        mirror_cfg_rst;
+  logic        mirror_acc_valid;
+  logic        mirror_acc_we;
+  logic [15:0] mirror_acc_addr;
+  logic [31:0] mirror_acc_wdata;
+  logic        mirror_acc_rvalid;
+  logic [31:0] mirror_acc_rdata;
+
+  ccm_reset_sync u_mirror_core_rst (
+    .clk     (core_clk),
+    .rst_n_in(core_rst_n),
+    .rst_out (mirror_core_rst)
+  );
+
+  ccm_reset_sync u_mirror_cfg_rst (
+    .clk     (cfg_clk),
+    .rst_n_in(cfg_rst_n),
+    .rst_out (mirror_cfg_rst)
+  );
+
+  ccm_cfg_bridge u_mirror_bridge (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst   (mirror_cfg_rst),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (),
+    .reg_ack   (),
+    .clk       (core_clk),
+    .rst       (mirror_core_rst),
+    .acc_valid (mirror_acc_valid),
+    .acc_we    (mirror_acc_we),
+    .acc_addr  (mirror_acc_addr),
+    .acc_wdata (mirror_acc_wdata),
+    .acc_rvalid(mirror_acc_rvalid),
+    .acc_rdata (mirror_acc_rdata)
+  );
+
+  ccm_regs u_mirror_regs (
+    .clk           (core_clk),
+    .rst           (mirror_core_rst),
+    .acc_valid     (mirror_acc_valid),
+    .acc_we        (mirror_acc_we),
+    .acc_addr      (mirror_acc_addr),
+    .acc_wdata     (mirror_acc_wdata),
+    .acc_rvalid    (mirror_acc_rvalid),
+    .acc_rdata     (mirror_acc_rdata),
+    .cfg           (),
+    .proto_error   (1'b0),
+    .record_sent   (1'b0),
+    .frame_sig     ('0),
+    .frozen_count  ('0),
+    .last_record   ('0),
+    .last_warp_sig ('0),
+    .last_kept_mask('0),
+    .last_luma_mask('0),
+    .last_grad_mask('0)
+  );
+
   // ----- case data ----------------------------------------------------
 
   string test;
@@ -792,6 +859,298 @@ module gavia_ccm_tb;
     run_section(0, 30000);
   endtask
 
+  // ----- register-port crossing ---------------------------------------
+
+  localparam logic [15:0] REG_TEXTURE_THR   = 16'h0014;
+  localparam logic [15:0] REG_H1_JOB3       = 16'h01C8;
+  localparam logic [31:0] TEXTURE_THR_RESET = 32'h0001_0000;
+  localparam logic [31:0] HELD_WRITE        = 32'h0000_1234;
+
+  // Read/write registers below the job block, with their reset values
+  localparam int          SCALARS = 6;
+  localparam logic [15:0] SCALAR_ADDR  [SCALARS] = '{16'h0010, 16'h0014, 16'h0018,
+                                                     16'h001C, 16'h0020, 16'h0024};
+  localparam logic [31:0] SCALAR_RESET [SCALARS] = '{32'd32, 32'h0001_0000, 32'h0000_8000,
+                                                     32'h0000_4000, 32'h0000_0808, 32'd2};
+
+  bit          crossing_checks;
+  bit          outstanding;
+  logic        outstanding_we;
+  logic [15:0] outstanding_addr;
+  logic [31:0] outstanding_wdata;
+  bit          dropped;
+  logic        dropped_we;
+  logic [15:0] dropped_addr;
+  logic [31:0] dropped_wdata;
+  int          dropped_taken;
+  int          port_acks;
+  int          accesses_acked;
+  real         raise_time;
+  real         ack_edge_time;
+  string       sweep_point;
+
+  function automatic bit mirror_access_is(input logic we, input logic [15:0] addr,
+                                          input logic [31:0] wdata);
+    return mirror_acc_we === we && mirror_acc_addr === addr && (!we || mirror_acc_wdata === wdata);
+  endfunction
+
+  // The register file takes the access fields at the edge that ends the
+  // acc_valid cycle, so they are read on that edge and not after it.
+  always @(posedge core_clk) begin
+    if (crossing_checks && mirror_acc_valid === 1'b1
+        && !(outstanding && mirror_access_is(outstanding_we, outstanding_addr, outstanding_wdata))) begin
+      if (dropped && mirror_access_is(dropped_we, dropped_addr, dropped_wdata))
+        dropped_taken++;
+      else
+        fail($sformatf("register file access (we %0d, address %04h, data %08h) with no such request open, %s",
+                       mirror_acc_we, mirror_acc_addr, mirror_acc_wdata, sweep_point));
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge cfg_clk);
+      #(SAMPLE_DELAY);
+      if (crossing_checks && reg_ack)
+        port_acks++;
+    end
+  end
+
+  // The request stays up through the reg_ack cycle, and the caller may
+  // raise the next one at once, in the cycle after reg_ack (interface 4.1).
+  // Called at a cfg_clk drive point.
+  task automatic held_access(input logic we, input logic [15:0] addr,
+                             input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    reg_req = 1'b1;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    outstanding = 1'b1;
+    outstanding_we = we;
+    outstanding_addr = addr;
+    outstanding_wdata = wdata;
+    raise_time = $realtime;
+    waited = 0;
+    do begin
+      cfg_drive_point();
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("no reg_ack for access to %04h", addr));
+        $finish;
+      end
+    end while (!reg_ack);
+    ack_edge_time = $realtime - DRIVE_DELAY;
+    rdata = reg_rdata;
+    outstanding = 1'b0;
+    accesses_acked++;
+    if (dropped && we === dropped_we && addr === dropped_addr && wdata === dropped_wdata)
+      dropped = 1'b0;
+    cfg_drive_point();
+    reg_req = 1'b0;
+  endtask
+
+  task automatic check_acks(input string when);
+    if (port_acks != accesses_acked)
+      fail($sformatf("%0d reg_ack pulses for %0d accesses %s", port_acks, accesses_acked, when));
+    port_acks = accesses_acked;
+  endtask
+
+  // Pin low for exactly the minimum. Called on a core_clk edge.
+  task automatic core_reset_at_phase(input real phase);
+    #(phase);
+    core_rst_n = 1'b0;
+    core_fall_edges = 0;
+    core_resets++;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(phase);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Access A of MIN_VALID with a core reset that falls a quarter core cycle
+  // later at each step from A's capture on, then access B in the cycle after
+  // A's reg_ack: a read of TEXTURE_THR, a write of H1 of job 3, or none.
+  task automatic core_reset_in_access(input bit write, input int step,
+                                      inout int performed_first, inout int performed_again);
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] next_data;
+    int          follow;
+    real         phase;
+    real         capture;
+    real         fall;
+    string       kind;
+    follow = step % 3;
+    phase = DRIVE_DELAY + (step % 4) * core_period / 4.0;
+    if (write)
+      kind = "write";
+    else
+      kind = "read";
+
+    held_access(1'b1, REG_MIN_VALID, 32'd5, data);
+    held_access(1'b1, REG_TEXTURE_THR, HELD_WRITE, data);
+    repeat (4) cfg_drive_point();
+
+    fork
+      begin
+        held_access(write, REG_MIN_VALID, write ? 32'h2A : 32'h0, first_data);
+        if (follow == 0)
+          held_access(1'b0, REG_TEXTURE_THR, 32'h0, next_data);
+        else if (follow == 1)
+          held_access(1'b1, REG_H1_JOB3, 32'hABC, next_data);
+      end
+      begin
+        @(posedge cfg_clk);
+        capture = $realtime;
+        @(posedge core_clk);
+        repeat (step / 4) @(posedge core_clk);
+        fall = $realtime + phase - capture;
+        sweep_point = $sformatf("with a core reset %.2f ns after the capture of a %s", fall, kind);
+        core_reset_at_phase(phase);
+      end
+    join
+    repeat (12) cfg_drive_point();
+
+    if (!write) begin
+      if (first_data === 32'd5)
+        performed_first++;
+      else if (first_data === 32'd32)
+        performed_again++;
+      else
+        fail($sformatf("read of MIN_VALID returned %08h %s", first_data, sweep_point));
+    end else begin
+      held_access(1'b0, REG_MIN_VALID, 32'h0, data);
+      if (data === 32'd32)
+        performed_first++;
+      else if (data === 32'h2A)
+        performed_again++;
+      else
+        fail($sformatf("write of MIN_VALID left %08h %s", data, sweep_point));
+    end
+
+    if (follow == 0 && next_data !== TEXTURE_THR_RESET)
+      fail($sformatf("next access, a read of TEXTURE_THR, returned %08h, expected %08h, %s",
+                     next_data, TEXTURE_THR_RESET, sweep_point));
+    if (follow == 1) begin
+      held_access(1'b0, REG_H1_JOB3, 32'h0, data);
+      if (data !== 32'hABC)
+        fail($sformatf("next access, a write of 00000abc to H1 of job 3, left %08h, %s", data, sweep_point));
+    end
+    check_acks(sweep_point);
+  endtask
+
+  task automatic test_reg_core_reset();
+    logic [31:0] data;
+    real         span;
+    int          steps;
+    int          performed_first;
+    int          performed_again;
+    repeat (4) cfg_drive_point();
+    crossing_checks = 1'b1;
+    port_acks = 0;
+    accesses_acked = 0;
+    sweep_point = "with no reset";
+
+    // capture to reg_ack with no reset
+    held_access(1'b0, REG_MIN_VALID, 32'h0, data);
+    span = ack_edge_time - (raise_time - DRIVE_DELAY + cfg_period);
+    steps = int'($ceil(span / (core_period / 4.0)));
+    $display("register port: capture to reg_ack %.2f ns, %0d quarter core cycles", span, steps);
+
+    for (int write = 0; write < 2; write++) begin
+      performed_first = 0;
+      performed_again = 0;
+      for (int step = 0; step <= steps; step++)
+        core_reset_in_access(write[0], step, performed_first, performed_again);
+      if (write)
+        $display("write against core reset: %0d performed before, %0d after", performed_first, performed_again);
+      else
+        $display("read against core reset: %0d performed before, %0d after", performed_first, performed_again);
+    end
+    crossing_checks = 1'b0;
+  endtask
+
+  // A write of TEXTURE_THR waits in the front end while the core is in
+  // reset. The configuration pin falls, and the core pin rises the given
+  // number of quarter core cycles later, so that the core's synchronizer
+  // takes the request before, across or after the configuration reset's
+  // entry. The requester drops the write with the pin and repeats it after
+  // the reset (interface 6).
+  task automatic cfg_reset_on_held_write(input int step);
+    logic [31:0] data;
+    logic [31:0] expected_value;
+    real         phase;
+    real         fall;
+    phase = DRIVE_DELAY + (step % 4) * core_period / 4.0;
+
+    core_drive_point();
+    core_rst_n = 1'b0;
+    core_fall_edges = 0;
+    core_resets++;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+
+    cfg_drive_point();
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = REG_TEXTURE_THR;
+    reg_wdata = HELD_WRITE;
+    outstanding = 1'b1;
+    outstanding_we = 1'b1;
+    outstanding_addr = REG_TEXTURE_THR;
+    outstanding_wdata = HELD_WRITE;
+    repeat (2) cfg_drive_point();
+
+    fork
+      cfg_reset_pulse(CFG_RESET_CYCLES);
+      begin
+        cfg_drive_point();
+        fall = $realtime;
+        reg_req = 1'b0;
+        outstanding = 1'b0;
+        dropped = 1'b1;
+        dropped_we = 1'b1;
+        dropped_addr = REG_TEXTURE_THR;
+        dropped_wdata = HELD_WRITE;
+        @(posedge core_clk);
+        repeat (step / 4) @(posedge core_clk);
+        #(phase);
+        core_rst_n = 1'b1;
+        sweep_point = $sformatf("with the core pin rising %.2f ns after the configuration pin falls on a held write",
+                                $realtime - fall);
+      end
+    join
+    repeat (RESET_ENTRY_EDGE) cfg_drive_point();
+
+    held_access(1'b1, REG_TEXTURE_THR, HELD_WRITE, data);
+    for (int index = 0; index < SCALARS; index++) begin
+      expected_value = (SCALAR_ADDR[index] == REG_TEXTURE_THR) ? HELD_WRITE : SCALAR_RESET[index];
+      held_access(1'b0, SCALAR_ADDR[index], 32'h0, data);
+      if (data !== expected_value)
+        fail($sformatf("register %04h reads %08h, expected %08h, %s",
+                       SCALAR_ADDR[index], data, expected_value, sweep_point));
+    end
+    check_acks(sweep_point);
+  endtask
+
+  task automatic test_reg_cfg_reset();
+    int steps;
+    repeat (4) cfg_drive_point();
+    crossing_checks = 1'b1;
+    port_acks = 0;
+    accesses_acked = 0;
+    dropped_taken = 0;
+    sweep_point = "";
+
+    // core pin rising from the configuration pin's fall to one cfg_clk
+    // cycle past the configuration reset's entry
+    steps = int'(4.0 * (RESET_ENTRY_EDGE + 1) * cfg_period / core_period);
+    for (int step = 0; step < steps; step++)
+      cfg_reset_on_held_write(step);
+    $display("configuration reset on a held write: the core took the dropped write at %0d of %0d steps",
+             dropped_taken, steps);
+    crossing_checks = 1'b0;
+  endtask
+
   task automatic test_sections(input int sections, input int limit);
     for (int section = 0; section < sections; section++)
       run_section(section, limit);
@@ -1184,7 +1543,30 @@ module gavia_ccm_tb;
 
   // ----- main ---------------------------------------------------------
 
-  int watchdog_us;
+  int    watchdog_us;
+  string then_test;
+
+  // A run may take a second test with +then=NAME, which starts where the
+  // first one ends
+  task automatic run_test(input string name);
+    case (name)
+      "workload":       test_workload();
+      "core_reset":     test_core_reset();
+      "cfg_reset":      test_cfg_reset();
+      "resets":         test_resets();
+      "protocol":       test_sections(case_sections(), 40000);
+      "backpressure":   test_backpressure();
+      "clamp":          test_sections(case_sections(), 30000);
+      "lanes":          test_lanes();
+      "frozen":         test_sections(case_sections(), 30000);
+      "commit":         test_commit();
+      "known":          test_sections(case_sections(), 30000);
+      "regmap":         test_sections(case_sections(), 1000);
+      "reg_core_reset": test_reg_core_reset();
+      "reg_cfg_reset":  test_reg_cfg_reset();
+      default:          fail({"unknown test ", name});
+    endcase
+  endtask
 
   initial begin
     s_axis_tdata = '0;
@@ -1228,14 +1610,25 @@ module gavia_ccm_tb;
     core_resets = 0;
     req_time = 0.0;
     ack_time = 0.0;
+    crossing_checks = 1'b0;
+    outstanding = 1'b0;
+    dropped = 1'b0;
+    dropped_taken = 0;
+    port_acks = 0;
+    accesses_acked = 0;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("then=%s", then_test))
+      then_test = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
-    load_case();
+
+    // The register-port tests have no case files
+    if (test != "reg_core_reset" && test != "reg_cfg_reset")
+      load_case();
 
     // The resets run starts from the random power-up state, where the RTL
     // assertions do not hold yet, so they wait for the first reset
@@ -1268,21 +1661,9 @@ module gavia_ccm_tb;
     if (test != "resets")
       both_resets();
 
-    case (test)
-      "workload":     test_workload();
-      "core_reset":   test_core_reset();
-      "cfg_reset":    test_cfg_reset();
-      "resets":       test_resets();
-      "protocol":     test_sections(case_sections(), 40000);
-      "backpressure": test_backpressure();
-      "clamp":        test_sections(case_sections(), 30000);
-      "lanes":        test_lanes();
-      "frozen":       test_sections(case_sections(), 30000);
-      "commit":       test_commit();
-      "known":        test_sections(case_sections(), 30000);
-      "regmap":       test_sections(case_sections(), 1000);
-      default:        fail({"unknown test ", test});
-    endcase
+    run_test(test);
+    if (then_test != "")
+      run_test(then_test);
 
     wait (watch_pending == 0);
     repeat (20) @(posedge core_clk);
