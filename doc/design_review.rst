@@ -290,3 +290,54 @@ build found.
      - Entry 0 of the bit-2 queue uses a flop of cluster 63, beside the
        record's other port registers on the east side.
      - ``clocks`` on the change.
+
+4. Register-port crossing
+=========================
+
+Two faults of the register-port crossing were found in releases up to 1.4 by
+working the reset rules of the interface (sections 4.1, 5 and 6 of the
+interface document) through the front end of ``ccm_cfg_bridge``. Both are
+mended in release 1.5, and specification section 12.3 states the rule as
+built.
+
+.. list-table:: Register-port crossing findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - RP-1
+     - A core reset of the minimum length falls about 3 ns after the front end
+       captures a read. The reset entry clears the core's acknowledge level
+       after one cycle high, the front end still pulses ``reg_ack``, and in
+       the ``reg_ack`` cycle, in which the requester may still hold the
+       completed access, the acknowledge it sees is already low. The front
+       end captures the old access again, and its repeat answers the next
+       access (a read of TEXTURE_THR returns 0x20). A write that follows is
+       acknowledged and never performed, and with no next access
+       ``reg_ack`` pulses with no request outstanding.
+     - serious
+     - No capture in the ``reg_ack`` cycle or in reset.
+     - ``reg_core_reset`` (run after ``core_reset``): the reset's fall swept
+       in quarter core cycles from capture to acknowledge against a read and
+       a write, with the next access raised in the cycle after ``reg_ack``.
+   * - RP-2
+     - A write held over a core reset meets a configuration reset whose entry
+       edge clears the held write flag, address and data 0.5 ns before the
+       core's access edge. At zero delay the core performs a read of address
+       0 that nobody made. With the write flag and the upper address bits
+       0.7 ns later than address bits 2:0, within the crossing's 941 ps
+       bound, it writes 0x1234 into MIN_VALID, which nobody addressed.
+     - serious
+     - The held fields change only at a capture and no reset clears them,
+       so they are stable until the core can no longer take the request.
+     - ``reg_cfg_reset`` (run after ``cfg_reset``): the core reset's release
+       swept across the configuration reset's entry, every register-file
+       access compared with the open or dropped request, and the other
+       registers read back. The access is seen on a copy of the RTL bridge
+       and register file on the same pins, since the bench does not reach
+       into the design, so in the netlist runs only the read-back checks the
+       netlist.
