@@ -87,15 +87,17 @@ $(BUILD)/routed.gds: $(BUILD)/route.odb flow/layer_rc.tcl
 	cp $(RESULTS)/6_final.odb $(BUILD)/routed.odb
 	cp $(RESULTS)/6_final.gds $@
 
-# Timing ECO on the routed block, from its own extraction. Its hold step
-# (ECO_HOLD=1) is off: hold is repaired before detailed routing, after the
-# tree and again after global route, each endpoint class with the margin
-# that its measured drift from the global route's estimate to sign-off
-# needs (constraints/flow.sdc), and sign-off meets it without the step. The
-# step's incremental route sweeps the whole block like a full one (run R21:
-# 22 minutes and 33 GB for 5 buffers). On run R16 that route stopped with
-# DRT-1231; flow/eco_route.tcl now takes the wire off such a pin's net and
-# routes again (see there).
+# ECO on the routed block, from its own extraction: slew and capacitance
+# repair where any net is over its limit, then threshold swaps. Its hold
+# step (ECO_HOLD=1) is off: hold is repaired before detailed routing, after
+# the tree and again after global route, each endpoint class with the
+# margin that its measured drift from the global route's estimate to
+# sign-off needs (constraints/flow.sdc), and sign-off meets it without the
+# step. A repair routes again only the nets whose pins changed, but the
+# detailed router sweeps the whole block like a full route (run R21: 22
+# minutes and 33 GB for 5 buffers), so it runs only when needed. On run R16
+# that route stopped with DRT-1231; flow/eco_route.tcl now takes the wire
+# off such a pin's net and routes again (see there).
 ECO_HOLD ?= 0
 ECO_RESULTS := $(WORK)/results/asap7/gavia_ccm/eco
 

@@ -1,6 +1,6 @@
 # =====================================================================
 # eco.tcl
-# Timing ECO on the routed block: hold buffers, then threshold swaps
+# Routed-block ECO: slew, hold buffers, threshold swaps
 # =====================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -52,19 +52,26 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---------------------------------------------------------------------
-# Hold by buffers on the routed block
+# Slew and capacitance, and hold, on the routed block
 # ---------------------------------------------------------------------
+
+# The global route stage's setup repair removes buffers (run R25: two scan
+# enable branches merged into one net of 120 SE pins, 154 fF on a BUFx12f,
+# 0.59 ns of slew at sign-off), and no slew repair follows it there. Where
+# this session, with the extracted wires, sees any slew or capacitance
+# over its limit, repair_design buffers the net again.
+set electrical_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 968 "ECO: $electrical_faults slew or capacitance violations before repair"
+set eco_electrical [expr {$electrical_faults > 0}]
 
 # Detailed routing can shorten a path below the hold that repair left on
 # its global-route estimate (run R12: scan_in[10] to its chain's first SI
 # pin, 3.6 ps short at FF). Where this session, with the extracted wires
 # and the flow's margins, sees any endpoint short of hold, repair adds
-# buffers, legalizes them with every other cell locked, and routes again
-# only the nets whose pins changed. Otherwise the routing stays as it is.
-# The target is 3 ps, not the flow's margin, so that only the endpoints
-# that would miss are touched; this session reads the class margins of
-# flow.sdc and so stands 10 ps below sign-off on the port, SRAM and
-# crossing classes. The threshold swaps come after this step (below).
+# buffers. The target is 3 ps, not the flow's margin, so that only the
+# endpoints that would miss are touched; this session reads the class
+# margins of flow.sdc and so stands 10 ps below sign-off on the port, SRAM
+# and crossing classes. The threshold swaps come after this step (below).
 set eco_hold_margin 3.0
 proc flow_worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -76,10 +83,14 @@ set eco_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"}]
 if {!$eco_hold} {
   utl::warn FLW 967 [format "ECO: hold step left out (ECO_HOLD=0), worst hold %.1f ps in this session" $hold_worst]
 }
-if {$eco_hold && $hold_worst < $eco_hold_margin} {
+set eco_hold [expr {$eco_hold && $hold_worst < $eco_hold_margin}]
+
+# New cells are legalized with every other cell locked, and only the nets
+# whose pins changed are routed again. Otherwise the routing stays as it is.
+if {$eco_electrical || $eco_hold} {
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   remove_fillers
@@ -89,27 +100,30 @@ if {$eco_hold && $hold_worst < $eco_hold_margin} {
     source $::env(PLATFORM_DIR)/fastroute.tcl
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  if {$eco_electrical} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    utl::info FLW 969 "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
+  }
+  if {$eco_hold} {
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  }
 
-  # Only the new buffers move, and each keeps two sites clear on either
-  # side
+  # Only new and resized cells move, and each new one keeps two sites clear
+  # on either side
   set new_cells {}
+  set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend new_cells [sta::find_instance [$inst getName]]
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend new_cells [sta::find_instance $name]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"
+              && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   if {[llength $new_cells] > 0} {
     set_placement_padding -instances $new_cells -left 2 -right 2
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
   }
   detailed_placement
   foreach inst $locked {
@@ -117,14 +131,19 @@ if {$eco_hold && $hold_worst < $eco_hold_margin} {
   }
   check_placement -verbose
 
-  # Every net on a new buffer is routed again
+  # Every net on a new, resized or moved cell is routed again
   set added 0
+  set changed_cells 0
   set nets [dict create]
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
+    } else {
+      incr changed_cells
     }
-    incr added
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -138,7 +157,7 @@ if {$eco_hold && $hold_worst < $eco_hold_margin} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 965 "ECO: $added hold buffers, [dict size $nets] nets routed again"
+  utl::info FLW 965 "ECO: $added new cells, $changed_cells resized or moved, [dict size $nets] nets routed again"
   global_route -end_incremental
   # The global router routes only the nets whose wires were taken off.
   # OpenROAD's detailed router has no mode that routes a given list of
@@ -146,7 +165,7 @@ if {$eco_hold && $hold_worst < $eco_hold_margin} {
   # for every cell and runs its search and repair passes over every window
   # of the block. That sweep, not the few new nets, costs the 20 minutes
   # and the memory of a full route (run R13: 22.5 minutes, 34 GB for 11
-  # buffers), so the step runs only when an endpoint is short of hold.
+  # buffers), so the step runs only when it has something to repair.
   # eco_detailed_route takes the wire off a net whose pin the router
   # stops on (DRT-1231) and routes again.
   source $::env(GAVIA_ROOT)/flow/eco_route.tcl
