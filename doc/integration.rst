@@ -454,8 +454,9 @@ any base:
 ==============
 
 Release 1.5 is a new base, built from the RTL by the same flow as release
-1.3's base. Its RTL makes record bit 2 (low coverage) and carries the two
-mends of the register-port crossing. For the top owner:
+1.3's base, with the ECO stage's slew repair added (runs R25 and R26,
+``runs/r25_release.rst``). Its RTL makes record bit 2 (low coverage) and
+carries the two mends of the register-port crossing. For the top owner:
 
 * ``rec_data[2]`` and LAST_RECORD bit 2 carry low coverage as in release 1.4
   (record format revision 1.4, ``doc/interface.rst``, section 3).
@@ -467,14 +468,34 @@ mends of the register-port crossing. For the top owner:
   been performed once or not at all. A master that keeps the protocol of
   ``doc/interface.rst`` section 4.1 needs no change.
 * The outline, the pins and the power grid come from the flow's scripts,
-  which are unchanged. The spare clusters are placed as in section 8.1, and
+  which are unchanged. The spare clusters are placed as in section 8.1 (reach
+  19.81 um, R26), and
   the changes for a later base in the specification (section 15.8) are not
   taken.
 * Every cell is placed and every net routed anew, so the hand-off views
   (section 1) must be taken as a whole, and no part of release 1.4's layout
   carries over. The clock insertion delays and the reference registers of the
-  port budgets (section 4), the static drop and the power (section 3) are
-  those of release 1.5's own sign-off run.
+  port budgets, the static drop and the power of release 1.5 are given in
+  the table below (R26). They replace the R18 figures of sections 3 and 4
+  for this release.
 * ``rec_data[2]`` comes from a register of the record queue, as the other
   record bits do, and is timed with them against the record port's 470 ps
-  budget.
+  budget. Its setup slack is 312.7, 355.9 and 380.3 ps and its hold slack
+  95.8, 63.5 and 43.6 ps at SS, TT and FF, and the port's worst setup stays
+  on ``rec_valid`` (270.1 ps at SS).
+
+The table below gives release 1.5's figures for sections 3 and 4 (R26).
+
+================================================= ==========================================
+Figure                                            Release 1.5 (R26)
+================================================= ==========================================
+``core_clk`` insertion, registers, SS             215.1 to 319.9 ps, mean 261.0 ps
+``core_clk`` insertion, registers, FF             137.5 to 207.2 ps, mean 168.1 ps
+``core_clk`` insertion, SRAMs, SS and FF          235.2 to 290.6 ps and 151.6 to 190.0 ps
+``cfg_clk`` insertion, registers, SS              265.5 to 305.2 ps, mean 285.4 ps
+``cfg_clk`` insertion, registers, FF              155.4 to 178.7 ps, mean 167.1 ps
+Reference register of the ``core_clk`` budgets    ``g_lane[1].u_warp_coord/w2_c[32]$_DFF_P_``
+Reference register of the ``cfg_clk`` budgets     ``u_cfg_bridge/acc_wdata[3]$_DFFE_PP_``
+Static drop, VDD and VSS                          1.83% (12.8 mV) and 1.44% (10.1 mV)
+Power at the workload, TT                         84.08 mW
+================================================= ==========================================

@@ -41,6 +41,8 @@ R22 ECO trial         metal ECO    -3.0      -0.011     --       --       --    
 R23 ECO third         metal ECO    +11.4     0.0        +1.7     --       0     88,371        20,213
 R24 9231aed           ECO, GDS     +11.4     0.0        +1.5     0        0     88,371        20,213
 R24 ECO low coverage  metal ECO    +11.4     0.0        +1.7     0        0     88,371        20,213
+R25 2e8e69f           ECO, GDS     +10.9     0.0        +6.4     0        --    --            --
+R26 084dd57 on R25    ECO, GDS     +4.1      0.0        +6.4     0        0     --            20,211
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Each run's record is listed below. The date is the day on which the run was
@@ -92,6 +94,11 @@ R23 2026-12-25 Third attempt: a bit-2 queue of its own with ``rec_ready`` as   `
                flops' brackets escaped
 R24 2026-12-25 Release 1.4: release 1.3's base rebuilt equal to R19, and the    ``r24_release.rst``
                low-coverage change in metal only, both signed off
+R25 2026-12-25 Release 1.5 build, a new base with record bit 2 and the         ``r25_release.rst``
+               register-port mends; ``electrical`` failed on one scan-enable
+               net, stopped in sign-off
+R26 2026-12-25 R25's build restarted from its routed database with the ECO     ``r25_release.rst``
+               stage's slew repair
 === ========== ============================================================== ============================
 
 In R20's row of the first table, WNS, TNS and hold are those of the new paths
@@ -104,4 +111,4 @@ and macros without fill. R08's
 timing uses placement-estimated parasitics on the routed database and
 propagated clocks, and its area includes fill. The clock-tree row of R05 is timed with the
 sign-off constraints of the functional mode and propagated clocks.
-Excerpts of the R10, R13, R16 and R18 sign-off output, R13's, R16's and R18's project checks, the insertion-delay reports, R14's table of unpaired registers and R17's, R18's and R19's drift tables and R17's hold-buffer table are kept in ``runs/excerpts/``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R19.
+Excerpts of the R10, R13, R16 and R18 sign-off output, R13's, R16's and R18's project checks, the insertion-delay reports, R14's table of unpaired registers and R17's, R18's and R19's drift tables and R17's hold-buffer table are kept in ``runs/excerpts/``, R24's, R25's and R26's in ``r24_*``, ``r25_*`` and ``r26_*``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R26 under ``gavia_ccm``, beside those that R24 wrote for release 1.4's change. R25 used R24's flow and RTL with record bit 2 and the register-port mends; its row is timed by ``signoff`` like R19's, and its cells and area were not reported before it was stopped.

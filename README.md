@@ -9,115 +9,132 @@ per tile to the safety manager. Frame signatures flag frozen feeds. The block
 is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
 `fakeram_256x64` SRAMs.
 
-![Floorplan, run R24](doc/img/layout.png)
+![Floorplan, run R26](doc/img/layout.png)
 
-The picture shows the final GDS of release 1.4's changed database (run
-R24), drawn by `scripts/layout_picture.py`: the ten SRAMs (red) in rows
-along the north and south edges, source bank pairs facing across their pin
-channels and a reference bank at the east end of each row, the placed
-standard cells (blue, without fill and decaps), the 80 spare-cell clusters
-(squares, drawn larger than they are; orange where the low-coverage change
-used spares, green where all are free) and the signal pins (black ticks),
-input on the west, records and register port on the east and scan on the
-south.
+The picture shows the final GDS of release 1.5 (run R26), drawn by
+`scripts/layout_picture.py`: the ten SRAMs (red) in rows along the north and
+south edges, source bank pairs facing across their pin channels and a
+reference bank at the east end of each row, the placed standard cells (blue,
+without fill and decaps), the 80 spare-cell clusters (green squares, drawn
+larger than they are) and the signal pins (black ticks), input on the west,
+records and register port on the east and scan on the south.
 
-**Status: signed off, one project target open.** Release 1.4 is run R24: a clean clone of commit
-b6c82e8 (tag `v1.4`) with an empty build folder and an empty HOME, built and
-signed off by `make -k -j5 signoff release` in one uninterrupted run
-(`runs/r24_release.rst`). It rebuilt release 1.3's base, equal to release
-1.3's final database (`scripts/base_digest`), and made record bit 2 (low
-coverage) on it in metal only, from the spares. The base's sign-off gives
-SIGNOFF PASS (29 passed, `record` equal to release 1.3's rows) and the
-change's SIGNOFF PASS (29 passed); `--release` gives SIGNOFF PASS on both (29 and 30 passed, `record` 22 of 22 each). One project
-check is open: `scripts/eco_hold` finds the worst hold of the base's
-endpoints 0.2 to 0.6 ps below release 1.3's at SS and at TT in the shift
-mode (at FF, which binds hold, 0.2 ps better), listed in `signoff/pending`;
-in the release run it did not run at all, through a wrong argument in the
-Makefile, corrected since.
+**Status: signed off (SIGNOFF PASS); the release verdict did not finish.** Release 1.5 is runs R25 and R26
+(`runs/r25_release.rst`). R25 is a clean clone with an empty build folder and
+an empty HOME, built by `make -k -j5 signoff release`. It is a new base,
+laid out from RTL that makes record bit 2 (low coverage) and carries two
+mends of the register-port crossing. Its layout's inputs are those of commit
+2e8e69f, from which it started, and the clone was fast-forwarded during the
+layout to commit b5510da, whose later commits change only the bench, its run
+list, the documents and `signoff/pending`, none of which the layout reads.
+R25's sign-off failed `electrical` on one scan-enable net (0.59 ns of slew
+on 109 SE pins, limit 0.32 ns), and R25 was stopped. R26 ran the same
+command in the same clone at commit 084dd57 (tag `v1.5`), whose ECO stage
+repairs slew on the routed block; make restarted from R25's routed
+database, the only changed stage. R26's sign-off gives SIGNOFF PASS (28
+passed, figures recorded in `runs/signoff.csv`), and every project check
+with a limit passes (`scripts/hold_drift`, a table without a limit, had not
+ended). The release verdict (`--release`), which make starts after the
+sign-off, was still running when this release was recorded, so it has no
+result here.
 
 ## Targets and results
 
-All figures come from run R24 at commit b6c82e8 (`runs/r24_release.rst`;
-`runs/signoff.csv` is the file that run wrote for the change, and the
-base's rows are release 1.3's, which R24's base equalled). Timing is from
-sign-off's own extraction at SS (0.63 V, 100 C), TT and FF, with 5% OCV and
-28 ps setup uncertainty. Where the change differs from the base, both are
-given (base, then change).
+All figures come from run R26 at commit 084dd57 (tag `v1.5`) on R25's
+routed database (`runs/r25_release.rst`), and `runs/signoff.csv` is the file
+that R26 wrote. Timing is from sign-off's own
+extraction at SS (0.63 V, 100 C), TT and FF, with 5% OCV and 28 ps setup
+uncertainty.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, both configurations | base: SIGNOFF PASS, 29 passed; change: SIGNOFF PASS, 29 passed; `--release`: SIGNOFF PASS on both (29 and 30 passed) | R24 sign-off | met |
-| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | base setup +11.4 / +148.1 / +213.9 ps, hold +26.0 / +13.6 / +1.5 ps; change setup +11.4 / +144.9 / +213.2 ps, hold +25.8 / +13.8 / +1.7 ps (SS / TT / FF), TNS 0 | R24 sign-off | met |
-| Shift mode, 10 ns | slack >= 0 | base setup +4,688.4 / +4,796.5 / +4,854.1 ps, hold +9.2 / +8.5 / +1.5 ps; change hold +8.6 / +8.1 / +1.7 ps, TNS 0 | R24 sign-off | met |
-| The change's own paths | slack >= 0, slew and capacitance within limits | setup +167.2 / +246.5 / +288.9 ps, hold +40.4 / +23.4 / +14.4 ps through the 39 used spares; worst slew 270.4 ps at SS (a base pin), no pin over | `scripts/eco_paths`, R24 sign-off | met |
-| Base endpoints' hold after the change | no worse than release 1.3's | FF +1.7 ps (was +1.5); SS func +25.8 (+26.0), shift SS +8.6 (+9.2), shift TT +8.1 (+8.5) ps; no endpoint worse by more than 1 ps | `scripts/eco_hold`, by hand on R24's sign-off folders | open (`signoff/pending`) |
-| Metal only | no cell added, removed, moved or resized beyond the renamed spares; base layers, pins, outline as 1.3 | `frozen` 3 of 3 (0 changes); the stage's own check of every cell; base digest equal (219,128 cells, 22 base layers) | R24 | met |
-| RTL against final netlist | equal | base `rtl` 14,574 of 14,795 next states proved, change 14,579 of 14,793, the rest on 64 random runs with 0 differences; `equiv` 14,235 of 14,235 and 14,238 of 14,238; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal on each | R24 | met |
-| Sustained tile interval | 1,300 cycles | 1,280 cycles at full input rate, set by the input, since a tile is 1,280 beats and at most one is taken a cycle (specification 6.6). The bench's mean gaps between records are 1,277 (`bench_tile_cycles`, `workload` run) to 1,286 (alternate rows), on both | specification 6.6, bench `workload` and `lanes` | met |
-| Bench and gate simulation | all pass | 16 of 16 bench items and all gate-simulation items on each; the change's bench is revision 1.4's, with its regenerated cases | R24 sign-off | met |
-| Coverage | 90% of lines and branches | base 99.77% / 99.55%, change 99.77% / 99.56% | R24 sign-off | met |
-| Mutants | 85% and 70% | 100% and 100% on each | R24 sign-off | met |
-| Cells | about 49,000 estimated; sign-off size setting 98,000 | 88,296 synthesized (change 88,420), 80,077 logic cells, 88,371 placed (1,200 of them spares, 39 used by the change), 13,190.8 um2 of cells | R24 sign-off | met (size check) |
-| Spare cells | 80 clusters of the planned content, every row point outside the pin channels within 20 um | 80 clusters, reach 19.93 um; 39 of 1,200 spares used in 6 clusters | `scripts/spare_map`, R24 | met |
-| Warp stage spread | 141 ps | 123.1 ps (W12 601.9 to W5 725.0 ps), both | `scripts/stage_spread`, R24 | met |
-| Hold buffers | at most 2,000, at most 800 on scan hops | 1,052, 377 on scan hops, both | `scripts/hold_buffers`, R24 | met |
-| Clock insertion delay | 350 ps at SS and FF | base `core_clk` SS 211.7 to 328.0 ps, FF 135.5 to 211.0 ps; change SS 212.0 to 327.6 ps, FF 135.7 to 210.7 ps | `scripts/insertion_delay`, views, R24 | met |
-| Port skew, clock slew | 47.1 ps, 60 ps | base 34.0 ps, change 33.6 ps (entry 0 of the bit-2 queue is a port register); 45.4 ps | R24 sign-off | met |
-| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.74% (12.2 mV), VSS 1.60% (11.2 mV), both | R24 sign-off | met |
-| Power at the workload | below 84.3 mW | 84.01 mW at TT, both; hold buffers 0.188 mW | R24 sign-off, `scripts/hold_power` | met |
-| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean, 0 router violations, both; wire 491,363 um and 491,812 um | R24 sign-off | met |
-| Warp latency | from coordinate issue to interpolated pixel at the correlator, fixed, at most 17 cycles | 4 cycles from coordinate issue; W0 to correlator 14 cycles without waits, up to 19 with them; both | `scripts/warp_latency`, R24 | met |
-| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers, both | `scripts/fanout_check`, R24 | met |
-| SLVT share | 35% | 18.1% placed, 19.1% final, both | `scripts/slvt_check`, R24 | met |
-| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.5% at floorplan, both | R24 sign-off `goals`, `scripts/floorplan_check` | met |
-| Scan | 16 chains shifted end to end | 16 of 16, 895 or 896 flops, both (the used spare flops still shift) | `scripts/scan_flush`, R24 | met |
-| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release, RTL of 1.3 and of 1.4 | `scripts/reset_xcheck`, R24 | met |
-| Hand-off views | written and read back | PASS for both (`build/gavia_ccm/views/`, 1.4 in `build/gavia_ccm/eco_low_coverage/views/`) | `make views`, R24 | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`lock` 3 of 3, `record` written); `--release` started after it and not finished when the release was recorded (see Status) | R26 sign-off | met |
+| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +4.1 / +114.4 / +172.1 ps, hold +27.5 / +14.5 / +6.4 ps (SS / TT / FF), TNS 0 | R26 sign-off | met |
+| Shift mode, 10 ns | slack >= 0 | setup +4,687.6 / +4,797.1 / +4,855.4 ps, hold +10.4 / +9.8 / +6.4 ps, TNS 0 | R26 sign-off | met |
+| Slew, capacitance | within the Liberty limits | no pin over at any corner in either mode, after the ECO stage's 3 buffers on the scan-enable tree (R25: 109 SE pins over, 0.59 ns against 0.32 ns) | R26 sign-off `electrical` | met |
+| RTL against final netlist | equal | `rtl` 14,539 of 14,802 next states proved, 67 of 67 outputs, the rest on 64 random runs with 0 differences; `equiv` 14,247 of 14,247; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R26 | met |
+| Register-port crossing | interface sections 4.1, 5 and 6 under either reset | `reg_core_reset` and `reg_cfg_reset` pass, and each failed on the earlier bridge | bench | met |
+| Sustained tile interval | 1,300 cycles | 1,280 cycles at full input rate, set by the input, since a tile is 1,280 beats and at most one is taken a cycle (specification 6.6). The bench's mean gaps between records are 1,277 (`bench_tile_cycles`, `workload` run) to 1,286 (alternate rows) | specification 6.6, bench `workload` and `lanes` | met |
+| Bench and gate simulation | all pass | 12 of 12 bench runs (16 items) and 24 of 24 gate-simulation items on the synthesized and final netlists | R26 sign-off | met |
+| Coverage | 90% of lines and branches | 99.77% / 99.56% | R26 sign-off | met |
+| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | R26 sign-off | met |
+| Cells | about 49,000 estimated; sign-off size setting 98,000 | 87,872 synthesized, 79,729 logic cells by the size check (buffers and ties aside), 13,188.1 um2 of cells | R26 sign-off | met (size check) |
+| Spare cells | 80 clusters of the planned content, every row point outside the pin channels within 20 um | 80 clusters, reach 19.81 um, none used | `scripts/spare_map`, R26 | met |
+| Warp stage spread | 141 ps | 132.7 ps (W9 549.7 to W0 682.4 ps) | `scripts/stage_spread`, R26 | met |
+| Hold buffers | at most 2,000, at most 800 on scan hops | 982, 418 on scan hops | `scripts/hold_buffers`, R26 | met |
+| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 215.1 to 319.9 ps, FF 137.5 to 207.2 ps | `scripts/insertion_delay`, views, R26 | met |
+| Port skew, clock slew | 47.1 ps, 60 ps | 31.6 ps (`core_clk`, SS), 1.8 ps (`cfg_clk`); clock slew 37.0 ps | R26 sign-off `clocks` | met |
+| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.83% (12.8 mV), VSS 1.44% (10.1 mV) | R26 sign-off | met |
+| Power at the workload | below 84.3 mW (release 1.1's, a project target) | 84.08 mW at TT; hold buffers 0.118 mW (0.14%) | R26 sign-off, `scripts/hold_power` | met |
+| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean (no device extraction in the kit), 0 router violations; wire 496,111 um | R26 sign-off | met |
+| Warp latency | from coordinate issue to interpolated pixel at the correlator, fixed, at most 17 cycles | 4 cycles from coordinate issue; W0 to correlator 14 cycles without waits, up to 19 with them | `scripts/warp_latency`, R26 | met |
+| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R26 | met |
+| SLVT share | 35% | 16.2% placed | `scripts/slvt_check`, R26 | met |
+| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.4% at floorplan | R26 sign-off `goals`, `scripts/floorplan_check` | met |
+| Scan | 16 chains shifted end to end | 16 of 16, 895 or 896 flops | `scripts/scan_flush`, R26 | met |
+| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R26 | met |
+| Hand-off views | written and read back | PASS (`build/gavia_ccm/views/`) | `make views`, R26 | met |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is run R24 (`runs/r24_release.rst`): release 1.3's base, rebuilt
-from its frozen RTL and scripts and found equal to release 1.3's final
-database, with record bit 2 (low coverage) made in metal only from the
-spares. Tag `v1.4` is commit b6c82e8; `v1.3` stays on 21421ef (not rebuilt
-from its tag in this release; R24's base, built from b6c82e8, equals it). Later commits hold the run's records, the corrected `eco_hold`
-argument and documents.
+Release 1.5 replaces release 1.4's metal-only change with a new base built
+from RTL. For the top owner (`doc/integration.rst`, section 9):
 
-What changed for the top owner (`doc/integration.rst`, section 9):
-
-- `rec_data[2]` and LAST_RECORD bit 2 carry low coverage: 1 when a block of
-  the tile had fewer valid pixels than MIN_VALID, 0 for an abandoned tile
-  (record format revision 1.4, `doc/spec.rst` section 10 and
-  `doc/interface.rst`). Bits 1:0 stay 0.
-- Pins, outline, LEF and power grid are release 1.3's (`frozen`, base
-  digest). The views of 1.4 come from the changed database.
+- `rec_data[2]` and LAST_RECORD bit 2 carry low coverage, as in release 1.4:
+  1 when a block of the tile had fewer valid pixels than MIN_VALID, 0 for an
+  abandoned tile (`doc/spec.rst` section 10, `doc/interface.rst` section 3).
+  Bits 1:0 stay 0. The bit is now made by a register of the record queue in
+  the base.
+- The register-port front end captures no request in the `reg_ack` cycle or
+  in reset, so a core reset that clears the core's acknowledge before that
+  cycle no longer makes it take the completed access again and answer the
+  next access with the repeat's data. Its held write flag, address and data
+  are no longer cleared by the configuration reset, so the core can no
+  longer perform an access that nobody made when that reset meets a request
+  that its synchronizer has already taken (`doc/spec.rst` section 12.3,
+  `doc/design_review.rst` section 4). A master that keeps the protocol of
+  `doc/interface.rst` section 4.1 needs no change.
+- Every cell is placed and every net routed anew from the unchanged flow, so
+  the hand-off views (`build/gavia_ccm/views/`) replace release 1.4's whole.
+  Outline, pins and power grid follow from the same scripts.
 
 How it was made:
 
-- `eco/low_coverage.patch` (RTL), `eco/low_coverage_bench.patch` (model,
-  cases and bench of revision 1.4) and `eco/low_coverage.tcl` (the database
-  patch), applied by make to a copy; the base's `rtl/`, `model/`, `tb/` and
-  `tests/cases/` stay at 1.3, and the base's sign-off checks 1.3.
-- The third attempt (runs R23, R24): bit 2 has a queue of its own whose
-  free entries follow the flag, so that `rec_ready` reaches the new flops
-  through the base's `send` gate, one spare buffer, a NOR2 and an AOI21,
-  and no base strobe of the queue is loaded. Each entry is one cone in one
-  cluster; 39 spares in 6 clusters, 61 nets routed again.
-- `make signoff release` builds and signs off both; the base's sign-off and
-  heavy checks wait for the change's route, and the base is signed off
-  without `--record` so that `record` compares it with release 1.3's rows.
-- New checks: `scripts/base_digest` (base against release 1.3),
-  `scripts/eco_hold` (the base's endpoints' hold after the change), the spare
-  map's used spares, the floorplan check on a routed database.
-- CI prints the goals that `make test` ran, passed and failed, and runs its
-  independent goals side by side (1,126 s from a clean clone).
+- `eco/low_coverage.patch` and `eco/low_coverage_bench.patch` applied to
+  `rtl/`, `model/` and `tb/`, and `tests/cases/` regenerated by
+  `model/gen_cases.py`.
+- `rtl/ccm_cfg_bridge.sv`: capture only outside the `reg_ack` cycle and
+  reset; held fields in a register of their own with no reset. The reason
+  of the crossing's bound in `constraints/func.sdc` states why the fields are
+  stable.
+- Two bench tests, each seen to fail on the earlier bridge and to pass on
+  the mended one: `reg_core_reset` (a minimum-length core reset swept in
+  quarter core cycles from capture to acknowledge, against a read and a
+  write, with the next access raised in the cycle after `reg_ack`) and
+  `reg_cfg_reset` (a configuration reset meeting a write held over a core
+  reset). They run after `core_reset` and `cfg_reset` in the same
+  simulations, since sign-off allows at most 12 bench runs.
+- `make signoff` signs off the base with `--record`, and `make release`
+  gives its release verdict. The metal-only stage, the base digest and the
+  change's checks left the build (see Release 1.4).
 
-Delivered, all from `make signoff release`: release 1.3's views of the base
-(`build/gavia_ccm/views/`) and release 1.4's views of the changed database
-(`build/gavia_ccm/eco_low_coverage/views/`): GDS, LEF, Liberty at SS, TT and
-FF, netlist, SPEF, SDC by mode, insertion delay.
+## Release 1.4
 
-Open in 1.4: see "What is closed and what is open".
+Release 1.4 is run R24 (`runs/r24_release.rst`): release 1.3's base,
+rebuilt from its frozen RTL and scripts and found equal to release 1.3's
+final database, with record bit 2 (low coverage) made in metal only from the
+spares. Tag `v1.4` is commit b6c82e8, the built commit. Both configurations
+were signed off (SIGNOFF PASS and `--release` SIGNOFF PASS on each); the
+project check `scripts/eco_hold` stood open (the base's worst hold 0.2 to
+0.6 ps below release 1.3's at SS and at TT in the shift mode).
+
+The metal-only stage and its files run at that commit, with its Makefile,
+and are kept in the tree outside this release's build, sign-off and CI:
+`eco/low_coverage.patch`, `eco/low_coverage_bench.patch`,
+`eco/low_coverage.tcl`, `flow/eco_metal.tcl`, `scripts/eco_design`, `scripts/eco_hold`, `scripts/eco_paths`,
+`scripts/base_digest` with `signoff/base_v1.3.digest` and
+`tests/cases/base_digest/run`, and `signoff/gavia_ccm_eco.toml`. Its lessons
+for a later metal-only change are in `doc/integration.rst`, section 8.2.
 
 ## Release 1.3
 
@@ -290,28 +307,52 @@ signed off on both configurations; its timing misses of R20 and R22 closed
 by the third attempt; the base shown equal to release 1.3's; CI within 20
 minutes.
 
+Closed in release 1.5: record bit 2 in the base RTL; the register-port
+crossing's two faults (design review RP-1 and RP-2), each with a bench test
+seen to fail on the earlier bridge and to pass on the mended one; the gaps
+and misstatements of the specification, interface and integration notes
+listed for this release; R25's slew miss on a merged scan-enable net,
+repaired by the ECO stage's new slew step in R26.
+
 Open:
-- `scripts/eco_hold`: after the change, the base's worst hold is 0.2 to
-  0.6 ps below release 1.3's at SS (both modes) and at TT in the shift mode,
-  on a crossing into `u_cfg_bridge/reg_rdata[7]` whose launch clock trunk's
-  extracted load fell by 0.42 fF, although no clock net was routed again.
-  At FF it is 0.2 ps better. In the release run the script did not run (a
-  wrong argument in the Makefile, corrected after the run), so its figures
-  come from running it by hand on that run's sign-off folders.
-- The change costs its own `rec_ready` path 8.7 ps (+23.1 to +14.4 ps at
-  SS), through a 32 um tap on a flop's QN; the block's worst setup is
-  unchanged.
-- The thinnest hold is +1.5 ps at FF in the base (+1.7 after the change), on
-  the scan hop out of `spare_c70_ff1` over SRAM bank 0, which drifted
-  24.7 ps from the global route's estimate. It and the seven clusters with no
-  logic within 20 um are in the specification's list of changes for the
-  next base (section 15.8).
-- The spare reach has 0.07 um to spare (19.93 um, limit 20).
-- DRT-1231 did not recur in R20 to R24, so the retry in
-  `flow/eco_route.tcl` has not acted yet.
-- Why R18's route took 33 minutes against R19's and R24's 45 to 49 for the
-  same kind of work is not settled: R24 repeated R19's route pass for pass,
-  and R18's logs are gone (`runs/r24_release.rst`, section 6).
+- The release verdict of R26 (`make release`) did not finish before the
+  release was recorded, and release 1.5 has no single clean run from an
+  empty build folder through the ECO stage's slew repair: R26 restarted
+  R25's build from its routed database.
+- The worst setup at SS is +4.1 ps (R26, the `rec_ready` path into the
+  record queue), against R25's +10.9 ps before the repair: after the
+  repair's route the threshold swaps found 51 endpoints within their 10 ps
+  margin, not 76, and swapped one cell, not 51. Why was not traced.
+- The slew miss's cause stays in the global route stage: its setup repair
+  removes buffers, and no slew repair follows it there. The ECO stage now
+  repairs the result on the routed block; a later base should repair slew
+  after that setup repair, so that the detailed route sees the final tree.
+- `reg_cfg_reset` compares each register-file access with the open request
+  on a copy of the RTL bridge and register file inside the bench, since the
+  bench may not reach into the design. In the netlist runs only its
+  read-back checks the netlist, and at zero delay the earlier fault shows
+  only as a read of address 0; its delay-skewed form (a write into a
+  register that nobody addressed) is not simulated.
+- The access time of 5 to 7 `cfg_clk` cycles (`doc/interface.rst`, section
+  4.1) was measured before the register-port mend and not again. The mend
+  leaves the normal sequence as it was.
+- With `+verilator+rand+reset+2 +verilator+seed+4` the RTL bench stops at
+  1 ns on the assertion in `ccm_corr_accum` (idle slots clear), which is
+  evaluated before the reset synchronizer has asserted; the bench's
+  random-start run uses seed 7. Not changed in this release.
+- `scripts/warp_latency` still prints its 17-cycle limit against W0 to
+  correlator; the requirement's limit applies from coordinate issue (4
+  cycles).
+- The thinnest hold is +6.4 ps at FF (R26, `u_normalizer/scaled[41]` SI, a
+  scan hop), against +1.5 ps in releases 1.3 and 1.4. The specification's list of changes for
+  a later base (section 15.8, from R19: spare flops' scan hops over SRAM
+  banks, clusters with no logic within 20 um) is not taken in this base.
+- The spare reach has 0.19 um to spare (19.81 um, limit 20).
+- DRT-1231 did not recur in R20 to R26 (R26's ECO route ended clean), so the
+  retry in `flow/eco_route.tcl` has not acted yet.
+- Hosts of this machine kind differ in speed: R25's route took 88 minutes
+  and twice R24's CPU time per pass for the same kind of work, which fits
+  the faster host suspected for R18's 33-minute route.
 - The SRAM model is typical only, so paths through the SRAMs, their power and
   the IR drop rest on an estimate (`doc/integration.rst`, section 7).
 - Sign-off's `slack` check cannot run on a global-route database ("extraction
@@ -334,9 +375,9 @@ on the bad input given in the table below.
 | `scripts/hold_drift` | hold slack drift at FF per endpoint class, tree and global-route estimates against sign-off's extraction (a table, no limit) | a missing database, a table line with one field |
 | `scripts/hold_power` | the hold buffers' and the spares' power at the workload and share of sign-off's total (no limit) | a run folder without the per-instance power table |
 | `scripts/spare_map` | spare clusters against the plan: count, content, ties, dont_touch, clock, reach outside the pin channels (limit 20 um), channel rows, per-unit neighbourhood; with `--used`, a change's used spares by cluster | R19's final database without cluster 45 (`tests/cases/spare_map/run`), the changed database without cluster 45, a used list naming a missing cell, a database without spares, a wrong cluster count |
-| `scripts/base_digest` | the cells (name, master, place, orientation) and the GDS base layers of a build against release 1.3's final database (`signoff/base_v1.3.digest`, from R19), base layers as `signoff`'s `[frozen]` base_layers | R19's final database with one cell a site over (`tests/cases/base_digest/run`), a digest without one layer line, an unparsed digest line |
-| `scripts/eco_hold` | after a metal-only change, the worst hold of the base's own endpoints in each mode at each corner against the base's sign-off (no worse, none negative) | R22's database against R19's sign-off (shift mode at TT, +7.9 against +8.5 ps) |
-| `scripts/eco_paths` | worst setup and hold at SS, TT and FF through the spares that a metal-only change used | R19's base database, which has no used spare |
+| `scripts/base_digest` (release 1.4 only, at tag `v1.4`) | the cells (name, master, place, orientation) and the GDS base layers of a build against release 1.3's final database (`signoff/base_v1.3.digest`, from R19), base layers as `signoff`'s `[frozen]` base_layers | R19's final database with one cell a site over (`tests/cases/base_digest/run`), a digest without one layer line, an unparsed digest line |
+| `scripts/eco_hold` (release 1.4 only) | after a metal-only change, the worst hold of the base's own endpoints in each mode at each corner against the base's sign-off (no worse, none negative) | R22's database against R19's sign-off (shift mode at TT, +7.9 against +8.5 ps) |
+| `scripts/eco_paths` (release 1.4 only) | worst setup and hold at SS, TT and FF through the spares that a metal-only change used | R19's base database, which has no used spare |
 | `scripts/warp_latency` | latency from coordinate issue and from W0 | a run that yields no pixels |
 | `scripts/lanes_regression` | bench runs at 1 and 3 lanes | an unknown run name |
 | `scripts/scan_flush` | shift through all 16 chains of the netlist | chain 5 cut at its input buffer |
@@ -374,37 +415,30 @@ run and counts as failed. From a clean clone CI took 1,126 s, with an
 same job beside them for the last 16 minutes. Synthesis and placement,
 1,035 s of it, are the critical path; the early sign-off adds 90 s.
 
-The base and its metal-only change are built from a clean checkout and signed
-off by the release command
+The block is built from a clean checkout and signed off by the release
+command
 
     make -k -j5 signoff release
 
-It builds release 1.3's base (synthesis, floorplan, placement, clock tree,
-routing, the GDS of the routed block, the timing ECO stage `flow/eco.tcl`),
-then the low-coverage change from the base's final database (`make eco`:
-`eco/low_coverage.patch` and `eco/low_coverage_bench.patch` applied to a copy
-of the RTL, bench and model, the copy's cases regenerated, the changed RTL
-synthesized and `eco/low_coverage.tcl` run on the base's final database by
-`flow/eco_metal.tcl`). The base's sign-off and its heavy checks wait for the
-change's full-block route. Then `signoff run signoff/gavia_ccm.toml` judges
-the base without `--record`, so that `record` compares it with release 1.3's
-rows of `runs/signoff.csv`, and `signoff run signoff/gavia_ccm_eco.toml
---record` judges the change with every check. The project's checks run on
-both databases (`make base-signoff`, `make eco-signoff`), `scripts/base_digest`
-holds the base to release 1.3's cells and base layers, and the hand-off views
-are written for both (`build/gavia_ccm/views/`,
-`build/gavia_ccm/eco_low_coverage/views/`). `release` then applies the
-release bars to both, side by side (`build/signoff/release/`). With `-j5` the
-two sign-off runs and three checks run at once once both layouts are built. The flow's own
-make runs serially under any `-j`, one stage goal a call. Stage targets are
-`synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `eco` and `views`. Each
-stage saves its database under `build/gavia_ccm/`. The flow runs on 8 threads
-(`NUM_CORES`). Run R24 took 196 minutes on a machine with 15 cores and
-47 GB: the base's final database after 109, the change's after 142, both
-sign-offs after 170 and both release verdicts after 196; the largest
-resident set was 35.0 GB, the change's detailed router. A detailed route holds about 34 GB at its peak, so a machine
-with less than about 40 GB cannot run one beside another detailed route or a
-sign-off run.
+It runs synthesis, floorplan, placement, clock tree, routing, the GDS of the
+routed block and the timing ECO stage (`flow/eco.tcl`), each saving its
+database under `build/gavia_ccm/`. Then `signoff run
+signoff/gavia_ccm.toml --record` judges the final database with every check
+and writes its figures to `runs/signoff.csv`, the project's checks run on the
+final database, and the hand-off views are written to
+`build/gavia_ccm/views/`. `release` then applies the release bars
+(`build/signoff/release/gavia_ccm/`), with `record` comparing against the
+figures just written. `SIGNOFF_ARGS=` signs off against the recorded
+figures instead. The flow's own make runs serially under any `-j`, one
+stage goal a call. Stage targets are `synth`, `floorplan`, `place`, `cts`,
+`route`, `gds` and `views`. The flow runs on 8 threads (`NUM_CORES`).
+On a machine of 15 cores and 47 GB that ran at about half R24's speed per
+core, R25 reached its final database after 216 minutes, 88 of them in the
+detailed route (31.9 GB at its peak), and R26's restart from the routed
+database, whose ECO route swept the block again (33.8 GB), reached its
+final database after 61 minutes and its sign-off after 106 minutes. A detailed route holds about 32 to 34 GB at its peak, so a
+machine with less than about 40 GB cannot run one beside another detailed
+route or a sign-off run.
 
 ## Contents
 
@@ -416,8 +450,8 @@ sign-off run.
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench |
 | `constraints/` | SDC by mode, and the flow's set with `scan_en` free, the warp stage bound and hold margins by class |
-| `flow/` | ORFS configuration, floorplan, power, scan, spare cells, clock tree, ECO stages and view scripts |
-| `eco/` | metal-only changes: the RTL patch and the database patch of each, and the bench patch of `low_coverage` (record bit 2) |
+| `flow/` | ORFS configuration, floorplan, power, scan, spare cells, clock tree, timing ECO stage and view scripts; `eco_metal.tcl`, the metal-only stage of release 1.4 |
+| `eco/` | release 1.4's metal-only change (record bit 2): RTL, bench and database patches, run at tag `v1.4` and outside this build |
 | `scripts/` | the project's own checks, the size table, the pin table of the integration notes and the layout picture |
 | `signoff/` | sign-off configuration and locked limits (no pending item) |
 | `runs/` | run table, run records, report excerpts and the sign-off record (`signoff.csv`) |
