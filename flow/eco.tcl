@@ -185,6 +185,20 @@ if {$eco_electrical || $eco_hold} {
   }
   check_placement -verbose
 
+  # After repair_design (EST-0027) this session no longer timed every path
+  # with the extraction: on R26's routed block, with only three scan-enable
+  # buffers added, the paths from rec_ready into the record queue read
+  # -15.8 ps before it and +17.0 ps after it.
+  # The swaps below then left them alone, and sign-off's worst setup at SS
+  # fell from R25's +10.9 ps to +4.1 ps on that path. The swaps judge with
+  # the extraction again: read back, it gives -15.4 ps there. The entries
+  # of the nets whose pins changed no longer match them (STA-1651), and
+  # those nets keep the session's estimate.
+  suppress_message STA 1651
+  read_spef -corner slow $::env(RESULTS_DIR)/6_0_routed.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/6_0_routed.spef
+  unsuppress_message STA 1651
+
   # The final report extracts the new wires and times them
 }
 # ---------------------------------------------------------------------
