@@ -102,10 +102,13 @@ The requester drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` with
 ``reg_req`` and holds them until ``reg_ack`` has been high for one cycle.
 ``reg_rdata`` is valid in the cycle of ``reg_ack`` and holds until the next
 acknowledge. The requester may raise the next request in the cycle after
-``reg_ack``. An access takes 5 to 7 ``cfg_clk`` cycles from the cycle in
-which ``reg_req`` rises to the cycle of ``reg_ack``, counting both cycles, as
-measured over the 1,232 accesses of the bench's ``regmap`` and ``commit``
-runs. Bits 1:0 of ``reg_addr`` are ignored.
+``reg_ack``. An access that meets no reset takes 5 or 6 ``cfg_clk`` cycles
+from the cycle in which ``reg_req`` rises to the cycle of ``reg_ack``,
+counting both cycles, as measured over the 2,868 such accesses of the
+bench's nine runs that have no reset after the first (release 1.5's RTL). An
+access raised before a domain's reset has ended waits for it: the first
+access of each run, raised before the configuration domain had left its
+reset, took 8. Bits 1:0 of ``reg_addr`` are ignored.
 
 4.2 Register map
 ----------------

@@ -333,9 +333,6 @@ Open:
   read-back checks the netlist, and at zero delay the earlier fault shows
   only as a read of address 0; its delay-skewed form (a write into a
   register that nobody addressed) is not simulated.
-- The access time of 5 to 7 `cfg_clk` cycles (`doc/interface.rst`, section
-  4.1) was measured before the register-port mend and not again. The mend
-  leaves the normal sequence as it was.
 - With `+verilator+rand+reset+2 +verilator+seed+4` the RTL bench stops at
   1 ns on the assertion in `ccm_corr_accum` (idle slots clear), which is
   evaluated before the reset synchronizer has asserted; the bench's
