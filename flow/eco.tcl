@@ -185,15 +185,18 @@ if {$eco_electrical || $eco_hold} {
   }
   check_placement -verbose
 
-  # After repair_design (EST-0027) this session no longer timed every path
-  # with the extraction: on R26's routed block, with only three scan-enable
-  # buffers added, the paths from rec_ready into the record queue read
-  # -15.8 ps before it and +17.0 ps after it.
-  # The swaps below then left them alone, and sign-off's worst setup at SS
-  # fell from R25's +10.9 ps to +4.1 ps on that path. The swaps judge with
-  # the extraction again: read back, it gives -15.4 ps there. The entries
-  # of the nets whose pins changed no longer match them (STA-1651), and
-  # those nets keep the session's estimate.
+  # After repair_design (EST-0027) this session no longer timed the
+  # repaired nets with their extraction. On R26's routed block one of the
+  # three repaired nets was the record queue's rec_ready select
+  # (u_record/net6385, 89 loads, split by a buffer); with the repair alone
+  # the paths from rec_ready into the queue read +17.0 ps against -15.8 ps
+  # before it, the swaps below left them alone, and sign-off's worst setup
+  # at SS fell from R25's +10.9 ps to +4.1 ps on that path. The extraction
+  # is read back before the swaps: every net whose pins did not change gets
+  # its extracted wire again, a split net keeps the wire it had before the
+  # split (STA-1651 for the pins that moved), which is pessimistic, and a
+  # new buffer's output net keeps the session's estimate. Sign-off
+  # extracts the routed result.
   suppress_message STA 1651
   read_spef -corner slow $::env(RESULTS_DIR)/6_0_routed.spef
   read_spef -corner fast $::env(RESULTS_DIR)/6_0_routed.spef
