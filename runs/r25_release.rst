@@ -110,7 +110,8 @@ counts slew and capacitance violations on its own extraction and, where
 there are any, runs ``repair_design`` and routes again only the nets whose
 pins changed, through the same legalization and incremental route as the
 hold step. On R25's final database with sign-off's SS extraction, the same
-session saw 109 violations and left none with 3 buffers on 3 nets. Moving
+session saw 109 violations and left none with 3 buffers on 3 nets (two
+scan-enable nets and the record queue's ``rec_ready`` select, section 7). Moving
 the cause out of the global route stage would need a new layout from the
 tree onwards, which this release does not take (section 6).
 
@@ -137,12 +138,11 @@ and routed GDS and ran the ECO stage again on the routed database:
 The incremental route swept the block in 38 minutes at a peak of 33.8 GB
 and ended clean, with no DRT-1231. The threshold swaps that follow the
 route found 51 endpoints within 10 ps and swapped one cell, where R25's
-swaps, on the routed block without the repair, found 76 and swapped 51. The
-swap step reads the parasitics of its own session, which the repair's
-incremental route leaves as the extraction before the route plus the
-global router's estimate of the changed nets; why 25 fewer endpoints fell
-within the margin was not traced. The worst setup at SS fell from R25's
-+10.9 ps to +4.1 ps on the ``rec_ready`` path into the record queue.
+swaps, on the routed block without the repair, found 76 and swapped 51. The worst setup at SS fell from R25's +10.9 ps to +4.1 ps on the
+``rec_ready`` path into the record queue. The cause was traced afterwards
+in scratch sessions on R26's routed database (section 7): after
+``repair_design`` the session no longer timed the ``rec_ready`` paths with
+the extraction, so the swaps did not see them.
 
 R26's sign-off gave SIGNOFF PASS, 28 passed, with every check that R25's
 had failed or not reached:
@@ -165,8 +165,9 @@ spread 132.7 ps, fanout, insertion delay ``core_clk`` SS 215.1 to 319.9 ps
 and FF 137.5 to 207.2 ps, SLVT 16.2% placed, hold buffers 982 (418 on scan
 hops, 0.118 mW), floorplan, spare map (reach 19.81 um), ``rtl_cosim`` and
 every hand-off view; ``scripts/hold_drift`` (a table) had not ended. The
-release verdict, which make started after the
-sign-off at 16:23, had not ended when this record was written.
+release verdict, which make started after the sign-off at 16:23, was
+stopped with the session; it was run again on the same build (section 7)
+and gave SIGNOFF PASS.
 
 ====== ====== ============================== ============================== ======================
 Mode   Corner Setup (ps), R26                Hold (ps), R26                 R25 setup / hold (ps)
@@ -232,15 +233,18 @@ at 14:37.
 6. What failed or went unchecked
 ================================
 
-- The release verdict (``make release``, ``--release``) of R26 had not ended when this record was written, so
-  release 1.5 has no release verdict on record.
+- The release verdict that make started after R26's sign-off was stopped
+  with the session; the one of section 7 ran by hand on the same build.
+
 - The cause of the slew miss stays in the global route stage, where setup
   repair removes buffers and no slew repair follows it; the ECO stage
   repairs the result. A later base should repair slew after that setup
   repair.
 - The threshold swaps after the repair's route found fewer endpoints within
   their margin than R25's swaps (51 against 76) and swapped one cell against
-  51; the worst setup at SS is +4.1 ps. Why the count fell was not traced.
+  51; the worst setup at SS is +4.1 ps. Section 7 gives the cause, and run
+  R27 (``r27_release.rst``) builds with the fix.
+
 - R26 is a restart of R25's build from the routed database. No single
   clean run from an empty build folder has built release 1.5 from start to
   sign-off with the ECO stage's slew repair.
@@ -250,4 +254,59 @@ at 14:37.
   are not comparable with R18 to R24's.
 - The SRAM model is typical only, so paths through the SRAMs, their power
   and the IR drop are estimates (``doc/integration.rst``, section 7).
+
+
+7. R26's release verdict and the swap count
+============================================
+
+The release verdict ran again by hand on R26's build, in R25's clone at
+commit 084dd57, from 17:10 on 25 December:
+
+.. code-block:: sh
+
+   signoff run signoff/gavia_ccm.toml -j 6 --release --out build/signoff/release/gavia_ccm
+
+It took 44 minutes 46 seconds at 11.5 GB and gave SIGNOFF PASS, 29 passed,
+``record`` 22 of 22 against the figures that R26's sign-off had written
+(``runs/excerpts/r26_release.txt``). Release 1.5 as R26 built it
+(tag ``v1.5``) thus has a release verdict.
+
+Why R26's swaps found 51 endpoints within their margin and R25's 76 was
+traced in three scratch OpenROAD sessions on R26's routed database
+(``6_0_routed.odb``) with its extraction, each loading the ECO stage's
+constraints and SPEF as ``flow/eco.tcl`` does, and listing the endpoints
+within 10 ps as its swap step does:
+
+================================================ ========== ====================
+Session                                          Endpoints  ``rec_ready`` to
+                                                 within     ``u_record/``
+                                                 10 ps      ``entry_data[89]``
+================================================ ========== ====================
+as loaded (R25's swap step)                      76         -15.8 ps
+after ``repair_design -slew_margin 10            51         +17.0 ps
+-cap_margin 10`` (3 buffers on 3 nets)
+after that repair and ``read_spef`` again        66         -15.4 ps
+================================================ ========== ====================
+
+The repair alone reproduces R26's count of 51. Its three buffers
+(BUFx24) split two scan-enable nets (``net8016``, 120 SE pins, and
+``net8108``) and the record queue's ``rec_ready`` select
+``u_record/net6385`` (89 loads, driven by ``u_record/place6386``, whose far
+load read 302.8 ps of slew at SS against the repair's 288 ps). After the
+repair (EST-0027, "no estimated parasitics.
+Using wire load models") the session timed the repaired nets without their
+extraction: the 22 ``rec_ready`` endpoints into the record queue and the 3
+``scan_en`` endpoints left the list, and R26's swaps left the ``rec_ready``
+paths on their R25 cells, where R25's swaps had put cells of them on SLVT.
+Sign-off, on the routed and extracted result, found R26's worst setup at SS
+on that path (+4.1 ps). Reading the SPEF back gives every unchanged net its
+extraction again and the split nets their wire from before the split
+(pessimistic); the new buffers' nets keep the estimate. The 10 endpoints
+fewer than R25's are the 3 repaired scan-enable endpoints and 7 ``rec_ready``
+endpoints whose loads moved to the new buffer (``u_record/entry_data[42]``:
+-13.6 ps before the repair, +51.2 ps after it, on the estimate). Commits
+22aac0a and 224d7e7 read the SPEF back after a repair in the ECO stage,
+before the swaps (``flow/eco.tcl``); a new extraction after the repair's
+route would judge the changed nets exactly, and the stage does not make
+one.
 

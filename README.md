@@ -51,7 +51,7 @@ uncertainty.
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`lock` 3 of 3, `record` written); `--release` started after it and not finished when the release was recorded (see Status) | R26 sign-off | met |
 | Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +4.1 / +114.4 / +172.1 ps, hold +27.5 / +14.5 / +6.4 ps (SS / TT / FF), TNS 0 | R26 sign-off | met |
 | Shift mode, 10 ns | slack >= 0 | setup +4,687.6 / +4,797.1 / +4,855.4 ps, hold +10.4 / +9.8 / +6.4 ps, TNS 0 | R26 sign-off | met |
-| Slew, capacitance | within the Liberty limits | no pin over at any corner in either mode, after the ECO stage's 3 buffers on the scan-enable tree (R25: 109 SE pins over, 0.59 ns against 0.32 ns) | R26 sign-off `electrical` | met |
+| Slew, capacitance | within the Liberty limits | no pin over at any corner in either mode, after the ECO stage's 3 buffers, on two scan-enable nets and the record queue's `rec_ready` select (R25: 109 SE pins over, 0.59 ns against 0.32 ns) | R26 sign-off `electrical` | met |
 | RTL against final netlist | equal | `rtl` 14,539 of 14,802 next states proved, 67 of 67 outputs, the rest on 64 random runs with 0 differences; `equiv` 14,247 of 14,247; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R26 | met |
 | Register-port crossing | interface sections 4.1, 5 and 6 under either reset | `reg_core_reset` and `reg_cfg_reset` pass, and each failed on the earlier bridge | bench | met |
 | Sustained tile interval | 1,300 cycles | 1,280 cycles at full input rate, set by the input, since a tile is 1,280 beats and at most one is taken a cycle (specification 6.6). The bench's mean gaps between records are 1,277 (`bench_tile_cycles`, `workload` run) to 1,286 (alternate rows) | specification 6.6, bench `workload` and `lanes` | met |
