@@ -450,13 +450,19 @@ any base:
   at its peak in R20), so on a machine with less than about 40 GB it cannot
   run beside another detailed route or a sign-off run.
 
-9. Release 1.5
-==============
+9. Releases 1.5 and 1.5.1
+=========================
 
 Release 1.5 is a new base, built from the RTL by the same flow as release
 1.3's base, with the ECO stage's slew repair added (runs R25 and R26,
 ``runs/r25_release.rst``). Its RTL makes record bit 2 (low coverage) and
-carries the two mends of the register-port crossing. For the top owner:
+carries the two mends of the register-port crossing. Release 1.5.1 (run
+R27, ``runs/r27_release.rst``) is the same base built again in one clean
+run, with the ECO stage's threshold swaps judging the routed block with its
+extraction after the slew repair: its placement and routing are release
+1.5's, 33 cells have another threshold (SLVT, same footprint and pins), and
+setup at SS is +10.3 ps against +4.1 ps. Its hand-off views replace release
+1.5's whole. For the top owner of either:
 
 * ``rec_data[2]`` and LAST_RECORD bit 2 carry low coverage as in release 1.4
   (record format revision 1.4, ``doc/interface.rst``, section 3).
@@ -469,25 +475,26 @@ carries the two mends of the register-port crossing. For the top owner:
   ``doc/interface.rst`` section 4.1 needs no change.
 * The outline, the pins and the power grid come from the flow's scripts,
   which are unchanged. The spare clusters are placed as in section 8.1 (reach
-  19.81 um, R26), and
+  19.81 um, R26 and R27), and
   the changes for a later base in the specification (section 15.8) are not
   taken.
 * Every cell is placed and every net routed anew, so the hand-off views
   (section 1) must be taken as a whole, and no part of release 1.4's layout
-  carries over. The clock insertion delays and the reference registers of the
-  port budgets, the static drop and the power of release 1.5 are given in
-  the table below (R26). They replace the R18 figures of sections 3 and 4
+  carries over. The clock insertion delays and the reference registers of the port budgets, the static drop and the power of releases 1.5 and 1.5.1
+  are given in the table below (R26 and R27 alike). They replace the R18 figures of sections 3 and 4
   for this release.
 * ``rec_data[2]`` comes from a register of the record queue, as the other
   record bits do, and is timed with them against the record port's 470 ps
   budget. Its setup slack is 312.7, 355.9 and 380.3 ps and its hold slack
   95.8, 63.5 and 43.6 ps at SS, TT and FF, and the port's worst setup stays
-  on ``rec_valid`` (270.1 ps at SS).
+  on ``rec_valid`` (270.1 ps at SS in R26, 269.8 ps in R27); the
+  ``rec_data[2]`` figures are R26's and R27's alike.
 
-The table below gives release 1.5's figures for sections 3 and 4 (R26).
+The table below gives the figures of releases 1.5 and 1.5.1 for sections 3
+and 4; R26 and R27 read the same to the digits shown.
 
 ================================================= ==========================================
-Figure                                            Release 1.5 (R26)
+Figure                                            Releases 1.5 (R26) and 1.5.1 (R27)
 ================================================= ==========================================
 ``core_clk`` insertion, registers, SS             215.1 to 319.9 ps, mean 261.0 ps
 ``core_clk`` insertion, registers, FF             137.5 to 207.2 ps, mean 168.1 ps

@@ -43,6 +43,7 @@ R24 9231aed           ECO, GDS     +11.4     0.0        +1.5     0        0     
 R24 ECO low coverage  metal ECO    +11.4     0.0        +1.7     0        0     88,371        20,213
 R25 2e8e69f           ECO, GDS     +10.9     0.0        +6.4     0        --    --            --
 R26 084dd57 on R25    ECO, GDS     +4.1      0.0        +6.4     0        0     --            20,211
+R27 a8fd60a           ECO, GDS     +10.3     0.0        +6.4     0        0     88,239        20,211
 === ================= ============ ========= ========== ======== ======== ===== ============= ==========
 
 Each run's record is listed below. The date is the day on which the run was
@@ -99,6 +100,9 @@ R25 2026-12-25 Release 1.5 build, a new base with record bit 2 and the         `
                net, stopped in sign-off
 R26 2026-12-25 R25's build restarted from its routed database with the ECO     ``r25_release.rst``
                stage's slew repair
+R27 2026-12-25 Release 1.5.1: one clean run from RTL through the ECO stage's     ``r27_release.rst``
+               slew repair to the release verdict, the swaps judging with the
+               extraction again
 === ========== ============================================================== ============================
 
 In R20's row of the first table, WNS, TNS and hold are those of the new paths
@@ -111,4 +115,4 @@ and macros without fill. R08's
 timing uses placement-estimated parasitics on the routed database and
 propagated clocks, and its area includes fill. The clock-tree row of R05 is timed with the
 sign-off constraints of the functional mode and propagated clocks.
-Excerpts of the R10, R13, R16 and R18 sign-off output, R13's, R16's and R18's project checks, the insertion-delay reports, R14's table of unpaired registers and R17's, R18's and R19's drift tables and R17's hold-buffer table are kept in ``runs/excerpts/``, R24's, R25's and R26's in ``r24_*``, ``r25_*`` and ``r26_*``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R26 under ``gavia_ccm``, beside those that R24 wrote for release 1.4's change. R25 used R24's flow and RTL with record bit 2 and the register-port mends; its row is timed by ``signoff`` like R19's, and its cells and area were not reported before it was stopped.
+Excerpts of the R10, R13, R16 and R18 sign-off output, R13's, R16's and R18's project checks, the insertion-delay reports, R14's table of unpaired registers and R17's, R18's and R19's drift tables and R17's hold-buffer table are kept in ``runs/excerpts/``, R24's to R27's in ``r24_*`` to ``r27_*``, and ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote for R27 under ``gavia_ccm``, beside those that R24 wrote for release 1.4's change. R25 used R24's flow and RTL with record bit 2 and the register-port mends; its row is timed by ``signoff`` like R19's, and its cells and area were not reported before it was stopped. R27's cells are sign-off's count of placed cells (``placed_cells``) and its area sign-off's cell and macro area.

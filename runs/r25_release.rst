@@ -283,12 +283,12 @@ Session                                          Endpoints  ``rec_ready`` to
                                                  10 ps      ``entry_data[89]``
 ================================================ ========== ====================
 as loaded (R25's swap step)                      76         -15.8 ps
-after ``repair_design -slew_margin 10            51         +17.0 ps
--cap_margin 10`` (3 buffers on 3 nets)
+after ``repair_design`` (3 buffers on 3 nets)    51         +17.0 ps
 after that repair and ``read_spef`` again        66         -15.4 ps
 ================================================ ========== ====================
 
-The repair alone reproduces R26's count of 51. Its three buffers
+The repair is the ECO stage's ``repair_design -slew_margin 10 -cap_margin
+10``. It alone reproduces R26's count of 51. Its three buffers
 (BUFx24) split two scan-enable nets (``net8016``, 120 SE pins, and
 ``net8108``) and the record queue's ``rec_ready`` select
 ``u_record/net6385`` (89 loads, driven by ``u_record/place6386``, whose far

@@ -14,8 +14,8 @@ gavia_ccm,exceptions,14
 gavia_ccm,hold_slack_ns,0.00637
 gavia_ccm,max_delays_ns,15.941
 gavia_ccm,period_ns,0.941
-gavia_ccm,power_mw,84.0823
-gavia_ccm,setup_slack_ns,0.004061
+gavia_ccm,power_mw,84.0828
+gavia_ccm,setup_slack_ns,0.010303
 gavia_ccm,synth_cells,87872
 gavia_ccm,timed_endpoints,59688
 gavia_ccm,wire_length_um,496111

@@ -9,9 +9,9 @@ per tile to the safety manager. Frame signatures flag frozen feeds. The block
 is hardened flat in ASAP7 as `gavia_ccm` at 941 ps, with ten
 `fakeram_256x64` SRAMs.
 
-![Floorplan, run R26](doc/img/layout.png)
+![Floorplan, run R27](doc/img/layout.png)
 
-The picture shows the final GDS of release 1.5 (run R26), drawn by
+The picture shows the final GDS of release 1.5.1 (run R27), drawn by
 `scripts/layout_picture.py`: the ten SRAMs (red) in rows along the north and
 south edges, source bank pairs facing across their pin channels and a
 reference bank at the east end of each row, the placed standard cells (blue,
@@ -19,61 +19,85 @@ without fill and decaps), the 80 spare-cell clusters (green squares, drawn
 larger than they are) and the signal pins (black ticks), input on the west,
 records and register port on the east and scan on the south.
 
-**Status: signed off (SIGNOFF PASS); the release verdict did not finish.** Release 1.5 is runs R25 and R26
-(`runs/r25_release.rst`). R25 is a clean clone with an empty build folder and
-an empty HOME, built by `make -k -j5 signoff release`. It is a new base,
-laid out from RTL that makes record bit 2 (low coverage) and carries two
-mends of the register-port crossing. Its layout's inputs are those of commit
-2e8e69f, from which it started, and the clone was fast-forwarded during the
-layout to commit b5510da, whose later commits change only the bench, its run
-list, the documents and `signoff/pending`, none of which the layout reads.
-R25's sign-off failed `electrical` on one scan-enable net (0.59 ns of slew
-on 109 SE pins, limit 0.32 ns), and R25 was stopped. R26 ran the same
-command in the same clone at commit 084dd57 (tag `v1.5`), whose ECO stage
-repairs slew on the routed block; make restarted from R25's routed
-database, the only changed stage. R26's sign-off gives SIGNOFF PASS (28
-passed, figures recorded in `runs/signoff.csv`), and every project check
-with a limit passes (`scripts/hold_drift`, a table without a limit, had not
-ended). The release verdict (`--release`), which make starts after the
-sign-off, was still running when this release was recorded, so it has no
-result here.
+**Status: signed off and released (SIGNOFF PASS, and SIGNOFF PASS at the
+release bars).** Release 1.5.1 is run R27 (`runs/r27_release.rst`): a clean
+clone with an empty build folder and an empty HOME, built by
+`make -k -j5 signoff release` from RTL through sign-off to the release
+verdict in one run of 4 hours 41 minutes. It is release 1.5's base, with one change in
+the ECO stage: after its slew repair the threshold swaps judge with the
+routed block's extraction again (`flow/eco.tcl`), so they swapped 34 cells
+to SLVT where R26's swapped one, and the worst setup at SS rose from
++4.1 ps to +10.3 ps. The clone started at commit 1c4084a and was
+fast-forwarded to commit a8fd60a (tag `v1.5.1`) before its ECO stage
+began; those commits change only the ECO stage's script, the records and
+the documents, which no earlier stage reads. Its synthesis netlist and
+routed database equal R25's but for the clone's folder name. Release 1.5
+(runs R25 and R26, tag `v1.5`, `runs/r25_release.rst`) has SIGNOFF PASS
+too, and its release verdict, run by hand on R26's build, SIGNOFF PASS.
 
 ## Targets and results
 
-All figures come from run R26 at commit 084dd57 (tag `v1.5`) on R25's
-routed database (`runs/r25_release.rst`), and `runs/signoff.csv` is the file
-that R26 wrote. Timing is from sign-off's own
+All figures come from run R27 at commit a8fd60a (tag `v1.5.1`,
+`runs/r27_release.rst`), and `runs/signoff.csv` is the file that R27
+wrote. Timing is from sign-off's own
 extraction at SS (0.63 V, 100 C), TT and FF, with 5% OCV and 28 ps setup
 uncertainty.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`lock` 3 of 3, `record` written); `--release` started after it and not finished when the release was recorded (see Status) | R26 sign-off | met |
-| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +4.1 / +114.4 / +172.1 ps, hold +27.5 / +14.5 / +6.4 ps (SS / TT / FF), TNS 0 | R26 sign-off | met |
-| Shift mode, 10 ns | slack >= 0 | setup +4,687.6 / +4,797.1 / +4,855.4 ps, hold +10.4 / +9.8 / +6.4 ps, TNS 0 | R26 sign-off | met |
-| Slew, capacitance | within the Liberty limits | no pin over at any corner in either mode, after the ECO stage's 3 buffers, on two scan-enable nets and the record queue's `rec_ready` select (R25: 109 SE pins over, 0.59 ns against 0.32 ns) | R26 sign-off `electrical` | met |
-| RTL against final netlist | equal | `rtl` 14,539 of 14,802 next states proved, 67 of 67 outputs, the rest on 64 random runs with 0 differences; `equiv` 14,247 of 14,247; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R26 | met |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`lock` 3 of 3, `record` written); release verdict SIGNOFF PASS, 29 passed (`record` 22 of 22) | R27 sign-off and release verdict | met |
+| Core clock, func mode | 941 ps, slack >= 0 at SS, TT, FF | setup +10.3 / +139.3 / +186.7 ps, hold +27.5 / +14.5 / +6.4 ps (SS / TT / FF), TNS 0 | R27 sign-off | met |
+| Shift mode, 10 ns | slack >= 0 | setup +4,687.6 / +4,797.1 / +4,855.4 ps, hold +10.4 / +9.8 / +6.4 ps, TNS 0 | R27 sign-off | met |
+| Slew, capacitance | within the Liberty limits | no pin over at any corner in either mode, after the ECO stage's 3 buffers, on two scan-enable nets and the record queue's `rec_ready` select (R25: 109 SE pins over, 0.59 ns against 0.32 ns) | R27 sign-off `electrical` | met |
+| RTL against final netlist | equal | `rtl` 14,539 of 14,802 next states proved, 67 of 67 outputs, the rest on 64 random runs with 0 differences; `equiv` 14,247 of 14,247; `scripts/rtl_cosim` 200,000 cycles, 1,724,960 output bits equal | R27 | met |
 | Register-port crossing | interface sections 4.1, 5 and 6 under either reset | `reg_core_reset` and `reg_cfg_reset` pass, and each failed on the earlier bridge | bench | met |
 | Sustained tile interval | 1,300 cycles | 1,280 cycles at full input rate, set by the input, since a tile is 1,280 beats and at most one is taken a cycle (specification 6.6). The bench's mean gaps between records are 1,277 (`bench_tile_cycles`, `workload` run) to 1,286 (alternate rows) | specification 6.6, bench `workload` and `lanes` | met |
-| Bench and gate simulation | all pass | 12 of 12 bench runs (16 items) and 24 of 24 gate-simulation items on the synthesized and final netlists | R26 sign-off | met |
-| Coverage | 90% of lines and branches | 99.77% / 99.56% | R26 sign-off | met |
-| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | R26 sign-off | met |
-| Cells | about 49,000 estimated; sign-off size setting 98,000 | 87,872 synthesized, 79,729 logic cells by the size check (buffers and ties aside), 13,188.1 um2 of cells | R26 sign-off | met (size check) |
-| Spare cells | 80 clusters of the planned content, every row point outside the pin channels within 20 um | 80 clusters, reach 19.81 um, none used | `scripts/spare_map`, R26 | met |
-| Warp stage spread | 141 ps | 132.7 ps (W9 549.7 to W0 682.4 ps) | `scripts/stage_spread`, R26 | met |
-| Hold buffers | at most 2,000, at most 800 on scan hops | 982, 418 on scan hops | `scripts/hold_buffers`, R26 | met |
-| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 215.1 to 319.9 ps, FF 137.5 to 207.2 ps | `scripts/insertion_delay`, views, R26 | met |
-| Port skew, clock slew | 47.1 ps, 60 ps | 31.6 ps (`core_clk`, SS), 1.8 ps (`cfg_clk`); clock slew 37.0 ps | R26 sign-off `clocks` | met |
-| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.83% (12.8 mV), VSS 1.44% (10.1 mV) | R26 sign-off | met |
-| Power at the workload | below 84.3 mW (release 1.1's, a project target) | 84.08 mW at TT; hold buffers 0.118 mW (0.14%) | R26 sign-off, `scripts/hold_power` | met |
-| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean (no device extraction in the kit), 0 router violations; wire 496,111 um | R26 sign-off | met |
-| Warp latency | from coordinate issue to interpolated pixel at the correlator, fixed, at most 17 cycles | 4 cycles from coordinate issue; W0 to correlator 14 cycles without waits, up to 19 with them | `scripts/warp_latency`, R26 | met |
-| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R26 | met |
-| SLVT share | 35% | 16.2% placed | `scripts/slvt_check`, R26 | met |
-| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.4% at floorplan | R26 sign-off `goals`, `scripts/floorplan_check` | met |
-| Scan | 16 chains shifted end to end | 16 of 16, 895 or 896 flops | `scripts/scan_flush`, R26 | met |
-| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R26 | met |
-| Hand-off views | written and read back | PASS (`build/gavia_ccm/views/`) | `make views`, R26 | met |
+| Bench and gate simulation | all pass | 12 of 12 bench runs (16 items) and 24 of 24 gate-simulation items on the synthesized and final netlists | R27 sign-off | met |
+| Coverage | 90% of lines and branches | 99.77% / 99.56% | R27 sign-off | met |
+| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | R27 sign-off | met |
+| Cells | about 49,000 estimated; sign-off size setting 98,000 | 87,872 synthesized, 79,729 logic cells by the size check (buffers and ties aside), 13,188.1 um2 of cells | R27 sign-off | met (size check) |
+| Spare cells | 80 clusters of the planned content, every row point outside the pin channels within 20 um | 80 clusters, reach 19.81 um, none used | `scripts/spare_map`, R27 | met |
+| Warp stage spread | 141 ps | 132.7 ps (W9 549.7 to W0 682.4 ps) | `scripts/stage_spread`, R27 | met |
+| Hold buffers | at most 2,000, at most 800 on scan hops | 982, 418 on scan hops | `scripts/hold_buffers`, R27 | met |
+| Clock insertion delay | 350 ps at SS and FF | `core_clk` SS 215.1 to 319.9 ps, FF 137.5 to 207.2 ps | `scripts/insertion_delay`, views, R27 | met |
+| Port skew, clock slew | 47.1 ps, 60 ps | 31.6 ps (`core_clk`, SS), 1.8 ps (`cfg_clk`); clock slew 37.0 ps | R27 sign-off `clocks` | met |
+| Static IR drop | 3% per rail at 1.5 mW a macro | VDD 1.83% (12.8 mV), VSS 1.44% (10.1 mV) | R27 sign-off | met |
+| Power at the workload | below 84.3 mW (release 1.1's, a project target) | 84.08 mW at TT (84.083); hold buffers 0.118 mW (0.14%) | R27 sign-off, `scripts/hold_power` | met |
+| DRC, LVS, routing | clean | 0 judged DRC markers (258 rules), LVS clean (no device extraction in the kit), 0 router violations; wire 496,111 um | R27 sign-off | met |
+| Warp latency | from coordinate issue to interpolated pixel at the correlator, fixed, at most 17 cycles | 4 cycles from coordinate issue; W0 to correlator 14 cycles without waits, up to 19 with them | `scripts/warp_latency`, R27 | met |
+| Warp-lane register fanout | 24 loads | none over 24 of 3,904 registers | `scripts/fanout_check`, R27 | met |
+| SLVT share | 35% | 16.2% placed | `scripts/slvt_check`, R27 | met |
+| Outline | die of RTL freeze, 38,035 um2 | 238.356 x 159.57 um (38,034 um2), 1.50, 53.4% at floorplan | R27 sign-off `goals`, `scripts/floorplan_check` | met |
+| Scan | 16 chains shifted end to end | 16 of 16, 895 or 896 flops | `scripts/scan_flush`, R27 | met |
+| Four-state reset | control outputs known | 3 of 3 known from 15 ns after release | `scripts/reset_xcheck`, R27 | met |
+| Hand-off views | written and read back | PASS (`build/gavia_ccm/views/`) | `make views`, R27 | met |
+
+## Release 1.5.1
+
+Release 1.5.1 is release 1.5's base built again in one clean run (R27),
+with the ECO stage's threshold swaps judging the routed block with its
+extraction after the slew repair. For the top owner (`doc/integration.rst`,
+section 9):
+
+- The RTL, constraints, outline, pins, power grid, placement and routing
+  are release 1.5's: against R26's final database no cell moved, the wire
+  length and via count are the same, and 33 cells have another threshold
+  (31 RVT and 2 LVT cells to SLVT, same footprint and pins).
+- Setup at SS is +10.3 ps (release 1.5: +4.1 ps); hold, power (84.08 mW),
+  static drop, clock insertion delays and the budgets' reference registers
+  are release 1.5's, and the record port's timing is within 0.3 ps of it.
+- The hand-off views (`build/gavia_ccm/views/`) replace release 1.5's whole,
+  since the Liberty and GDS follow the new thresholds.
+
+How it was made:
+
+- `flow/eco.tcl` reads the routed block's extraction back after a slew or
+  hold repair, before the swaps. After `repair_design` the session had
+  timed the repaired nets without their extraction, and in R26 one of them
+  was the record queue's `rec_ready` select, so the swaps left those paths
+  alone (`runs/r25_release.rst`, section 7).
+- R27 ran the release command from a clean clone of commit 1c4084a, which
+  was fast-forwarded to a8fd60a before its ECO stage began.
 
 ## Release 1.5
 
@@ -314,15 +338,25 @@ and misstatements of the specification, interface and integration notes
 listed for this release; R25's slew miss on a merged scan-enable net,
 repaired by the ECO stage's new slew step in R26.
 
+Closed in release 1.5.1: one clean run (R27) from an empty build folder
+through the ECO stage's slew repair, sign-off and release verdict; the
+cause of R26's low swap count (the session's parasitics after
+`repair_design`), mended in the ECO stage, with the worst setup at SS back
+to +10.3 ps; release 1.5's own release verdict (SIGNOFF PASS, run by hand
+on R26's build); interface 4.1's access time measured again on the mended
+bridge (5 or 6 cycles, as before the mend).
+
 Open:
-- The release verdict of R26 (`make release`) did not finish before the
-  release was recorded, and release 1.5 has no single clean run from an
-  empty build folder through the ECO stage's slew repair: R26 restarted
-  R25's build from its routed database.
-- The worst setup at SS is +4.1 ps (R26, the `rec_ready` path into the
-  record queue), against R25's +10.9 ps before the repair: after the
-  repair's route the threshold swaps found 51 endpoints within their 10 ps
-  margin, not 76, and swapped one cell, not 51. Why was not traced.
+- After a repair, the ECO stage's swaps judge a net that the repair split
+  with its wire from before the split (pessimistic) and a new buffer's net
+  with the session's estimate; the stage makes no new extraction after the
+  repair's route, which would judge the changed nets exactly. In the
+  scratch session whose endpoint count R27's swaps repeated
+  (`runs/r25_release.rst`, section 7), seven `rec_ready` endpoints whose
+  loads had moved to the new buffer were judged on that estimate.
+- R27's clone was fast-forwarded during the run (see Status); no stage
+  read a changed file after it had started, but the run did not start at
+  the tagged commit.
 - The slew miss's cause stays in the global route stage: its setup repair
   removes buffers, and no slew repair follows it there. The ECO stage now
   repairs the result on the routed block; a later base should repair slew
@@ -340,16 +374,16 @@ Open:
 - `scripts/warp_latency` still prints its 17-cycle limit against W0 to
   correlator; the requirement's limit applies from coordinate issue (4
   cycles).
-- The thinnest hold is +6.4 ps at FF (R26, `u_normalizer/scaled[41]` SI, a
-  scan hop), against +1.5 ps in releases 1.3 and 1.4. The specification's list of changes for
+- The thinnest hold is +6.4 ps at FF (R27 as R26, `u_normalizer/scaled[41]`
+  SI, a scan hop), against +1.5 ps in releases 1.3 and 1.4. The specification's list of changes for
   a later base (section 15.8, from R19: spare flops' scan hops over SRAM
   banks, clusters with no logic within 20 um) is not taken in this base.
 - The spare reach has 0.19 um to spare (19.81 um, limit 20).
-- DRT-1231 did not recur in R20 to R26 (R26's ECO route ended clean), so the
+- DRT-1231 did not recur in R20 to R27 (R26's and R27's ECO routes ended clean), so the
   retry in `flow/eco_route.tcl` has not acted yet.
 - Hosts of this machine kind differ in speed: R25's route took 88 minutes
-  and twice R24's CPU time per pass for the same kind of work, which fits
-  the faster host suspected for R18's 33-minute route.
+  and twice R24's CPU time per pass for the same kind of work, and R27's, on
+  the same machine a few hours later, 71 minutes for the same passes.
 - The SRAM model is typical only, so paths through the SRAMs, their power and
   the IR drop rest on an estimate (`doc/integration.rst`, section 7).
 - Sign-off's `slack` check cannot run on a global-route database ("extraction
@@ -429,11 +463,10 @@ figures just written. `SIGNOFF_ARGS=` signs off against the recorded
 figures instead. The flow's own make runs serially under any `-j`, one
 stage goal a call. Stage targets are `synth`, `floorplan`, `place`, `cts`,
 `route`, `gds` and `views`. The flow runs on 8 threads (`NUM_CORES`).
-On a machine of 15 cores and 47 GB that ran at about half R24's speed per
-core, R25 reached its final database after 216 minutes, 88 of them in the
-detailed route (31.9 GB at its peak), and R26's restart from the routed
-database, whose ECO route swept the block again (33.8 GB), reached its
-final database after 61 minutes and its sign-off after 106 minutes. A detailed route holds about 32 to 34 GB at its peak, so a
+On a machine of 15 cores and 47 GB, R27 reached its final database after
+217 minutes (71 in the detailed route, 31.2 GB at its peak, and 32 in the
+ECO stage's route after its slew repair, 33.1 GB), its sign-off after 249
+minutes and its release verdict after 281 minutes (33.9 GB at most). A detailed route holds about 32 to 34 GB at its peak, so a
 machine with less than about 40 GB cannot run one beside another detailed
 route or a sign-off run.
 
