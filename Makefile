@@ -204,10 +204,15 @@ rtl-cosim: $(BUILD)/final.odb
 # Continuous integration
 # ---------------------------------------------------------------------
 
-# CI runs make -k -j3 test. The function sign-off and the reset check need
-# only the sources and run beside synthesis and placement; the goals on the
-# placed database then run side by side.
-CI_GOALS   = function reset-xcheck ci-flow early floorplan-check spare-map-placed
+# CI runs make -k -j3 test. The function sign-off, the reset check and the
+# lanes regression need only the sources and run beside synthesis and
+# placement (the lanes regression in the first slot that frees, so that
+# synthesis starts at once); the goals on the placed database then run
+# side by side. The lanes regression is the only test at 1 and 3 warp
+# lanes. At 3 a lane steps by 3, 2 or 5 pixels within a row, and a fault
+# in the 2-pixel step passes every other goal
+# (tests/cases/lanes_regression).
+CI_GOALS   = function reset-xcheck ci-flow lanes early floorplan-check spare-map-placed
 CI_PLACED  = early floorplan-check spare-map-placed
 CI_RUNS    = $(addprefix ci-goal-,$(CI_GOALS))
 CI_RECORDS ?= build/ci
@@ -247,10 +252,11 @@ ci-goals:
 
 test: ci
 
-# Project regressions outside CI
+# Bench runs at 1 and 3 warp lanes (a CI goal)
 lanes:
 	scripts/lanes_regression
 
+# Project regression outside CI
 latency:
 	scripts/warp_latency
 

@@ -83,8 +83,9 @@ that covers it. Bench runs are named by their ``+test=`` plusarg.
      - With three lanes each block segment is issued as 3, 3 and 2 pixels
        (section 6.1).
      - The reference-model comparison with ``WARP_LANES`` at 1 and 3 in
-       ``scripts/lanes_regression`` (``make lanes``), beside the sign-off
-       bench at 2.
+       ``scripts/lanes_regression`` (``make lanes``, a CI goal), beside the
+       sign-off bench at 2. It fails a fault in the 2-pixel step of lanes
+       0 and 1 at 3 lanes (``tests/cases/lanes_regression``).
    * - R-8
      - Synthesis over the estimate leaves one lane, at about 2,060 cycles a
        tile.

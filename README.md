@@ -410,7 +410,7 @@ on the bad input given in the table below.
 | `scripts/eco_hold` (release 1.4 only) | after a metal-only change, the worst hold of the base's own endpoints in each mode at each corner against the base's sign-off (no worse, none negative) | R22's database against R19's sign-off (shift mode at TT, +7.9 against +8.5 ps) |
 | `scripts/eco_paths` (release 1.4 only) | worst setup and hold at SS, TT and FF through the spares that a metal-only change used | R19's base database, which has no used spare |
 | `scripts/warp_latency` | latency from coordinate issue and from W0 | a run that yields no pixels |
-| `scripts/lanes_regression` | bench runs at 1 and 3 lanes | an unknown run name |
+| `scripts/lanes_regression` | bench runs at 1 and 3 lanes | an unknown run name; the 3-lane step fault of `tests/cases/lanes_regression/run` (6 of 6 runs fail at 3 lanes; the same run with the fault line left as it is passes 6 of 6) |
 | `scripts/scan_flush` | shift through all 16 chains of the netlist | chain 5 cut at its input buffer |
 | `scripts/insertion_delay` | clock insertion delay and skew at SS and FF from an extracted routed database, limit 350 ps | a placed database with no tree, and R08's stock tree (416.0 ps) |
 | `scripts/reset_xcheck` | four-state reset simulation in Icarus, control outputs known after reset | the record queue's valid reset removed in a copy of the RTL |
@@ -433,12 +433,19 @@ The test command, which CI runs, is
     make test
 
 It runs `signoff run signoff/gavia_ccm.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset check, synthesis and placement (`make place`), the
-early sign-off on the placed database, the floorplan check and the spare map
-of the placed database. CI (`.ci/run`) runs it as `make -k -j3 test`: the
-function sign-off (on `FUNCTION_CORES`, 4) and the reset check run beside
-synthesis and placement, and the three goals on the placed database run side
-by side. Each goal leaves its exit status and seconds in `build/ci/GOAL`, and
+the four-state reset check, the lanes regression (`make lanes`: the bench's
+six lane-independent runs at 1 and at 3 warp lanes), synthesis and
+placement (`make place`), the early sign-off on the placed database, the
+floorplan check and the spare map of the placed database. CI (`.ci/run`)
+runs it as `make -k -j3 test`: the function sign-off (on `FUNCTION_CORES`,
+4) and the reset check run beside synthesis and placement, the lanes
+regression takes the first of their slots to free, and the three goals on
+the placed database run side by side. The function sign-off's bench and
+mutants run the built lane count only, so the lanes regression is the one
+test of the 1- and 3-lane walks: a 3-lane fault in `rtl/ccm_warp_coord.sv`
+(lanes 0 and 1 stepping by half the pixel coefficient instead of twice it,
+`tests/cases/lanes_regression/step_b_halved.patch`) passes every other goal
+and fails all six runs at 3 lanes. Each goal leaves its exit status and seconds in `build/ci/GOAL`, and
 `.ci/run` counts the goals from these records; a goal without one did not
 run and counts as failed. From a clean clone CI took 1,126 s, with an
 8-thread routing job beside it for the first 14 minutes (load average 6 to
