@@ -447,11 +447,14 @@ test of the 1- and 3-lane walks: a 3-lane fault in `rtl/ccm_warp_coord.sv`
 `tests/cases/lanes_regression/step_b_halved.patch`) passes every other goal
 and fails all six runs at 3 lanes. Each goal leaves its exit status and seconds in `build/ci/GOAL`, and
 `.ci/run` counts the goals from these records; a goal without one did not
-run and counts as failed. From a clean clone CI took 1,126 s, with an
-8-thread routing job beside it for the first 14 minutes (load average 6 to
-17, median 13), against 1,586 s for the goals one after the other with the
-same job beside them for the last 16 minutes. Synthesis and placement,
-1,035 s of it, are the critical path; the early sign-off adds 90 s.
+run and counts as failed. From a clean clone of commit 3f9ba89 with an
+empty HOME on an otherwise idle machine, `.ci/run` passed 7 of 7 goals in
+1,108 s: synthesis and placement 1,030 s (the critical path), the early
+sign-off 78 s after them, the function sign-off 287 s, the reset check
+16 s, and the lanes regression 353 s from the reset check's end. Before the
+lanes regression was a goal, a clean clone took 1,126 s with an 8-thread
+routing job beside it for the first 14 minutes, against 1,586 s for the
+goals one after the other.
 
 The block is built from a clean checkout and signed off by the release
 command
